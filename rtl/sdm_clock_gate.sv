@@ -1,0 +1,20 @@
+// -----------------------------------------------------------------------------
+// sdm_clock_gate.sv : integrated clock gate wrapper
+// -----------------------------------------------------------------------------
+module sdm_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // The kit cell is instantiated so that simulation and synthesis see the
+  // same latch-based gate.
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
