@@ -1,0 +1,136 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : Rigaudon-SDM design review findings
+.. ---------------------------------------------------------------------------
+
+==========================
+Rigaudon-SDM design review
+==========================
+
+The table below holds the faults found in the plan, each with its failing
+case, its severity, the fix and the test or run that will show the fix holds.
+Rows DR-1 to DR-8 are the findings of the Rigaudon-SDM design review. Rows R-1
+and R-2 were found later by reading the plan. Section numbers refer to the
+Rigaudon-SDM specification (spec) and the Rigaudon-SDM interface document
+(interface). A state stays open until a named run shows the fix.
+
+.. list-table:: Design review findings
+   :header-rows: 1
+   :widths: 12 26 8 22 24 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-1 LLRs split across SRAMs
+     - Slices cut every 56 bits put LLRs 9, 18, 37 and 46 across two SRAMs,
+       which the interleaved read takes from different frame words. With +31
+       in one word and -32 in the word 11 rows on, the pins show -29, which no
+       symbol produced.
+     - High
+     - Slices on LLR boundaries, 10, 10, 9, 9, 9 and 9 LLRs, and ``llr_out``
+       joined in the same LLR order (spec 4.3).
+     - Top testbench, every ``llr_out`` LLR of full frames of random data
+       against the model. The slice map is also in the model's
+       ``BufferOrder`` tests.
+     - Open
+   * - DR-2 Pair table read after T4
+     - With one active pair table loaded as the token reaches T4, the two
+       symbols ahead of the token finish their trees and decision under the
+       new table. A slot is lost from the minima, or iX* comes from another
+       subset.
+     - High
+     - T4 registers each slot's valid bit and selected {iX, iY}. Only the
+       logic ahead of T4 reads the pair table (spec 3.2, 3.3).
+     - Tile testbench, APPLY under full-rate traffic between formats that
+       differ in valid slots and subset choices, every symbol against the
+       model under its own format. Model test
+       ``test_pair_switch_at_token``.
+     - Open
+   * - DR-3 Clock gates drop the format broadcast
+     - A format written and applied with ``sym_vld`` low never loads when the
+       cfg port and token registers sit behind a valid-enabled gate, so every
+       symbol decodes to label 0 with LLRs 0. A valid register gated by its
+       own incoming valid never returns to 0, so ``dec_vld`` stays high after
+       the stream stops.
+     - High
+     - Valids, token and cfg port registers are never gated. Each stage's
+       data registers are gated by the valid that enters the stage (spec
+       3.4).
+     - Tile testbench, configure and apply with ``sym_vld`` low, then stream,
+       then stop and check that the valids fall. Model test
+       ``test_apply_without_symbols``.
+     - Open
+   * - DR-4 One acknowledge for two events
+     - BUSY cleared on the snapshot acknowledge lets a second APPLY reload the
+       snapshot while the broadcaster is at word 15. The tiles take words 0 to
+       15 of format A and 16 to 40 of format B.
+     - High
+     - A separate done toggle, through its own synchroniser, clears BUSY once
+       the token has left every tile's T7 (spec 4.4, 4.5).
+     - Top testbench, back-to-back APPLYs with different formats, polled and
+       unpolled. Every tile ends on the last format and no symbol sees a mix.
+     - Open
+   * - DR-5 Synchronous reset behind closed clock gates
+     - From a random start state, format copies and valids behind gates
+       opened only by write, load or valid enables keep their random values
+       through reset, and the outputs after reset follow a random pair table.
+     - High
+     - Every gate whose registers carry a reset also opens while reset is
+       asserted (spec 3.4).
+     - Gate-level simulation in sign-off from random and all-ones start
+       states, and an RTL run from a random start state. Outputs after reset
+       equal the model's under the reset format.
+     - Open
+   * - DR-6 AHB-Lite ERROR decided from write data
+     - An ERROR for APPLY while BUSY decided from ``hwdata`` must begin in
+       the same data-phase cycle, which leaves 2,500 - 1,250 - 1,250 - 28 =
+       -28 ps for the logic.
+     - High
+     - APPLY has its own address, and every response is decided from the
+       registered address phase and state (interface 5).
+     - Top testbench, the AHB-Lite sequences with their ERROR and wait cases.
+       Sign-off timing, the ``h*`` port budgets met at SS.
+     - Open
+   * - DR-7 T1 too deep for the clock
+     - Subtract, square and carry-propagate add in T1 estimate at 896 ps
+       against about 755 ps for logic at SS. SLVT for the 7,000 cells of the
+       array would use nearly all of the 28% share.
+     - High
+     - T1 registers \|d\| (6 bits). T2 forms \|dI\|² + \|dQ\|² as one folded
+       array, then shifts and saturates (spec 3.2).
+     - Placed slow-corner timing of the tile within 5% of the period, and the
+       SLVT share at most 28%.
+     - Open
+   * - DR-8 IR limit given whole to the top
+     - The top's drop ends at the tiles' M6 pins and the tile's own drop adds
+       to it. 2.8% in the top and 0.5% in a tile make 3.3% at a cell.
+     - High
+     - The 3% per rail is shared, at most 2.4% in the top and 0.6% in a tile,
+       in their limits (spec 6.4).
+     - Sign-off static IR drop at both levels.
+     - Open
+   * - R-1 Valid cycles outside a frame undefined
+     - The first accepted symbol is valid cycle 20 of the equalizer's frame.
+       Read as "a frame is 64 valid cycles", the buffer counts a frame from
+       that cycle, and the correct ``sym_sof`` 44 valid cycles later falls
+       inside it and sets FRAME_ERR on a good stream.
+     - Medium
+     - Only a valid cycle with ``sym_sof`` starts a frame. Other valid cycles
+       outside a frame are not stored and set no error (spec 4.3,
+       interface 7.1).
+     - Top testbench, a stream joined in mid-frame. No FRAME_ERR, and the
+       first full frame reads back. Model test
+       ``test_stream_joined_mid_frame``.
+     - Open
+   * - R-2 Bit-slice placement left out the T3 minima
+     - The T3 minima lie inside the metric and class-sum pipeline, between
+       T2 and T4, so the 95% criterion counts them. With sites for T2 and T4
+       alone, only 1,040 of the 1,440 registers can lie near a site (72%).
+     - High
+     - The 400 T3 registers get sites in columns by polarization, subset and
+       bit, and the report counts them (spec 6.2).
+     - Bit-slice report after routing, at least 1,368 of 1,440 registers
+       within 2 um of their sites.
+     - Open

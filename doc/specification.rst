@@ -1,0 +1,848 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : Rigaudon-SDM function, pipeline, floorplan and clocking
+.. ---------------------------------------------------------------------------
+
+==========================
+Rigaudon-SDM specification
+==========================
+
+Rigaudon-SDM is the 4D soft demapper of a 400G coherent DSP. In every cycle
+of the 1.08 GHz core clock it takes eight dual-polarization symbols from the
+equalizer and returns, for each, a 7-bit hard decision to carrier recovery and
+seven 6-bit log-likelihood ratios (LLRs) to the FEC decoder. It is hardened on
+ASAP7 in two levels. ``sdm_tile`` demaps one lane and is placed eight times.
+``sdm_top`` holds the feeders, a ping-pong LLR buffer of six SRAMs, the
+AHB-Lite format registers and two flop stages of a pass-through bus.
+
+Figures marked *planned* come from the plan and have not been measured by a
+run. The ports, the registers and all behaviour seen at them are specified in
+the Rigaudon-SDM interface document.
+
+
+1 Overview
+==========
+
+1.1 Main figures
+----------------
+
+The block's main figures are listed below.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Lanes                          8, one ``sdm_tile`` each (``u_tile0`` to ``u_tile7``)
+Throughput                     8 symbols and 56 LLRs per ``clk_core`` cycle
+``clk_core``                   925.926 ps (1.08 GHz)
+``clk_fab``                    2,500 ps (400 MHz), asynchronous to ``clk_core``
+Decision latency               12 ``clk_core`` cycles, pin to pin (bound 14)
+``METRIC_W``                   10 (9 to 12 accepted)
+Tile size                      27,000 cells (planned)
+Top's own logic                14,000 cells and six ``fakeregfile_128x64`` (planned)
+Block                          about 230,000 placed cells (planned)
+Corners                        SS 0.63 V 100 C for setup and hold, FF for hold
+=============================  ==============================================
+
+1.2 Names
+---------
+
+The names below are used in the RTL, the constraints and the layout.
+
+=============================  ==============================================
+Name                           Meaning
+=============================  ==============================================
+``sdm_tile``                   demapper tile, hardened once
+``sdm_top``                    block top level
+``u_tile<i>``                  tile instance of lane i, i = 0 to 7
+``clk_core``, ``clk_fab``      core and fabric clocks; SDC names equal the port names
+``func``                       functional mode, ``scan_en`` = 0, ``test_mode`` = 0
+``shift``                      scan shift, ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns
+``rst_n``                      reset, active low; asynchronous at the top, synchronous at the tile
+``METRIC_W``                   saturating metric width W, set in ``sdm_pkg``
+``VDD``, ``VSS``               supplies
+=============================  ==============================================
+
+
+2 Function
+==========
+
+2.1 Numbers and format
+----------------------
+
+Input coordinates are 6-bit two's complement (-32 to 31). A tile's
+``sym_in`` is {YQ, YI, XQ, XI}. Alphabet coordinates are 5-bit two's
+complement (-16 to 15) on twice the input step, so an alphabet point a stands
+at 2a on the input scale.
+
+Each polarization has 16 alphabet points, ALPHA_X[p] and ALPHA_Y[p], each an
+(I, Q) pair. Subset s (0 to 3) of a polarization holds its points 4s to
+4s + 3, and i = p - 4s is a point's index inside its subset. The pair table
+has eight entries PAIR[c] = {valid, sX, sY}, one per class slot c. LLR_SHIFT
+(S, 0 to 7) scales the LLRs.
+
+A label is L = {c[2:0], iX[1:0], iY[1:0]}. Its X point is 4·sX[c] + iX and its
+Y point 4·sY[c] + iY. Label bit k carries LLR k, as listed below.
+
+==========  ==========  ====================================================
+Label bit   Field       Minima compared (section 2.5)
+==========  ==========  ====================================================
+0           iY[0]       CY over valid slots, index bit 0
+1           iY[1]       CY over valid slots, index bit 1
+2           iX[0]       CX over valid slots, index bit 0
+3           iX[1]       CX over valid slots, index bit 1
+4           c[0]        M over valid slots with class bit 0 = v
+5           c[1]        M over valid slots with class bit 1 = v
+6           c[2]        M over valid slots with class bit 2 = v
+==========  ==========  ====================================================
+
+2.2 Point metrics
+-----------------
+
+For each polarization and point, with y the input coordinates and a the
+point's coordinates:
+
+    dI = yI - 2·aI,  dQ = yQ - 2·aQ  (each -62 to 63)
+
+    m = min(2^W - 1, (dI² + dQ²) >> 2)
+
+The shift comes before the saturation. There are 32 point metrics a cycle, 16
+per polarization. The pipeline carries \|dI\| and \|dQ\| (6 bits each), which give
+the same squares.
+
+2.3 Subset minima
+-----------------
+
+For each polarization and subset, with m0 to m3 the metrics of its points by
+index i:
+
+* the subset minimum min = min(m0, m1, m2, m3);
+* the conditional minima cond[j][v], the least m_i over the two points whose
+  index bit j equals v: cond[0][0] = min(m0, m2), cond[0][1] = min(m1, m3),
+  cond[1][0] = min(m0, m1), cond[1][1] = min(m2, m3);
+* the argmin, the lowest i with m_i = min.
+
+Only the subset minimum has an index. The conditional minima are values only.
+
+2.4 Class-slot combiner
+-----------------------
+
+For each slot c, with sX = sX[c] and sY = sY[c], nine sums are formed, each
+saturating at 2^W - 1:
+
+    M[c] = sat(minX[sX] + minY[sY])
+
+    CX[c][j][v] = sat(condX[sX][j][v] + minY[sY])
+
+    CY[c][j][v] = sat(minX[sX] + condY[sY][j][v])
+
+with sat(x) = min(2^W - 1, x). The sums are formed for every slot. Those of an
+invalid slot reach neither a tree nor the decision.
+
+2.5 Minimum trees
+-----------------
+
+Let V be the set of valid slots. For label bit k and value v the minimum D_v
+is taken over:
+
+* class bits (k = 4, 5, 6, bit b = k - 4): M[c] for every c in V whose bit b
+  equals v, at most four slots;
+* X index bits (k = 2, 3, j = k - 2): CX[c][j][v] for every c in V, at most
+  eight slots;
+* Y index bits (k = 0, 1, j = k): CY[c][j][v] for every c in V.
+
+An empty set gives 2^W - 1.
+
+2.6 LLR rounding
+----------------
+
+The difference of label bit k is D1 - D0, in the range -(2^W - 1) to
+2^W - 1. With S = LLR_SHIFT:
+
+    LLR = sat6(floor((D1 - D0 + 2^(S-1)) / 2^S))  for S ≥ 1
+
+    LLR = sat6(D1 - D0)  for S = 0
+
+sat6 clamps to -32 to 31. The division is floor division, so the rounding is
+half up (toward plus infinity) for both signs, and equals an arithmetic right
+shift by S after adding 2^(S-1). A positive LLR favours bit value 0. Typical
+values are listed below.
+
+============  ====  ======  ================================
+D1 - D0       S     LLR     Reason
+============  ====  ======  ================================
+-3            1     -1      -1.5 rounds up
+-64           7     0       -0.5 rounds up
+-65           7     -1      -0.508 rounds to -1
+64            7     1       0.5 rounds up
+1023          7     8       7.99 rounds to 8
+-1023         7     -8      -7.99 rounds to -8
+44            0     31      clamped
+-992          4     -32     clamped
+============  ====  ======  ================================
+
+2.7 Hard decision
+-----------------
+
+The decision is the label of least saturated metric sat(mX + mY) over the
+labels of valid slots, the lowest label on a tie. It is formed as follows.
+
+1. c* is the lowest c in V with M[c] equal to the least M over V.
+2. If M[c*] < 2^W - 1, iX* and iY* are the argmins of X subset sX[c*] and of
+   Y subset sY[c*].
+3. If M[c*] = 2^W - 1, iX* = iY* = 0, because every label of slot c* then
+   carries the saturated metric and the lowest of them wins.
+4. The label is {c*, iX*, iY*}.
+
+Both forms agree. The least metric of a slot is M[c]. While it is below
+2^W - 1 only the labels that take the subset minimum in both polarizations
+reach it, and among them the argmins give the lowest label. Slots tie on
+M[c], and the lowest c is the lowest label.
+
+2.8 No valid slot
+-----------------
+
+With no valid slot the label is 0 and every LLR is 0. The LLRs follow from
+sections 2.5 and 2.6, since both minima of every bit are 2^W - 1 and rounding
+a difference of 0 gives 0 at every shift. After reset every format register is
+0, so a tile is in this case until a format is applied.
+
+2.9 Value ranges
+----------------
+
+The largest point metric before saturation is (63² + 63²) >> 2 = 1,984, and
+the largest combiner sum before saturation 3,968. Which values saturate
+therefore depends on W, as listed below.
+
+======  ===========  =====================  ======================
+W       2^W - 1      Point metrics clamp    Combiner sums clamp
+======  ===========  =====================  ======================
+9       511          yes                    yes
+10      1,023        yes                    yes
+11      2,047        no                     yes
+12      4,095        no                     no
+======  ===========  =====================  ======================
+
+The difference D1 - D0 needs W + 1 bits with sign.
+
+2.10 Worked example
+-------------------
+
+Both polarizations use one alphabet of four quadrants. Subset 0 is (2,2),
+(6,2), (2,6), (6,6); subset 1 is (-2,2), (-6,2), (-2,6), (-6,6); subset 2 is
+(-2,-2), (-6,-2), (-2,-6), (-6,-6); subset 3 is (2,-2), (6,-2), (2,-6),
+(6,-6). Slots 0, 1, 2 and 5 are valid with (sX, sY) = (0,2), (1,1), (3,0) and
+(2,1). Slot 3 is invalid with (0,1). W = 10, LLR_SHIFT = 2, and the symbol is
+XI, XQ, YI, YQ = 5, 3, -9, 14. The point metrics are listed below, by subset.
+
+======  ========================  ==========================
+Subset  X metrics                 Y metrics
+======  ========================  ==========================
+0       0, 12, 20, 32             67, 135, 43, 111
+1       20, 72, 40, 92            31, 27, 7, 3
+2       32, 84, 76, 128           87, 83, 175, 171
+3       12, 24, 56, 68            123, 191, 211, 279
+======  ========================  ==========================
+
+For example X point 1 gives d = (5 - 12, 3 - 4) = (-7, -1) and
+(49 + 1) >> 2 = 12. The subset minima and argmins are X 0, 20, 32, 12 (all at
+index 0) and Y 43, 3, 83, 123 (at indexes 2, 3, 1, 0). The slot sums are
+M = 83, 23, 55, 35 for slots 0, 1, 2, 5. Slot 3 would give M = 3 but is not
+read. The trees and LLRs of the seven label bits are listed below.
+
+=====  =====  =====  ========  =====
+Bit    D0     D1     D1 - D0   LLR
+=====  =====  =====  ========  =====
+0      27     23     -4        -1
+1      47     23     -24       -6
+2      23     67     44        11
+3      23     43     20        5
+4      55     23     -32       -8
+5      23     55     32        8
+6      23     35     12        3
+=====  =====  =====  ========  =====
+
+The least M is 23 at slot 1, whose subsets have argmins iX* = 0 and iY* = 3,
+so the label is {001, 00, 11} = 19 and ``llr_out`` = 0x0323814BEBF. Every
+intermediate figure of this example is typed into the model's tests.
+
+2.11 Cases settled here
+-----------------------
+
+The plan leaves the cases below open. The RTL and the reference model both
+follow these decisions.
+
+======  ===========================================================================
+Case    Decision
+======  ===========================================================================
+F-1     An invalid slot's sX and sY are never read, and its sums reach neither a tree nor the decision.
+F-2     Two valid slots may hold the same (sX, sY). Both enter the trees and the lower c wins the decision.
+F-3     Conditional minima carry no index. Only the subset minimum has an argmin.
+F-4     Rounding uses floor division for both signs, so a half rounds toward plus infinity.
+F-5     The symbol presented with ``cfg_apply`` is the last one under the old format (section 3.3).
+F-6     ``cfg_we`` stays low in the ``cfg_apply`` cycle and the seven cycles after it (section 3.3).
+F-7     The tile registers ``rst_n`` before use, so its reset acts one cycle late (section 3.4).
+F-8     Result ports hold while the valid is low, and are undefined after reset until the first result.
+F-9     A frame restarted inside a frame is written into the half of the frame it discards (section 4.3).
+F-10    ``sym_sof`` in a cycle with ``sym_vld`` low is ignored.
+F-11    A write to ID or to the BUSY bit gets OKAY and changes nothing. A read of APPLY returns 0.
+F-12    FRAME_ERR is held in ``clk_core`` and read through a synchroniser. Its clear crosses as a toggle (section 4.5).
+F-13    The ERROR for APPLY uses BUSY at the address phase, counting an APPLY that completes in that cycle.
+F-14    The read of a frame starts one cycle after its last write (section 4.3).
+======  ===========================================================================
+
+
+3 Tile
+======
+
+3.1 Ports
+---------
+
+The tile's ports, their timing and the tile's pin order are given in the
+Rigaudon-SDM interface document, section 2. Every input lands on a flop and
+every output leaves one.
+
+3.2 Pipeline
+------------
+
+The tile takes one symbol a cycle through eight register stages, T0 to T7,
+one cycle each, so a symbol's results reach the ports 8 cycles after it. The
+stages are listed below with bit counts at W = 10 (planned).
+
+=====  ==================================================  ===========================================  ======
+Stage  Logic ahead of the register                         Registers                                    Bits
+=====  ==================================================  ===========================================  ======
+T0     none                                                four {Q, I} copies per polarization,         116
+                                                           one per subset of four point columns;
+                                                           ``sym_vld``, token, cfg port, ``rst_n``
+T1     d = y - 2a and \|d\| against the active alphabet    64 x 6-bit magnitudes                        384
+T2     \|dI\|² + \|dQ\|² as one folded array, >> 2,        32 x W metrics (bit-slice placed)            320
+       saturate
+T3     subset minima, conditional minima, argmins          8 subsets x (5 x W + 2)                      416
+T4     pair-table multiplexers, 9 saturating sums a slot   8 x 9 x W sums (bit-slice placed); each      760
+                                                           slot's valid and selected {iX, iY} (8 x 5)
+T5     two tree levels; decision candidates                partial minima, slot indices                 about 250
+T6     last tree level, D1 - D0, decision label            7 x (W + 1) differences, 7-bit label         84
+T7     rounding, saturation                                ``llr_out``, ``dec_out``                     49
+=====  ==================================================  ===========================================  ======
+
+The valid and the token travel beside the data, one flop per stage. With the
+format registers (section 3.3) the tile holds about 3,100 flops (planned).
+
+Only the subset minima cross the tile's centre line between the X and Y
+slices, 2 x (20W + 8) = 416 bits at W = 10. Nothing after T4 reads the pair
+table. T4 registers each slot's valid bit and its selected {iX, iY}, and the
+trees and the decision use those.
+
+3.3 Format registers
+--------------------
+
+Each tile holds a shadow copy of the 363 format bits (16 x 10 alphabet bits per
+polarization, 8 x 5 pair bits, 3 LLR_SHIFT bits), written from the broadcast
+port (``cfg_we``, ``cfg_addr``, ``cfg_wdata``, registered in T0). It also holds
+one active copy per use, each read by one stage's logic only. The alphabet is
+read by the logic ahead of T1, the pair table by the logic ahead of T4 and
+LLR_SHIFT by the logic ahead of T7.
+
+``cfg_apply`` is a token. It is registered in T0 with whatever symbol is
+there, valid or not, and moves one stage a cycle. Each active copy loads from
+the shadow on the edge at which the token enters the stage that reads it. The
+symbol registered with the token therefore computes each stage under the old
+copy, and the next symbol under the new one, so every symbol is demapped under
+one format. The table below gives the load edges for ``cfg_apply`` high on the
+port in cycle n.
+
+=============  =======================  ================================  ===========================
+Active copy    Read by logic ahead of   Loads on the edge ending cycle    First symbol under the copy
+=============  =======================  ================================  ===========================
+Alphabet       T1                       n + 1                             port cycle n + 1
+Pair table     T4                       n + 4                             port cycle n + 1
+LLR_SHIFT      T7                       n + 7                             port cycle n + 1
+=============  =======================  ================================  ===========================
+
+A write on the port in cycle m reaches the shadow on the edge ending cycle
+m + 1. The alphabet copy therefore takes every write up to port cycle n - 1,
+and the LLR_SHIFT copy every write up to port cycle n + 5. A write in cycles n
+to n + 5 would reach some copies and not others, so the shadow is not written
+within 8 cycles of ``cfg_apply``: ``cfg_we`` stays low in cycles n to n + 7,
+which leaves two cycles of margin. The top's broadcaster keeps this rule by
+construction (section 4.4).
+
+All format registers reset to zero, synchronously.
+
+3.4 Clock gating and reset
+--------------------------
+
+Only the valids, the tokens, the ``cfg_we`` register and the format registers
+carry a reset. Data registers have none. The rules below follow the Rigaudon-SDM
+architecture, section 3.4.
+
+1. The valids, the token and the cfg port registers are never gated and load
+   every cycle.
+2. The data registers of stage n sit behind a clock gate enabled by the valid
+   that enters stage n (``sym_vld`` for T0).
+3. Each shadow word sits behind a gate enabled by a write to its address, and
+   each active copy behind a gate enabled by its token load.
+4. Every gate whose registers carry a reset also opens while reset is
+   asserted, so a reset clears them from any start state.
+5. Every clock gate is ``sdm_clock_gate`` with ``test_enable`` on ``scan_en``.
+
+``rst_n`` lands on a flop like every other input. Each edge at which that flop
+holds reset clears the registers that carry one. The tile therefore enters and
+leaves reset one cycle after ``rst_n``. A transfer on the ports in cycle k is
+taken when ``rst_n`` was high in cycle k - 1.
+
+
+4 Top
+=====
+
+4.1 Data flow
+-------------
+
+Symbols enter on the west edge, decisions leave on the west edge and LLRs on
+the east edge. The pass-through bus crosses from north to south. The register
+stages of each path are listed below.
+
+=========================  =====================================  ==================================
+Stage                      Place                                  Content
+=========================  =====================================  ==================================
+R1                         west band                              ``sym_in``, ``sym_vld``, ``sym_sof`` on a valid cycle
+R2                         strip beside each tile                 one lane's symbol and valid; the tile's cfg port
+T0 to T7                   tile                                   section 3.2
+R11                        strip beside each tile                 one lane's decision and valid
+R12                        west band                              ``dec_out``, ``dec_vld``
+L1                         channel beside each tile               one lane's 42 LLR bits and valid
+L2                         LLR buffer slot                        56 LLRs, write address
+SRAM write, read           LLR buffer slot                        six ``fakeregfile_128x64``
+Read register              LLR buffer slot                        six slices
+Output register            east band                              ``llr_out``, ``llr_vld``, ``llr_sof``
+A                          north band                             ``tx_in``
+B                          south band                             ``tx_out``
+=========================  =====================================  ==================================
+
+Valid and start of frame are carried beside the tiles in a side pipeline of
+ten stages (R2, T0 to T7, L1), so the frame control meets each word at L1.
+Stages A and B are plain ``clk_core`` flops with no reset and no gate.
+
+4.2 Latency
+-----------
+
+The decision path has 12 register stages against the bound of 14, as listed
+below. The bound feeds carrier recovery's decision-directed loop, so the spare
+2 cycles are not used for pipelining.
+
+===========  ======  ===========
+Stage        Cycles  Total
+===========  ======  ===========
+R1           1       1
+R2           1       2
+T0 to T7     8       10
+R11          1       11
+R12          1       12
+===========  ======  ===========
+
+The LLR path has the same 10 stages to the tile's T7, then L1 and L2 (12), the
+SRAM write (13), one cycle to the first read (14), the read register (15) and
+the output register (16). ``llr_sof`` therefore rises 16 cycles after the input
+cycle of the frame's last valid symbol (planned, to be measured by the top
+testbench).
+
+4.3 LLR buffer
+--------------
+
+Six ``fakeregfile_128x64`` memories (128 words of 64 bits, one write and one
+read port) form the buffer. Both their clocks are ``clk_core``, each behind its
+own clock gate in ``sdm_llr_ram``. Word t of a frame holds the 56 LLRs of the
+frame's valid cycle t in lane order, LLR n being LLR n mod 7 of lane n/7. The
+word is split on LLR boundaries, as listed below. Unused bits are written 0.
+
+======  ==========  ======  ======================  ===========
+SRAM    LLRs        Bits    ``llr_out`` bits        Read row
+======  ==========  ======  ======================  ===========
+0       0 to 9      60      [59:0]                  r mod 64
+1       10 to 19    60      [119:60]                (r + 11) mod 64
+2       20 to 28    54      [173:120]               (r + 22) mod 64
+3       29 to 37    54      [227:174]               (r + 33) mod 64
+4       38 to 46    54      [281:228]               (r + 44) mod 64
+5       47 to 55    54      [335:282]               (r + 55) mod 64
+======  ==========  ======  ======================  ===========
+
+A frame is 64 valid cycles (512 symbols). The two halves of every memory,
+rows 0 to 63 and 64 to 127, take alternate frames, and word t goes to row t of
+the half being filled. Frames follow these rules.
+
+1. Only a valid cycle with ``sym_sof`` starts a frame.
+2. Valid cycles outside a frame are not stored and set no error.
+3. A valid cycle with ``sym_sof`` inside a frame discards the partial frame,
+   starts a new frame with that cycle and sets FRAME_ERR. The new frame is
+   written into the same half as the discarded one, which keeps the half being
+   read intact.
+4. A frame completes on its 64th valid cycle. The halves then swap.
+
+The read of a frame starts one cycle after its last write and takes 64
+consecutive cycles. At read cycle r, SRAM k reads row (r + 11k) mod 64 of the
+frame's half, and ``llr_out`` joins the six slices in LLR order. ``llr_sof``
+marks r = 0. A frame that completes as the previous read ends is read back to
+back with it.
+
+The read must start within 11 cycles of the last write. The frame after next
+writes the same half, at the earliest from 65 cycles after the last write, row
+x at cycle 65 + x. SRAM 1 reads row 0 last, at r = 53, so a read starting g
+cycles after the last write needs g + 53 < 65, that is g ≤ 11. The other
+memories leave more room. The plan allows 2 cycles, and the design uses 1.
+
+4.4 Format path
+---------------
+
+The format registers live in ``clk_fab`` behind the AHB-Lite slave. A format
+reaches the tiles in the steps below. Their timing is given in the
+Rigaudon-SDM interface document, section 6.
+
+1. A write to APPLY sets BUSY and toggles the apply request.
+2. The request crosses into ``clk_core`` through ``sdm_sync2``. Its edge loads
+   a core-side snapshot of all 363 format bits in one cycle and toggles the
+   snapshot acknowledge. The ``clk_fab`` format registers are held from the
+   APPLY write until the acknowledge returns, because format writes wait in
+   that time, so the snapshot is a qualified crossing.
+3. The acknowledge crosses into ``clk_fab`` through ``sdm_sync2`` and releases
+   the waiting format writes.
+4. The broadcaster sends the 41 words (addresses 0 to 40, one a cycle) and then
+   ``cfg_apply``, through one register beside each tile, so every tile sees the
+   same sequence on the same cycle.
+5. The broadcaster counts the cycles until the token has left the T7 stage of
+   every tile and toggles the done signal.
+6. Done crosses into ``clk_fab`` through its own ``sdm_sync2`` and clears BUSY.
+
+A write to APPLY while BUSY gets ERROR, so the core side never sees a request
+during a broadcast. The broadcaster sends nothing within 8 cycles after
+``cfg_apply``, which keeps the rule of section 3.3. The eight tiles switch
+format on the same input cycle.
+
+4.5 Clock-domain crossings
+--------------------------
+
+Every crossing between ``clk_core`` and ``clk_fab`` is listed below. Each level
+or toggle crosses through ``sdm_sync2``, two flops on the receiving clock.
+
+=========================  ========  ========  ===============================================
+Signal                     From      To        Scheme
+=========================  ========  ========  ===============================================
+``rst_n``                  pin       both      ``sdm_reset_sync`` per domain, asynchronous
+                                               assert, release on the second edge
+Apply request              fab       core      toggle, ``sdm_sync2``, edge detect
+Format bits (363)          fab       core      qualified by the request edge; held stable by
+                                               the write wait
+Snapshot acknowledge       core      fab       toggle, ``sdm_sync2``
+Apply done                 core      fab       toggle, ``sdm_sync2``
+Core out of reset          core      fab       level, ``sdm_sync2``; BUSY reads 1 while low
+FRAME_ERR                  core      fab       level, sticky in ``clk_core``, ``sdm_sync2``
+FRAME_ERR clear            fab       core      toggle, ``sdm_sync2``, edge detect
+=========================  ========  ========  ===============================================
+
+No other signal crosses. Both SRAM clocks, the pass-through stages and every
+data path are on ``clk_core``. FRAME_ERR is set in ``clk_core`` by each
+restart of a frame and cleared there by the clear edge. A set in the cycle of
+a clear wins. Every toggle starts at 0 on both sides of reset, so a domain
+that leaves reset later sees no false edge.
+
+4.6 Reset
+---------
+
+The block has one reset pin, ``rst_n``. ``sdm_reset_sync`` asserts each
+domain's reset at once and releases it on the second rising edge of that
+domain's clock. In ``clk_core`` three register stages then carry the reset to
+every branch (each lane with its tile, the west band, the south band and the
+east band) with equal depth, so all core logic leaves reset on one edge. Each
+tile registers its ``rst_n`` once more (section 3.4). The tile's registers
+thus leave reset one cycle after R1, while a symbol taken by R1 on that first
+cycle needs two cycles to reach T0, so no accepted symbol meets a tile still in
+reset.
+
+``rst_n`` must be held low for at least 40 ns with both clocks running, which
+is 16 ``clk_fab`` cycles and, rounded up, 44 ``clk_core`` cycles. The clearing
+chains are short by comparison.
+
+* ``clk_core``: three distribution stages, the tile's reset flop and one
+  clearing edge, 5 edges (4.6 ns). Clock gates of reset registers open during
+  reset.
+* ``clk_fab``: one edge after the asynchronous assert (2.5 ns).
+
+The limit keeps a factor of 8 or more over both, for clock start-up and
+distribution. The SRAM contents are not cleared. After reset no frame is open
+and no read runs, and a half is read only after a frame has written it.
+
+The pin resets both domains together, so neither domain is reset alone in
+normal use. The domains leave reset at different times, and the interface is
+specified for either one running while the other is still in reset. No port
+accepts a transfer while the logic behind it is in reset. ``sym_vld`` is
+ignored, ``hreadyout`` stays high and AHB transfers are ignored. In
+``test_mode`` the synchronisers are bypassed and the pin drives both domains'
+resets directly.
+
+
+5 Modes and scan
+================
+
+The block has two modes. ``func`` has ``scan_en`` = 0 and ``test_mode`` = 0.
+``shift`` has ``scan_en`` = 1 and ``test_mode`` = 1, with both clocks at
+10 ns. Every flop is scanned except the four flops of the two reset
+synchronisers. ASAP7 scan flops have no asynchronous reset and only a QN
+output, so the logic uses synchronous resets and a chain may invert. The clock
+gates' test enable is ``scan_en``.
+
+There are N = 40 chains, each in one clock domain, each at most 1,000 flops
+long, and none ending on a synchroniser's first stage. Chain j runs from
+``scan_in[j]`` to ``scan_out[j]``. The chains are listed below with planned
+lengths.
+
+====================  ============  =======================  ======================
+Chains                Domain        Pins                     Length (planned)
+====================  ============  =======================  ======================
+4 per tile, 32        ``clk_core``  ``scan_in[4i+3:4i]``     about 780 flops each
+7 top core chains     ``clk_core``  ``scan_in[38:32]``       about 480 flops each
+1 top fabric chain    ``clk_fab``   ``scan_in[39]``          about 400 flops
+====================  ============  =======================  ======================
+
+The tile's chains are stitched in the tile's layout and reach top pins
+directly. In the RTL the tile's ``scan_out`` and the top's own ``scan_out``
+bits are tied to 0.
+
+
+6 Floorplan
+===========
+
+6.1 Tile
+--------
+
+The tile is a 2:1 rectangle (width twice the height) with horizontal rows, its
+core sized for 58% utilization of the final placed cells. The planned size
+follows from 3,100 um² of cells for 27,000 cells.
+
+* Core area 3,100 / 0.58 = 5,345 um², so H = (5,345 / 2)^0.5 = 51.7 um and
+  W = 103.4 um.
+* In whole rows of 0.27 um and sites of 0.054 um this becomes 192 rows
+  (51.84 um) by 1,920 sites (103.68 um), 5,375 um² and 57.7%.
+* Margins of 1.08 um east and west and 0.54 um north and south keep the die at
+  2:1, about 105.8 x 52.9 um (planned).
+
+The layout sizes the core from the synthesized netlist once the scan swap and
+the growth of repair and clock tree are added, so these figures move with the
+first synthesis.
+
+Data flows from north to south. Inputs are on the north edge and outputs on
+the south edge, all on M5, with ``clk_core`` at the north centre. The X slice
+fills the west half and the Y slice the east half, mirrored. The combiner,
+trees and LLR rounding sit in a centre band where the slices meet. Power uses
+M1 rails and M2, M5 and M6 straps, with supply pins on M6. Signals use M1 to
+M6.
+
+6.2 Bit-slice placement
+-----------------------
+
+Every register of the metric and class-sum pipeline (T2, T3 and T4) has an
+assigned site in a column by polarization, point, subset or slot, and bit.
+Bits stand in successive rows. X columns are west, the joint sums M[c] in the
+centre and Y columns east. The groups are listed below for W = 10, which gives
+144 x W registers in all.
+
+==============  =========  ============================  ========
+Group           Registers  Columns                       Side
+==============  =========  ============================  ========
+T2 X metrics    160        16, one per point             west
+T2 Y metrics    160        16, one per point             east
+T3 X minima     200        20, subset x 5 minima         west
+T3 Y minima     200        20, subset x 5 minima         east
+T4 CX sums      320        32, slot x 4 sums             west
+T4 M sums       80         8, one per slot               centre
+T4 CY sums      320        32, slot x 4 sums             east
+Total           1,440
+==============  =========  ============================  ========
+
+A script places and fixes these registers after scan insertion and before
+global placement. The tools place the logic around them. After routing at
+least 95% of them (1,368 of 1,440) lie within 2 um of their sites, and the
+report counts all three stages.
+
+6.3 Top
+-------
+
+The top is a 2:1 rectangle with its wide sides north and south. Tiles stand in
+a 3 x 3 grid of tile slots, all R0. Slot (column 2, row 1), beside the east
+edge, holds the LLR buffer. Lanes fill the other slots in reading order from
+the north-west corner, as listed below (column 0 west, row 0 south).
+
+==========  ============  ============  ============
+Row         Column 0      Column 1      Column 2
+==========  ============  ============  ============
+2 (north)   lane 0        lane 1        lane 2
+1           lane 3        lane 4        LLR buffer
+0 (south)   lane 5        lane 6        lane 7
+==========  ============  ============  ============
+
+Channels between slots are 10 um wide (planned, rounded up to the tile
+placement step), against the limit of 12 um. They hold a lane's R2, R11 and L1
+in strips beside its tile. The bands are listed below.
+
+==========  ================  ===============================================================
+Band        Width (planned)   Content
+==========  ================  ===============================================================
+North       6 um              stage A, feeders of row 2
+South       10 um             stage B, ``clk_fab`` logic, synchronisers, snapshot,
+                              broadcaster, reset, clock entry, scan pins
+West        about 26 um       R1, R12, feeders of column 0
+East        about 26 um       LLR output registers
+==========  ================  ===============================================================
+
+The height is 10 + 3 x 52 + 2 x 10 + 6 = 192 um and the width twice that,
+384 um. The three tiles and two channels take 3 x 104 + 2 x 10 = 332 um, so
+the 2:1 rule leaves 52 um for the west and east bands. The plan is therefore
+about 384 x 192 um. The layout grows a band where its cells need more room and
+keeps the 2:1 outline.
+
+The six SRAMs (8.36 x 33.6 um each) stand in one row on the south side of the
+buffer slot, 50.2 um wide, with their pins on M4 facing west. The pass-through
+bus runs north to south on M7 over the tiles. Bit i enters and leaves at the
+same x, and no cell of the bus stands in a west-east channel. Its 448 wires
+take 7.5% of the 6,000 M7 tracks across the die.
+
+Top pins on the north and south edges are on M7, which runs vertically. Pins on
+the west and east edges are on M6, which runs horizontally.
+
+6.4 Power grid and IR drop
+--------------------------
+
+The tile uses M1 rails, M2 rails and M5 and M6 straps (5.4 um pitch,
+planned), with its supply pins on M6. The top lays M7 straps over the whole
+die onto the tiles' M6 pins and uses M1 rails and M5 and M6 straps elsewhere.
+For IR each SRAM is taken at 3 mW, 18 mW in the buffer slot.
+
+The static drop is limited to 3% per rail, and the drops of the two levels
+add. The limit is therefore shared. The top may drop at most 2.4% from its
+pins to the tiles' M6 pins and a tile at most 0.6% from its pins to its cells,
+15.1 mV and 3.8 mV at 0.63 V.
+
+
+7 Clocking
+==========
+
+``clk_core`` enters at the south centre. The top's tree balances the top's
+registers against the tiles' own insertion delay, taken from the tiles' timing
+views, and each tile's clock pin is at its north centre. The SRAM clock pins,
+through the two gates in each ``sdm_llr_ram``, hang on the register tree, not
+on a tree of their own. The SRAM timing view is typical only, so it carries a
+10% derate at every corner. ``clk_fab`` enters beside ``clk_core`` and stays in
+the south band. Flops and clock buffers are LVT. The planned skew bound is
+30 ps at each level.
+
+
+8 Timing targets
+================
+
+Timing is signed off at SS 0.63 V 100 C for setup and hold and at FF for hold,
+with extracted parasitics and 5% on-chip variation. The targets are listed
+below.
+
+=============================  =======================================================
+Target                         Value
+=============================  =======================================================
+Setup uncertainty              28 ps
+Hold uncertainty               8 ps
+``sym_in``, ``sym_vld``,       420 ps input delay
+``sym_sof``
+``dec_out``, ``dec_vld``       460 ps output delay
+``llr_out``, ``llr_vld``,      370 ps output delay
+``llr_sof``
+``tx_in``, ``tx_out``          500 ps input and output delay
+AHB-Lite (``h*``)              1.25 ns input and output delay on ``clk_fab``
+Shift mode                     2 ns on every port at the 10 ns shift clock
+Decision latency               at most 14 ``clk_core`` cycles, pin to pin
+Cells                          LVT by default; SLVT at most 28% of cells at each level;
+                               no RVT except for hold
+=============================  =======================================================
+
+A port budget is the external share of the period, counted from the mean clock
+arrival at the registers. With 28 ps uncertainty, flop overhead and 5% derate a
+``clk_core`` stage has about 755 ps for logic at SS (planned), which sets the
+T1 and T2 split of section 3.2. No AHB-Lite response depends on ``hwdata``,
+since 1.25 ns in and 1.25 ns out leave no time in the data phase.
+
+The tile's input and output budgets are derived in the budget derivation
+(Port budgets, section 4) from the top floorplan, with R2 and R11
+beside each tile, and stand in the tile's constraints. This document gives no
+figures for them.
+
+
+9 Verification
+==============
+
+9.1 Reference model
+-------------------
+
+The reference model (``model/sdm_model.py``) is Python 3.11 with the standard
+library only. It uses the integer arithmetic of section 2, parameterised by
+``METRIC_W`` (9 to 12, default 10), and is bit-exact on every output bit of a
+valid result. Its entry points are:
+
+* ``demap(symbol, fmt, width)``, the label, the seven LLRs, the packed
+  ``dec_out`` and ``llr_out``, and every intermediate figure;
+* the packing of the 41 broadcast words and of symbols;
+* ``TileCycleModel``, the tile at its ports cycle by cycle, with the token
+  timing of section 3.3 and the registered reset of section 3.4;
+* ``frame_read_order``, the 64 ``llr_out`` words of a frame in read order,
+  and ``collect_frames``, the frame rules of section 4.3.
+
+Its tests (``make test-model``) compare with figures derived by hand: the
+worked example of section 2.10, ties, saturation, a saturated best slot, empty
+class sets, no valid slot, LLR_SHIFT 0 and 7, extreme inputs and alphabet
+points, and W = 9 and 12. In a failure-injection run, 17 deliberately broken
+copies of the model (ties to the highest index or slot, no saturation,
+truncating rounding, invalid slots read, token loads one stage off, and
+others) each failed at least one of these tests.
+
+9.2 Vector files
+----------------
+
+``model/gen_vectors.py`` (``make vectors``) writes four vector files for the
+tile testbench, ``tests/cases/tile_vec_a.mem`` to ``_d.mem``, from fixed
+seeds. They are read with ``$readmemh``. Each file has the layout below.
+
+1. One ``//`` comment line naming the generator.
+2. 41 lines of format words, 3 hex digits each, broadcast addresses 0 to 40 in
+   order.
+3. 1,024 lines of symbol records, 19 hex digits (76 bits) each: bits [72:49]
+   ``sym_in``, [48:42] ``dec_out``, [41:0] ``llr_out``, bits [75:73] zero.
+
+Each record is one valid symbol under the file's format. Case a has a random
+4D-128 format with all 8 slots valid and LLR_SHIFT 2. Case b has 3 valid slots
+that share one class bit, so one class tree is empty, and LLR_SHIFT 0. Case c
+repeats alphabet points and pairs, so ties occur on most symbols, has four
+valid slots with class bit 1 at 0, LLR_SHIFT 7 and most symbols at the
+coordinate extremes. Case d has no valid slot. Every case mixes uniform random symbols with symbols
+near valid labels' points (at most 3 steps off), so not all metrics saturate.
+
+9.3 Testbenches
+---------------
+
+The tile testbench must check every result against the model, over the
+vector files, random formats and symbols, format changes under full-rate
+traffic (the token timing), a format applied with ``sym_vld`` low, the valids
+falling after the stream, and reset from random and all-ones start states. The
+top testbench is self-checking and written from this document and the
+interface document. It must compare every decision and every LLR of full
+frames with the model, and run the AHB-Lite sequences with their ERROR and
+wait cases, the frame rules, and each reset alone, in mid-traffic and at its
+minimum length. Its sustained workload reports the figures
+``decision_latency_cycles``, ``symbols_per_cycle`` and ``llrs_per_cycle``
+and gives the activity for power.
+
+9.4 Sign-off
+------------
+
+Sign-off runs the ``signoff`` command at both levels, tile first: the
+testbench on RTL and netlists, coverage and mutants, equivalence,
+clock-domain crossings, timing in both modes at both corners, electrical
+rules, placement and routing, antennas, the power grid and static IR drop,
+DRC and LVS. The project's own scripts cover scan shift through every chain, a
+four-state simulation with no control output unknown after reset, flat timing
+of the whole block, tile utilization and outline, channel widths, the SLVT
+share, bit-slice displacement, clock skew and insertion, and cells per level.
+The model's tests (``make test-model``) are the only run that this document
+relies on. Every other figure here is planned until a run measures it.
