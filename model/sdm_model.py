@@ -3,8 +3,23 @@
 # -----------------------------------------------------------------------------
 from dataclasses import dataclass, field
 
+import os
+import re
+
+
+def package_metric_width():
+    """METRIC_W as rtl/sdm_pkg.sv sets it, so the model follows the RTL."""
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    path = os.path.join(root, "rtl", "sdm_pkg.sv")
+    with open(path, encoding="ascii") as handle:
+        found = re.search(r"localparam\s+int\s+METRIC_W\s*=\s*(\d+)\s*;", handle.read())
+    if not found:
+        raise RuntimeError(f"METRIC_W not found in {path}")
+    return int(found.group(1))
+
+
 # Sizes, as in the RTL package
-METRIC_W = 10
+METRIC_W = package_metric_width()
 METRIC_W_MIN = 9
 METRIC_W_MAX = 12
 COORD_W = 6

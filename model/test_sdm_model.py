@@ -6,7 +6,15 @@ import unittest
 
 import gen_vectors
 import sdm_model as model
-from sdm_model import Format, demap, round_llr
+from sdm_model import Format, round_llr
+
+# Hand-worked figures are at METRIC_W = 10; the vector files follow the
+# width that the RTL package sets.
+HAND_WIDTH = 10
+
+
+def demap(symbol, fmt, width=HAND_WIDTH):
+    return model.demap(symbol, fmt, width)
 
 
 # Worked example alphabet, both polarizations. Subset s holds points 4s to
@@ -359,8 +367,8 @@ class Saturation(unittest.TestCase):
         pairs = [(0, 0, 0)] * 8
         pairs[2] = (1, 0, 0)
         fmt = Format(alpha_x, alpha_y, pairs, 0)
-        self.assertEqual(model.label_metric((-32, -32, -32, -32), fmt, 32), 1023)
-        self.assertEqual(model.label_metric((-32, -32, -32, -32), fmt, 38), 1023)
+        self.assertEqual(model.label_metric((-32, -32, -32, -32), fmt, 32, HAND_WIDTH), 1023)
+        self.assertEqual(model.label_metric((-32, -32, -32, -32), fmt, 38, HAND_WIDTH), 1023)
 
 
 # -----------------------------------------------------------------------------
@@ -504,7 +512,7 @@ class TileBench:
     """Drives TileCycleModel; outputs[k] holds the ports in cycle k."""
 
     def __init__(self):
-        self.tile = model.TileCycleModel()
+        self.tile = model.TileCycleModel(HAND_WIDTH)
         self.outputs = [None]
         self.cycle = 0
         self.reset(4)
@@ -769,7 +777,8 @@ class VectorFiles(unittest.TestCase):
         # Cases a to c: most decisions carry an unsaturated metric
         for case in ("a", "b", "c"):
             fmt, decoded = self.records(case)
-            unsaturated = sum(model.label_metric(sym_in, fmt, dec_out) < 1023
+            ceiling = (1 << model.METRIC_W) - 1
+            unsaturated = sum(model.label_metric(sym_in, fmt, dec_out) < ceiling
                               for sym_in, dec_out, _ in decoded)
             self.assertGreater(unsaturated, 512, case)
 
@@ -792,7 +801,7 @@ class VectorFiles(unittest.TestCase):
         fmt, decoded = self.records("c")
         tied = 0
         for sym_in, _, _ in decoded:
-            joint = demap(sym_in, fmt).joint
+            joint = model.demap(sym_in, fmt).joint
             tied += joint.count(min(joint)) > 1
         self.assertGreater(tied, 256)
 

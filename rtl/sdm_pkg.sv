@@ -4,7 +4,7 @@
 package sdm_pkg;
 
   // Datapath sizes
-  localparam int METRIC_W   = 10;
+  localparam int METRIC_W   = 12;
   localparam int COORD_W    = 6;
   localparam int ALPHA_W    = 5;
   localparam int LLR_W      = 6;

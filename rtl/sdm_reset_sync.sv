@@ -23,7 +23,11 @@ module sdm_reset_sync (
     end
   end
 
-  // In test the pin drives the reset, so scan can control it.
-  assign rst_n_sync = test_mode ? rst_n_async : reset_stage2;
+  // In test the pin drives the reset, so scan can control it. Written as
+  // an AND-OR rather than a mux: a hazard-free mux keeps a consensus term
+  // that leaves the raw pin live behind the synchroniser in functional mode.
+  // Both forms agree in every reachable state, since a low pin clears
+  // reset_stage2 at once.
+  assign rst_n_sync = reset_stage2 | (test_mode & rst_n_async);
 
 endmodule
