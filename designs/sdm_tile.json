@@ -1,0 +1,63 @@
+{
+  "top": "sdm_tile",
+  "files": [
+    "rtl/sdm_pkg.sv",
+    "rtl/sdm_clock_gate.sv",
+    "rtl/sdm_tile_format.sv",
+    "rtl/sdm_tile_metric_array.sv",
+    "rtl/sdm_tile_subset_min.sv",
+    "rtl/sdm_tile_combiner.sv",
+    "rtl/sdm_tile_min_trees.sv",
+    "rtl/sdm_tile_llr_round.sv",
+    "rtl/sdm_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.925926,
+      "target_ns": 0.925926
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sdm_tile_tb",
+    "files": [
+      "tb/sdm_tb_ref_pkg.sv",
+      "tb/sdm_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=vectors",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=apply_traffic",
+      "+test=cfg_idle",
+      "+test=reset",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sdm_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/sdm_tile.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
