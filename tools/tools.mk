@@ -1,0 +1,28 @@
+# -----------------------------------------------------------------------------
+# tools.mk : tool commands, options and thread counts
+# -----------------------------------------------------------------------------
+
+# Threads for every tool call, pinned so that runs repeat
+THREADS        := 4
+
+# Synthesis
+SYNTHESIS      := gatesyn
+SYNTH_SCRIPT   := tools/synth/synth.tcl
+SYNTH_RUN       = $(SYNTHESIS) $(SYNTH_SCRIPT)
+SYNTH_EFFORT   := medium
+SYNTH_VERSION  := $(shell $(SYNTHESIS) --version 2>/dev/null | head -n 1)
+
+# Reference netlist of the RTL for the equivalence proof
+EQUIV_REF       = $(SYNTHESIS) ref --threads $(THREADS)
+
+# Place and route
+ROUTER         := laypnr
+
+# Simulation
+SIMULATOR      := poppy
+
+# Equivalence
+EQUIVALENCE    := eqcheck
+EQUIV_SCRIPT   := tools/equiv/prove.sh
+EQUIV_WALL_S   := 3600
+EQUIV_VERSION  := $(shell $(EQUIVALENCE) --version 2>/dev/null | head -n 1)
