@@ -74,7 +74,7 @@ module sdm_tile_combiner
   logic [METRIC_W-1:0] class_sum_m [SLOTS];
   logic [METRIC_W-1:0] class_sum_cx [SLOTS][2][2];
   logic [METRIC_W-1:0] class_sum_cy [SLOTS][2][2];
-  logic                slot_valid [SLOTS];
+  logic [SLOTS-1:0]    slot_valid;
   logic [3:0]          slot_index [SLOTS];
 
   always_ff @(posedge clk) begin
@@ -94,7 +94,16 @@ module sdm_tile_combiner
   assign class_sum_m_out = class_sum_m;
   assign class_sum_cx_out = class_sum_cx;
   assign class_sum_cy_out = class_sum_cy;
-  assign slot_valid_out = slot_valid;
   assign slot_index_out = slot_index;
+
+  // Valid bits, copied one by one
+  // The valids are a packed vector copied by index, because a whole copy of
+  // an unpacked array of single bits pairs slot 0 with the high bit in
+  // sign-off's register matching.
+  always_comb begin
+    for (int c = 0; c < SLOTS; c++) begin
+      slot_valid_out[c] = slot_valid[c];
+    end
+  end
 
 endmodule
