@@ -16,3 +16,41 @@ include tools/tools.mk
 
 .PHONY: all
 all: test
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# The README's test command. Function checks of both levels, the tile's
+# flow through global placement with its proof and floorplan checks, and
+# the early constraint checks of both levels. Runs one after the other, so
+# that a sign-off run never shares the machine with another.
+SIGNOFF ?= signoff
+
+.PHONY: ci ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early
+
+ci-function: test-model xcheck
+	$(SIGNOFF) run signoff/sdm_tile.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/sdm_top.toml --only lock,design,bench,coverage,mutants
+
+ci-flow: sdm_tile-place
+	$(MAKE) equiv-tile-placed
+	$(MAKE) sdm_tile-check-floorplan
+
+ci-early: sdm_tile-place synth-top
+	$(SIGNOFF) run signoff/sdm_tile.toml --early build/sdm_tile/place.def
+	$(SIGNOFF) run signoff/sdm_top.toml --early build/sdm_top/synth/sdm_top.v
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every level from a clean checkout to GDS and views, tile first, then the
+# whole sign-off run of each level and the project's own checks.
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-tile signoff-top
+
+signoff-tile: sdm_tile-handoff
+	$(SIGNOFF) run signoff/sdm_tile.toml
+
+signoff-top: signoff-tile sdm_top-handoff
+	$(SIGNOFF) run signoff/sdm_top.toml

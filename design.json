@@ -46,11 +46,31 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "sdm_top_tb",
+    "files": [
+      "tb/sdm_tb_ref_pkg.sv",
+      "tb/sdm_tb_ahb_pkg.sv",
+      "tb/sdm_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=ahb +seed=2",
+      "+test=apply +seed=3",
+      "+test=frames +seed=4",
+      "+test=reset +seed=5",
+      "+test=passthrough +seed=6"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sdm_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "sdm_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -35,14 +35,15 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=vectors",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=apply_traffic",
-      "+test=cfg_idle",
-      "+test=reset",
-      "+test=workload"
+      "+test=apply_traffic +seed=3",
+      "+test=cfg_idle +seed=4",
+      "+test=reset +seed=5",
+      "+test=workload +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

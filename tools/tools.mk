@@ -21,6 +21,9 @@ ROUTER         := laypnr
 # Simulation
 SIMULATOR      := poppy
 
+# Four-state run of one bench: $(call BENCH_FOUR_STATE,FILE_LIST,TOP,SEED)
+BENCH_FOUR_STATE = $(SIMULATOR) sim --timescale 1ns/1ps -f $(1) --top $(2) --seed $(3)
+
 # Equivalence
 EQUIVALENCE    := eqcheck
 EQUIV_SCRIPT   := tools/equiv/prove.sh

@@ -1,0 +1,393 @@
+.. ---------------------------------------------------------------------------
+.. floorplan_top.rst : sdm_top floorplan, power grid and clocks as built
+.. ---------------------------------------------------------------------------
+
+======================
+sdm_top floorplan
+======================
+
+The top holds eight hardened ``sdm_tile`` instances in a 3 x 3 grid of tile
+slots, the LLR buffer with its six ``fakeregfile_128x64`` SRAMs in the ninth
+slot, and its own logic in bands along the die edges and in the channels
+between the tiles. Its layout is built by the stages in ``flow/sdm_top``
+(floorplan, power, pins, place, cts, grt, drt, finish). The figures below
+are those of run 013, the reference run of the flow from the synthesized
+netlist of 8,273 standard cells, unless another run is named. Run 014
+repeated it on the tile's later timing views; its layout is the one built,
+and its figures differ as its record shows (final setup slack +71.9 ps at
+SS, worst hold +5.8 ps at FF). Timing figures of the
+top count the tiles by their timing views and the SRAMs by their typical
+view, so they are estimates in the sense of the Rigaudon-SDM requirements.
+
+.. image:: images/sdm_top_final.png
+   :width: 100%
+
+The picture shows the routed top. M7 wires cross the tiles north to south,
+most of them the pass-through bus; the LLR slot with its six SRAMs stands
+in the middle row at the east.
+
+1 Outline
+=========
+
+1.1 Derivation
+--------------
+
+The die is a 2:1 rectangle with the wide sides north and south, and the core
+is the whole die. The floorplan stage sizes it from the tile abstract and
+from the cell area of each band, in this order.
+
+1. The tile outline is read from the tile's LEF: 106.92 x 53.46 um.
+2. Channels between tiles take the plan's 10 um, rounded up to the steps on
+   which tiles stand: 0.432 um in x (the least common multiple of the site
+   width, 0.054 um, and the M5 pitch, 0.048 um, so that the tiles' M5 pins
+   fall on the top's M5 tracks) and 0.54 um in y (two rows, so that row
+   parity is kept). A tile column's start is rounded up to its step, so the
+   channels between columns come out at 10.584 um.
+3. Each band is as tall as its cells need at the placement density of 0.30,
+   and never lower than the plan. The cell area of a band is that of its
+   units (section 5), with each flop counted at its scan size. The north band
+   holds 240.4 um², which needs 2.0 um over a 395 um width, so the plan's
+   6 um governs; the south band holds 660.5 um², which needs 5.6 um, so the
+   plan's 10 um governs. Both are rounded up to 0.54 um steps.
+4. The height is the sum of the south band, three tile rows, two channels and
+   the north band; the width is twice the height.
+5. What the width leaves beside the three tile columns and two channels is
+   split between the west and east bands in proportion to their cell areas
+   (108.4 um² and 140.6 um²), each at least 10 um.
+
+The outline that results is given in the following table
+(``reports/floorplan_sizes.tcl``).
+
+==============================  ====================
+Item                            Value
+==============================  ====================
+Die (width x height)            395.280 x 197.640 um
+Tile slot                       106.920 x 53.460 um
+Channel between tile rows       10.260 um
+Channel between tile columns    10.584 um
+North band                      6.480 um
+South band                      10.260 um
+West band                       23.328 um
+East band                       30.024 um
+==============================  ====================
+
+The 2:1 outline fixes the side bands: with tiles of 2:1 themselves, the west
+and east bands together are twice the north and south bands plus four
+channel heights, less two channel widths, whatever the tile size. They are
+therefore wide and sparsely used.
+
+1.2 Tile slots
+--------------
+
+Lanes take the slots in reading order from the north-west corner, so that
+the west edge carries the lanes' symbol and decision pins from lane 0 in the
+north to lane 7 in the south. The LLR buffer takes slot (2, 1), beside the
+east band and the LLR pins, as the plan fixes. All tiles stand in R0.
+
+The slots, with column 0 west and row 0 south, are listed below.
+
+=========  ============  ============  ============
+Row        Column 0      Column 1      Column 2
+=========  ============  ============  ============
+2 (north)  ``u_tile0``   ``u_tile1``   ``u_tile2``
+1          ``u_tile3``   ``u_tile4``   LLR buffer
+0 (south)  ``u_tile5``   ``u_tile6``   ``u_tile7``
+=========  ============  ============  ============
+
+A tile's inputs lie on its north edge and its outputs on its south edge. The
+lanes of row 2 take their inputs from the north band and return into the
+channel below; those of row 0 return into the south band. Row 2 and row 1
+lanes reach the LLR slot along the channel above and below it; the three
+lanes of row 0 climb to it through the channel between columns 1 and 2 or
+the east band.
+
+2 Bands and channels
+====================
+
+The utilization of each band and channel is cell area over the rows that it
+holds, taps included, fill excluded (``reports/*_corners.rpt``). The
+following table gives it after placement and after the final stage.
+
+===============================  ==============  ==============
+Band or channel                  Placed          Final
+===============================  ==============  ==============
+North band                       17.4%           25.7%
+South band                       21.6%           28.3%
+West band                        3.9%            5.4%
+East band                        4.0%            5.3%
+Channel between rows 0 and 1     6.0%            7.8%
+Channel between rows 1 and 2     5.5%            6.7%
+Channel between columns 0 and 1  2.6%            2.6%
+Channel between columns 1 and 2  2.3%            2.4%
+LLR slot                         12.7%           18.0%
+===============================  ==============  ==============
+
+The growth from placed to final is the clock tree, repair buffers and the
+hold cells (6,860 of them at the final stage, section 10).
+
+3 LLR slot and SRAMs
+====================
+
+The six SRAMs stand in one row on the slot's south edge, in index order from
+west to east, each R0 with a gap of 9.46 um to its west. An SRAM's 211 pins
+lie on its west edge on M4, so each faces the gap where its write and read
+registers stand. The row above the SRAMs is 18.24 um tall, over the 14 um
+below which a row beside a macro gets no taps.
+
+The SRAMs are placed on these grids.
+
+1. In y on a multiple of 2.16 um, the least common multiple of the row
+   height (0.27 um) and the M4 pitch (0.048 um), so that every pin lies on
+   an M4 track.
+2. In x on 0.024 um plus a multiple of 0.048 um, so that an M5 track passes
+   half a pin west of the SRAM's edge. The pins are 0.024 um squares that
+   stand 0.024 um from the SRAM's own M4 supply rails, which are wide metal
+   with a 0.072 um spacing. With an M5 track over the pin centre the router
+   reached most pins with a via whose M4 pad passes the pin eastwards, and
+   left 1,934 violations (run 013, first trial). With the track half a pin
+   west, the pad ends inside the pin.
+3. A placement blockage keeps cells 3.24 um off each SRAM's west edge (the
+   1.08 um row halo included), so that the pins' own wires have the first
+   tracks.
+
+Each SRAM port has its own clock gate in the RTL. The gate is swapped from
+``ICGx1`` to ``ICGx4`` of the same function and fixed on the row of the
+SRAM's clock pins, west of the blockage: the pin's 25 fF gave ``ICGx1``
+149 ps of delay and 308 ps of slew (run 012).
+
+4 Pins
+======
+
+North and south pins are on M7, the top layer, whose tracks run north to
+south. West and east pins are on M6, the highest layer in M1 to M7 whose
+tracks run east to west. Pins stand on every other track, clear of the
+supply straps of their layer by 0.36 um, and 4 um from the die corners.
+The following table gives the pins of each edge and their order.
+
+=======  =====  ==========================================================
+Edge     Pins   Order
+=======  =====  ==========================================================
+North    448    ``tx_in[0]`` to ``tx_in[447]``, west to east, spread evenly
+South    619    ``tx_out[i]`` under ``tx_in[i]``; ``clk_core`` at the centre;
+                ``clk_fab``, ``rst_n`` and the AHB-Lite inputs west of it,
+                ``scan_en``, ``test_mode``, the AHB-Lite outputs and
+                ``scan_in``/``scan_out[39:32]`` east of it, three slots
+                apart; each tile's ``scan_in``/``scan_out`` under the west
+                and east ends of its column
+West     251    by tile row, north to south; in each row the lanes west to
+                east, symbols at the channel above the row and decisions at
+                the channel below, most significant bit north;
+                ``sym_vld``, ``sym_sof`` and ``dec_vld`` at the middle
+East     338    ``llr_sof``, ``llr_vld``, then ``llr_out[0]`` to
+                ``llr_out[335]`` south to north, centred on the LLR slot
+=======  =====  ==========================================================
+
+5 Placement regions
+===================
+
+Each unit's cells are held in its region during global placement. The
+regions are found from the instance map of the top RTL. A flat netlist keeps
+a unit in the names of its registers and clock gates only, so the logic
+between them joins the unit to which most of its pins connect, pass by pass
+(six passes; nets of more than 32 pins are not counted).
+
+The regions and their units are listed below.
+
+========================  ===================================================
+Region                    Units
+========================  ===================================================
+North band, less a strip  ``u_tx_stage_a`` and the cells between stage A and
+                          the wire to stage B
+South band, less a strip  ``u_tx_stage_b``, ``u_format``, ``u_broadcast``,
+                          the reset synchronisers, far reset branch 9
+West band                 ``u_west``, far reset branch 8
+East band                 ``u_llr_out``, far reset branch 10
+LLR slot                  ``u_llr_buffer``
+Strip above tile i        ``u_lane<i>.u_feed``, far reset branch i
+Strip below tile i        ``u_lane<i>.u_return``
+========================  ===================================================
+
+The strips are 2.16 um tall, along the tile's edge. The channels between
+columns and the middle of the channels between rows belong to no region.
+
+The placer keeps all other cells out of a region, whatever its type, so the
+regions are removed once global placement has put every unit in its region
+(100% of each region's cells inside, ``reports/place_regions.rpt``); repair
+buffers, hold cells and the clock tree then stand beside the cells that they
+serve. Before this, with registers alone in the regions, the regions' logic
+and buffers were pushed into the mouths of the channels between columns, and
+a fresh global route found 503% of the routable demand there (run 011).
+
+6 Pass-through bus
+==================
+
+Bit i enters at ``tx_in[i]`` and leaves at ``tx_out[i]`` at the same x, so
+its wire from stage A to stage B runs straight down over the tiles. The tiles
+block M1 to M6, which leaves M7.
+
+1. M7 has 6,176 tracks over the die. The 73 supply straps (0.544 um wide,
+   a pair each 10.8 um, section 7) take about 11 tracks each with their
+   0.072 um spacing, some 800 in all, which leaves about 5,370. The bus
+   takes 448 of them.
+2. The wires between the stages are held unbuffered (``set_dont_touch``), so
+   that no cell can land in a channel. Their drivers, the inverters behind
+   stage A's QN, are sized by the repair and stand with stage A.
+3. The router holds the wires to M7 (``tools/pnr/top_grt.tcl``); the way
+   into a pin may leave it.
+
+``scripts/check_pass_through.tcl`` holds the routed top to this. In run 013
+every stage A register stands in the north band, every stage B register in
+the south band, no cell of the bus stands in a channel between tile rows,
+and each of the 448 wires runs at least 98.6% of its length on M7.
+
+7 Power grid
+============
+
+7.1 Grid
+--------
+
+The grid is built on ``VDD`` and ``VSS`` by the power stage. Its layers are
+listed in the following table.
+
+=======  ===============  ==========  ==========  ============================
+Layer    Shape            Width       Pitch       Where
+=======  ===============  ==========  ==========  ============================
+M1, M2   rails            0.018 um    0.54 um     along the rows
+M5       straps           0.120 um    5.4 um      bands, channels, LLR slot
+M6       straps           0.288 um    5.4 um      bands, channels, LLR slot
+M7       straps, pins     0.544 um    10.8 um     over the whole die
+M5       SRAM straps      0.120 um    2.16 um     over each SRAM
+=======  ===============  ==========  ==========  ============================
+
+The M7 straps cross each tile's ten M6 supply pins, and each crossing gets a
+via array of 4 x 7 cuts on a 0.078 um cut pitch: the 32 nm cut plus the 45
+nm V6 spacing of the kit's deck, which pdngen's default arrays (34 nm apart)
+break. Each tile thus takes 100 arrays on each supply net (2,800 cuts on
+``VDD`` and 2,720 on ``VSS`` at ``u_tile4``). The
+SRAMs' M4 supply pins are crossed by M5 straps of their own grid, which
+reaches the cell grid's M6 and M7 straps through M5-M6 vias.
+
+7.2 Static drop
+---------------
+
+The drop limit of the top's grid is 2.4% of the supply, down to the tiles'
+M6 pins; the tile takes the other 0.6% from there. The M7 pitch is set by the
+bus (section 6) first, and then checked for drop. Through the tile's 2,800
+V6 cuts a tile's 20.6 mA (14.43 mW at 0.70 V, the tile's own sign-off power)
+drops about 0.06 mV, at the kit's 8.2 ohm a cut. The drop of the whole top
+was estimated with the router's static analysis on the final layout, at the
+typical corner, with the tiles at 14.43 mW each, the SRAMs at 3 mW each and
+the top's own cells at their default activity (37.8 mW), 148 mW in all,
+fed at the top's M7 straps as sign-off feeds a block at its pins. The
+estimate (run 013) is 0.71% on ``VDD`` and 0.52% on ``VSS``. It is no sign-off figure: sign-off's
+own drop check has not been run on the top.
+
+8 Clocks
+========
+
+``clk_core`` enters at the middle of the south edge and ``clk_fab`` beside
+it; the fabric domain's registers stand in the south band. The trees are
+built balanced, without skew spent on timing, from ``BUFx4``, ``BUFx8`` and
+``BUFx12f`` with a 30 ps skew bound, and then evened out by skew alone.
+
+1. The tiles are sinks with the insertion that their timing view gives
+   (``max_clock_tree_path``, 164 to 210 ps at SS over the pin's slew), so the
+   top's registers are balanced against the tiles' registers.
+2. The SRAMs' clock pins are taken off their gates while the tree is built,
+   so that the gates, standing beside the SRAMs, are balanced as register
+   sinks; the pins are then joined again. The tree builder would otherwise
+   give the SRAMs a macro tree of their own.
+3. Port budgets count from the mean clock arrival, so the constraints are
+   read again once the tree stands.
+
+``flow/sdm_top/clocks.tcl`` measures the arrival at each sink, rising edge,
+at SS, with a tile's insertion added at the slew that reaches its pin. Run
+013 gave the following on extracted wires (``reports/finish_clock_arrivals.rpt``).
+
+==========================  =======  ========  ========  ========  ========
+Sinks                       Count    Least     Mean      Most      Spread
+==========================  =======  ========  ========  ========  ========
+``clk_core`` registers      3,460    317.9 ps  346.5 ps  372.9 ps  54.9 ps
+``clk_core`` port registers 1,491    318.8 ps  338.2 ps  371.6 ps  52.8 ps
+Tiles, insertion included   8        342.6 ps  354.3 ps  362.2 ps  19.6 ps
+SRAM clock pins             12       371.7 ps  383.2 ps  391.8 ps  20.0 ps
+``clk_fab`` registers       385      174.6 ps  182.2 ps  188.4 ps  13.8 ps
+==========================  =======  ========  ========  ========  ========
+
+The port registers of ``clk_core`` lie within 27.7 ps of the registers' mean
+arrival, and those of ``clk_fab`` within 7.6 ps. The tiles' mean lies 7.8 ps
+after the registers' mean. The SRAMs are clocked 36.7 ps after the
+registers' mean, mostly the gate's own delay; hold cells on their inputs
+make up for it.
+
+9 Scan
+======
+
+The top's 3,841 flops are swapped to scan flops in the floorplan stage,
+before the units are grouped, the reset synchronisers' four flops excepted.
+They are stitched after global placement by clock domain, with the shared
+stitch: the ``clk_core`` flops are split by x into seven strips of equal
+count on ``scan_in/scan_out[38:32]``, each chain snaking through its strip in
+12 um bands from north to south, and the ``clk_fab`` flops form one chain on
+bit 39. No chain ends on a synchroniser's first stage. The chains, traced in
+the database, are listed below (``scan_chains.txt``).
+
+==========  ==============  =======
+Clock       Scan bits       Flops
+==========  ==============  =======
+clk_core    32 to 38        494 each
+clk_fab     39              383
+==========  ==============  =======
+
+The tiles' own chains run from ``scan_in[4i+3:4i]`` to ``scan_out[4i+3:4i]``
+through tile i, with no top flop between.
+
+10 Results
+==========
+
+The reference run's figures at each stage are given below (SS with 5%
+derates and 28 ps of setup uncertainty; hold at SS and FF, 8 ps).
+
+===========  ==========  ======  =================  ========
+Stage        WNS at SS   TNS     Worst hold         Cells
+===========  ==========  ======  =================  ========
+Placed       +282.8 ps   0       before the tree    10,959
+Clock tree   +136.2 ps   0       +7.2 ps            14,878
+Global route +104.9 ps   0       +5.8 ps            21,168
+Final        +116.8 ps   0       +10.6 ps (FF)      21,344
+===========  ==========  ======  =================  ========
+
+The final figures are on wires extracted with the kit's rules and read into
+both corners. The global route put two gcell edges one track into the
+router's 15% reserve, both beside SRAM pins, and the router judged the
+placement routable (the tightest place at 108% of what it fills with ease);
+detailed routing left no violation, and the fresh check of the routed layout
+found none. SLVT cells are 3.0% of the top's cells.
+
+Of the final 21,344 cells, 3,845 are flops, 124 clock gates, 4,738 the
+netlist's own logic, 501 the clock tree, 5,276 repair buffers and 6,860 hold
+cells. The hold cells stand before other logic (2,571; most behind input
+ports, whose budget counts from the mean clock arrival with derates on both
+clock paths), before register data pins (1,959), before scan inputs (1,401),
+before SRAM inputs (748) and before output ports (181).
+
+11 Checks
+=========
+
+The checks of the floorplan and the bus are scripts of their own.
+
+1. ``scripts/check_channels.tcl`` holds a checkpoint to a 2:1 die with the
+   wide sides north and south, every channel between tile rows and columns
+   at most 12 um (at its narrowest and widest point), and every port on its
+   edge. It passed on run 013's placement. On a copy with ``u_tile1`` moved
+   4 um east and ``clk_core`` on the west edge it failed both items (run 010).
+2. ``scripts/check_pass_through.tcl`` holds a routed checkpoint to section 6.
+   It passed on run 013. It failed on the same layout with the M7 share
+   raised to 99.9%, and on the unrouted clock-tree checkpoint (run 013).
+3. The shared floorplan check (``scripts/check_floorplan.tcl``) passed 13
+   items on run 013's placement, the outline, macros, supply pins, routing
+   layers, the clock pin at the south centre and the scan chains among them,
+   and failed two on the top's pins (section 4): it holds every pin to one
+   layer and every edge to a typed order. Both wait for the check's owner.
+4. The early sign-off run on run 013's placed DEF passed its lock, placement
+   (taps), constrained, exceptions and sdc checks.

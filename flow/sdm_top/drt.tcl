@@ -1,0 +1,63 @@
+# -----------------------------------------------------------------------------
+# drt.tcl : sdm_top detailed routing
+# -----------------------------------------------------------------------------
+
+set level sdm_top
+set stage drt
+set kit_corners {ss ff}
+set clock_tree_built 1
+source flow/common/stage.tcl
+source flow/common/reports.tcl
+source flow/sdm_top/views.tcl
+source flow/sdm_top/geometry.tcl
+source flow/sdm_top/netlist.tcl
+source flow/sdm_top/reports.tcl
+
+# Global route first
+# A global route with overflow would leave the detailed router to fail
+# slowly; the stage stops instead.
+set record [string trim [read_file $report_dir/grt_overflow.txt]]
+if {![regexp {^reserve_excess (\d+) routable (\d)$} $record -> excess routable]} {
+  error "drt: unread global route record '$record'"
+}
+if {$routable != 1} {
+  error "drt: the global route overflows"
+}
+
+open_top_checkpoint grt
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [pass_through_nets] pass_nets pass_helpers
+source_hook drt
+
+detailed_route \
+  -output_drc $report_dir/drt_violations.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -verbose 1
+
+set violations [drc_count $report_dir/drt_violations.rpt]
+puts "drt: $violations violations after the route"
+
+# Timing on extracted wires
+# The estimates of the earlier stages differ most on the clock wires, so
+# setup and hold are repaired once more on extracted parasitics, routes
+# included (hook).
+unset_dont_use $hold_cells
+source_hook drt_repair
+set_dont_use $dont_use_cells
+
+# Markers left by the route are mended in place (hook), then the whole
+# layout is checked afresh.
+source_hook drt_finish
+drt::check_drc -output_file $report_dir/drt_check.rpt
+set remaining [drc_count $report_dir/drt_check.rpt]
+puts "drt: $remaining violations on the final check"
+set record [open $report_dir/drt_violations.txt w]
+puts $record "route $violations final $remaining"
+close $record
+
+check_placement
+
+# Supply pins of the cells that this stage added
+global_connect
+save_checkpoint drt

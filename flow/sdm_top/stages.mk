@@ -1,0 +1,34 @@
+# -----------------------------------------------------------------------------
+# stages.mk : sdm_top layout stages and their inputs
+# -----------------------------------------------------------------------------
+
+sdm_top_STAGES  := floorplan power pins place cts grt drt finish
+sdm_top_INPUTS  := build/sdm_top/synth/sdm_top.v constraints/sdm_top.sdc \
+                   build/sdm_tile/views/sdm_tile.lef
+sdm_top_SOURCES := flow/sdm_top/settings.tcl flow/sdm_top/views.tcl \
+                   flow/sdm_top/geometry.tcl flow/sdm_top/reports.tcl flow/sdm_top/netlist.tcl \
+                   flow/common/kit.tcl flow/common/stage.tcl flow/common/reports.tcl
+
+# Stages run strict, as CI runs them: through global placement
+sdm_top_STRICT_STAGES := floorplan power pins place
+
+# Stage scripts' own helpers
+sdm_top_floorplan_SOURCES := flow/common/scan.tcl
+sdm_top_place_SOURCES := flow/common/scan.tcl flow/sdm_top/scan.tcl flow/sdm_top/netlist.tcl \
+                         tools/pnr/end_checks.tcl
+sdm_top_cts_SOURCES   := flow/sdm_top/netlist.tcl flow/sdm_top/clocks.tcl \
+                         tools/pnr/top_cts_options.tcl tools/pnr/top_cts_balance.tcl
+sdm_top_grt_SOURCES   := flow/sdm_top/netlist.tcl tools/pnr/top_grt.tcl tools/pnr/top_grt_judge.tcl
+sdm_top_drt_SOURCES   := flow/sdm_top/netlist.tcl tools/pnr/top_drt.tcl \
+                         tools/pnr/top_drt_repair.tcl tools/pnr/top_drt_finish.tcl
+sdm_top_finish_SOURCES := flow/sdm_top/clocks.tcl flow/common/scan.tcl flow/sdm_top/scan.tcl
+
+# GDS merge: the tile's layout, and no layout for the SRAMs
+# The kit's fakeregfile has a LEF and no GDS; the merge leaves it empty.
+sdm_top_MACRO_LEFS := build/sdm_tile/views/sdm_tile.lef \
+                      $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+sdm_top_MACRO_GDS  := build/sdm_tile/final/sdm_tile.gds
+build/sdm_top/final/sdm_top.gds: export GDS_ALLOW_EMPTY := fakeregfile_128x64
+
+# Pictures at each milestone
+sdm_top_PICTURE_STAGES := floorplan place final/sdm_top
