@@ -25,6 +25,7 @@ all: test
 # the early constraint checks of both levels. Runs one after the other, so
 # that a sign-off run never shares the machine with another.
 SIGNOFF ?= signoff
+PYTHON  ?= python3
 
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early
@@ -49,8 +50,16 @@ ci-early: sdm_tile-place synth-top
 .PHONY: signoff signoff-tile signoff-top
 signoff: signoff-tile signoff-top
 
-signoff-tile: sdm_tile-handoff
+signoff-tile: sdm_tile-handoff check-cells-tile
 	$(SIGNOFF) run signoff/sdm_tile.toml
 
-signoff-top: signoff-tile sdm_top-handoff
+signoff-top: signoff-tile sdm_top-handoff check-cells-top
 	$(SIGNOFF) run signoff/sdm_top.toml
+
+# Cells per level against the plan's estimates, and the SLVT share (28% at most)
+.PHONY: check-cells-tile check-cells-top
+check-cells-tile: sdm_tile-layout
+	$(PYTHON) scripts/check_cells.py build/sdm_tile/final/sdm_tile.def 27000 28
+
+check-cells-top: sdm_top-layout
+	$(PYTHON) scripts/check_cells.py build/sdm_top/final/sdm_top.def 14000 28

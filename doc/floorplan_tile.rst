@@ -10,7 +10,7 @@ The tile is hardened once and placed eight times at the top. Its layout is
 built by the stages in ``flow/sdm_tile`` (floorplan, scan swap, bit-slice
 placement, power grid, placement, clock tree, global and detailed routing,
 finish) and its views by ``flow/sdm_tile/views.tcl``. The figures below are
-those of run 009 (``METRIC_W`` = 12, netlist of 18,961 cells) unless another
+those of run 010 (``METRIC_W`` = 12, netlist of 18,961 cells) unless another
 run is named.
 
 .. image:: images/sdm_tile_place.png
@@ -46,7 +46,7 @@ and decap. The floorplan stage sizes it from the synthesized netlist.
 Whole rows alone would step utilization by 0.6 points. With the width set by
 site pairs the planned utilization lands within 0.06 points of the target, and
 the routed result differs from the plan only by the spread of the growth
-between runs (5.3% to 6.2% of the scanned area in runs 004 to 009). The
+between runs (5.3% to 6.2% of the scanned area in runs 004 to 010). The
 derivation is listed in the following table (``reports/floorplan_outline.rpt``).
 
 ==============================  ====================
@@ -64,11 +64,11 @@ Core                            104.004 x 52.380 um
 Die                             106.920 x 53.460 um
 Side and top margins            1.458 um, 0.540 um
 Planned utilization             58.01%
-Measured utilization (routed)   58.21%
+Measured utilization (routed)   58.08%
 ==============================  ====================
 
-The core is 1.986:1. The measured final cell area is 3,148.2 um², 0.3% over
-the plan. Hold buffers take 943 cells (75.8 um²) of it.
+The core is 1.986:1. The measured final cell area is 3,141.5 um², 0.1% over
+the plan. Hold buffers take 983 cells (78.7 um²) of it.
 
 1.2 Rows, tracks and taps
 -------------------------
@@ -174,7 +174,7 @@ the registers are fixed before global placement.
 
 ``scripts/check_bitslice.tcl`` counts the registers whose origin lies within
 2 um of their site in the routed database and fails below 95% or on a missing
-register. Run 009 keeps all 1,728 registers on their sites (largest
+register. Run 010 keeps all 1,728 registers on their sites (largest
 displacement 0 um).
 
 4 Power grid
@@ -233,9 +233,10 @@ The worst drop of the first grid lay in the cells west of the first M5 pair,
 1.35 um from the core edge, where the rails are fed from one end only, in the
 dense rows of the T2 band. Centring the pairs removed that, and the narrower
 M5 pitch and wider M5 straps cut the rail and strap drop. The M6 pitch matters
-little once M5 is dense, so M6 keeps 5.4 um and more of its tracks. On run 009
-the estimate gives 43.9 mW, 0.30% (2.13 mV) for VDD and 0.29% (2.02 mV) for
-VSS, against 0.6%.
+little once M5 is dense, so M6 keeps 5.4 um and more of its tracks. On run 010
+the estimate gives 43.4 mW, 0.26% (1.84 mV) for VDD and 0.26% (1.80 mV) for
+VSS, against 0.6%. The whole sign-off run of run 006's layout passed its own
+drop check with its workload's activity.
 
 5 Clock
 =======
@@ -246,24 +247,24 @@ bound of 30 ps, and is estimated and routed on M5 and M6. Clock wires are
 estimated at M5's resistance, and every clock net, leaves included, is held
 to M5 and M6 in routing. The 52 clock gates of the RTL (``ICGx1_ASAP7_75t_L``,
 test enable ``scan_en``) stay as instantiated, and the tree balances their
-branches with the free ones. The tree of run 009 is summarized below.
+branches with the free ones. The tree of run 010 is summarized below.
 
 ==============================  ==============================
 Item                            Value
 ==============================  ==============================
 Sinks                           3,472 flops behind 52 gates
-Clock buffers                   197
-Latency, builder's estimate     190.1 to 202.2 ps (SS)
-Skew, builder's estimate        12.0 ps
-Latency, routed, SS             174.5 to 187.7 ps, mean 183.1 ps
-Latency, routed, SS, derated    160.0 to 203.5 ps
-Latency, routed, FF, derated    92.4 to 116.9 ps
-Clock wire on M5 and M6         94% of 4,518 um
+Clock buffers                   200
+Latency, builder's estimate     181.6 to 197.9 ps (SS)
+Skew, builder's estimate        16.3 ps
+Latency, routed, SS             168.9 to 188.2 ps, mean 179.1 ps
+Latency, routed, SS, derated    154.7 to 204.1 ps
+Latency, routed, FF, derated    89.4 to 117.8 ps
+Clock wire on M5 and M6         94% of 4,435 um
 ==============================  ==============================
 
 The routed SS latency is the midway between the early and late arrival at
 each register, as the port budgets count it, so every register lies within
-8.6 ps of the mean. The derated rows are ``report_clock_latency`` with the
+10.3 ps of the mean. The derated rows are ``report_clock_latency`` with the
 SDC's 5% derates, early side for the least and late side for the most, so
 their spread includes the derates. The port delays count from the mean clock
 arrival at the registers, so the SDC is read again once the tree stands.
@@ -275,9 +276,9 @@ Every flop is swapped to its scan twin after the floorplan and stitched by
 location after the first global placement into four chains. The flops are
 split by x into four strips of equal count, west to east, and each chain snakes
 through its strip from north to south in bands of four rows, from
-``scan_in[k]`` on the north edge to ``scan_out[k]`` on the south edge. Run 009
+``scan_in[k]`` on the north edge to ``scan_out[k]`` on the south edge. Run 010
 has four chains of 868 flops (limit 1,000). SDFH has only QN, so a chain
 inverts once per flop and once per inverter on a link. The chain file
 (``final/scan_chains.txt``) records each chain's parity from a trace of the
-routed netlist, and the flush bench reads it. All four chains of run 009 have
+routed netlist, and the flush bench reads it. All four chains of run 010 have
 even parity.

@@ -304,15 +304,15 @@ built balanced, without skew spent on timing, from ``BUFx4``, ``BUFx8`` and
 at SS, with a tile's insertion added at the slew that reaches its pin. Run
 013 gave the following on extracted wires (``reports/finish_clock_arrivals.rpt``).
 
-==========================  =======  ========  ========  ========  ========
-Sinks                       Count    Least     Mean      Most      Spread
-==========================  =======  ========  ========  ========  ========
-``clk_core`` registers      3,460    317.9 ps  346.5 ps  372.9 ps  54.9 ps
-``clk_core`` port registers 1,491    318.8 ps  338.2 ps  371.6 ps  52.8 ps
-Tiles, insertion included   8        342.6 ps  354.3 ps  362.2 ps  19.6 ps
-SRAM clock pins             12       371.7 ps  383.2 ps  391.8 ps  20.0 ps
-``clk_fab`` registers       385      174.6 ps  182.2 ps  188.4 ps  13.8 ps
-==========================  =======  ========  ========  ========  ========
+=============================  =======  ========  ========  ========  ========
+Sinks                          Count    Least     Mean      Most      Spread
+=============================  =======  ========  ========  ========  ========
+``clk_core`` registers         3,460    317.9 ps  346.5 ps  372.9 ps  54.9 ps
+``clk_core`` port registers    1,491    318.8 ps  338.2 ps  371.6 ps  52.8 ps
+Tiles, insertion included      8        342.6 ps  354.3 ps  362.2 ps  19.6 ps
+SRAM clock pins                12       371.7 ps  383.2 ps  391.8 ps  20.0 ps
+``clk_fab`` registers          385      174.6 ps  182.2 ps  188.4 ps  13.8 ps
+=============================  =======  ========  ========  ========  ========
 
 The port registers of ``clk_core`` lie within 27.7 ps of the registers' mean
 arrival, and those of ``clk_fab`` within 7.6 ps. The tiles' mean lies 7.8 ps
@@ -348,14 +348,14 @@ through tile i, with no top flop between.
 The reference run's figures at each stage are given below (SS with 5%
 derates and 28 ps of setup uncertainty; hold at SS and FF, 8 ps).
 
-===========  ==========  ======  =================  ========
-Stage        WNS at SS   TNS     Worst hold         Cells
-===========  ==========  ======  =================  ========
-Placed       +282.8 ps   0       before the tree    10,959
-Clock tree   +136.2 ps   0       +7.2 ps            14,878
-Global route +104.9 ps   0       +5.8 ps            21,168
-Final        +116.8 ps   0       +10.6 ps (FF)      21,344
-===========  ==========  ======  =================  ========
+=============  ==========  ======  =================  ========
+Stage          WNS at SS   TNS     Worst hold         Cells
+=============  ==========  ======  =================  ========
+Placed         +282.8 ps   0       before the tree    10,959
+Clock tree     +136.2 ps   0       +7.2 ps            14,878
+Global route   +104.9 ps   0       +5.8 ps            21,168
+Final          +116.8 ps   0       +10.6 ps (FF)      21,344
+=============  ==========  ======  =================  ========
 
 The final figures are on wires extracted with the kit's rules and read into
 both corners. The global route put two gcell edges one track into the

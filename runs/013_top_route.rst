@@ -48,14 +48,14 @@ from the floorplan to the GDS, 1.26 GB at most, in detailed routing), from
 the synthesized netlist of 23:43 UTC (8,273 standard cells) and
 the tile views of tile run 009. Its stages gave the following.
 
-===========  ==========  ======  ==========  ==========  ===========  =======
-Stage        WNS at SS   TNS     Worst hold  Overflow    Violations   Cells
-===========  ==========  ======  ==========  ==========  ===========  =======
-Placed       +282.8 ps   0       -7.1 ps     -           -            10,959
-Clock tree   +136.2 ps   0       +7.2 ps     -           -            14,878
-Global route +104.9 ps   0       +5.8 ps     0           -            21,168
-Final        +116.8 ps   0       +10.6 ps    -           0            21,344
-===========  ==========  ======  ==========  ==========  ===========  =======
+=============  ==========  ======  ==========  ==========  ===========  =======
+Stage          WNS at SS   TNS     Worst hold  Overflow    Violations   Cells
+=============  ==========  ======  ==========  ==========  ===========  =======
+Placed         +282.8 ps   0       -7.1 ps     -           -            10,959
+Clock tree     +136.2 ps   0       +7.2 ps     -           -            14,878
+Global route   +104.9 ps   0       +5.8 ps     0           -            21,168
+Final          +116.8 ps   0       +10.6 ps    -           0            21,344
+=============  ==========  ======  ==========  ==========  ===========  =======
 
 Hold at placement is before any hold repair. Overflow counts gcell edges
 with no free track: the router judged the placement routable, and two edges

@@ -83,7 +83,7 @@ proc layer_lengths {net} {
   return $lengths
 }
 
-lassign [pass_through_nets] crossing helpers
+lassign [pass_through_nets] crossing between
 judge [expr {[llength $crossing] == 448}] wires "[llength $crossing] stage A to stage B wires"
 
 # Stages in their bands
@@ -105,16 +105,16 @@ judge [expr {$misplaced == 0}] stage_b_south "$misplaced of 448 stage B register
 
 # Cells between the stages stand with stage A
 set misplaced 0
-foreach inst $helpers {
+foreach inst $between {
   if {![inside [centre $inst] [dict get $boxes north]]} {
     incr misplaced
   }
 }
-judge [expr {$misplaced == 0}] cells_between_north "$misplaced of [llength $helpers] cells between the stages off the north band"
+judge [expr {$misplaced == 0}] cells_between_north "$misplaced of [llength $between] cells between the stages off the north band"
 
 # No cell of the bus in a channel between tile rows
 set in_channel 0
-foreach inst [concat [unit_registers u_tx_stage_a] [unit_registers u_tx_stage_b] $helpers] {
+foreach inst [concat [unit_registers u_tx_stage_a] [unit_registers u_tx_stage_b] $between] {
   foreach channel {h01 h12} {
     if {[inside [centre $inst] [dict get $boxes $channel]]} {
       incr in_channel

@@ -26,7 +26,7 @@ if {$routable != 1} {
 
 open_top_checkpoint grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [pass_through_nets] pass_nets pass_helpers
+lassign [pass_through_nets] pass_nets pass_between
 source_hook drt
 
 detailed_route \

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# floorplan.tcl : sdm_top die, tile grid, SRAM row, rows and taps
+# floorplan.tcl : sdm_top die, tiles, SRAMs, rows, taps and regions
 # -----------------------------------------------------------------------------
 
 set level sdm_top
@@ -58,8 +58,7 @@ set grouped [absorb_unnamed_cells $grouped $absorb_passes $absorb_net_pins]
 
 # Cell area of each band
 # The feeders of the north row's lanes stand in the north band, and the
-# returns of the south row's lanes in the south band. Flops count at
-# their scan size, since the swap follows the floorplan.
+# returns of the south row's lanes in the south band.
 set band_area [dict create]
 foreach band {north south west east llr} {
   dict set band_area $band [scanned_area [dict get $grouped $band]]
@@ -84,7 +83,7 @@ set channel_y [snap_up $channel_width $tile_step_y]
 # Band heights
 # A band is as tall as its cells need at the band utilization over the
 # die width, but never under the plan's height. The die width follows
-# the height, so two rounds settle it.
+# the height, so a few rounds settle it.
 set north_band $north_band_least
 set south_band $south_band_least
 foreach round {1 2 3} {
@@ -159,8 +158,9 @@ dict for {name width} [channel_widths] {
 # it, where its write and read registers are placed. R0 faces the pins
 # to that gap. The pins are 0.024 um squares on M4, 0.024 um from the
 # SRAM's own wide M4 supply rails: an M5 track half a pin west of the
-# edge lets a via reach each pin without metal past it. The row sits on the slot's south edge, which leaves one
-# block of rows above it (over 14 um) where taps land.
+# edge lets a via reach each pin without metal past it. The row sits on
+# the slot's south edge, which leaves one block of rows above it (over
+# 14 um) where taps land.
 set slot_x [lindex $column_x [lindex $llr_slot 0]]
 set slot_y [lindex $row_y [lindex $llr_slot 1]]
 set sram_count [llength $srams]

@@ -190,7 +190,8 @@ proc registers_named {pattern} {
   return $found
 }
 
-# Cell area in um2 of a list of instances, flops at their scan twin's size
+# Cell area in um2 of a list of instances, plain flops at their scan
+# twin's size
 proc scanned_area {instances} {
   set area 0.0
   foreach inst $instances {

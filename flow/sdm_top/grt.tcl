@@ -21,7 +21,7 @@ set_dont_use $dont_use_cells
 # there; the pass-through wires are held to it.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-lassign [pass_through_nets] pass_nets pass_helpers
+lassign [pass_through_nets] pass_nets pass_between
 source_hook grt
 
 # Routes

@@ -27,7 +27,7 @@ proc pass_through_nets {} {
     dict set stage_a [$inst getName] 1
   }
   set crossing {}
-  set helpers {}
+  set between {}
   foreach register [unit_registers u_tx_stage_b] {
     set net [[$register findITerm D] getNet]
     lappend crossing $net
@@ -45,14 +45,14 @@ proc pass_through_nets {} {
       if {[llength $inputs] != 1} {
         error "pass-through: [$driver getName] on the way to [$register getName] is no single-input cell"
       }
-      lappend helpers $driver
+      lappend between $driver
       set driver [net_driver [[lindex $inputs 0] getNet]]
     }
     if {$driver eq "" || ![dict exists $stage_a [$driver getName]]} {
       error "pass-through: no stage A register behind [$register getName]"
     }
   }
-  return [list $crossing $helpers]
+  return [list $crossing $between]
 }
 
 # SRAM clock pins

@@ -21,12 +21,12 @@ set_dont_use $dont_use_cells
 # Stage A stands in the north band and stage B in the south band. The
 # wire between them runs over the tiles on M7, where no cell can stand,
 # so it must not be buffered: a buffer would land in a channel.
-lassign [pass_through_nets] pass_nets pass_helpers
+lassign [pass_through_nets] pass_nets pass_between
 foreach net $pass_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 set north_group [[ord::get_db_block] findGroup north]
-foreach inst $pass_helpers {
+foreach inst $pass_between {
   if {[$inst getGroup] ne "NULL"} {
     [$inst getGroup] removeInst $inst
   }

@@ -4,7 +4,8 @@
 
 sdm_top_STAGES  := floorplan power pins place cts grt drt finish
 sdm_top_INPUTS  := build/sdm_top/synth/sdm_top.v constraints/sdm_top.sdc \
-                   build/sdm_tile/views/sdm_tile.lef
+                   build/sdm_tile/views/sdm_tile.lef build/sdm_tile/views/sdm_tile_ss.lib \
+                   build/sdm_tile/views/sdm_tile_ff.lib
 sdm_top_SOURCES := flow/sdm_top/settings.tcl flow/sdm_top/views.tcl \
                    flow/sdm_top/geometry.tcl flow/sdm_top/reports.tcl flow/sdm_top/netlist.tcl \
                    flow/common/kit.tcl flow/common/stage.tcl flow/common/reports.tcl
@@ -12,7 +13,7 @@ sdm_top_SOURCES := flow/sdm_top/settings.tcl flow/sdm_top/views.tcl \
 # Stages run strict, as CI runs them: through global placement
 sdm_top_STRICT_STAGES := floorplan power pins place
 
-# Stage scripts' own helpers
+# Stage scripts' own sources
 sdm_top_floorplan_SOURCES := flow/common/scan.tcl
 sdm_top_place_SOURCES := flow/common/scan.tcl flow/sdm_top/scan.tcl flow/sdm_top/netlist.tcl \
                          tools/pnr/end_checks.tcl
@@ -30,5 +31,17 @@ sdm_top_MACRO_LEFS := build/sdm_tile/views/sdm_tile.lef \
 sdm_top_MACRO_GDS  := build/sdm_tile/final/sdm_tile.gds
 build/sdm_top/final/sdm_top.gds: export GDS_ALLOW_EMPTY := fakeregfile_128x64
 
-# Pictures at each milestone
-sdm_top_PICTURE_STAGES := floorplan place final/sdm_top
+# Pictures at each milestone, by the top's own picture script
+# Each entry is NAME:DEF:MODE; the floorplan is drawn from the pins stage,
+# which holds the grid and the pins.
+sdm_top_IMAGES := floorplan:pins:power place:place:cells final:final/sdm_top:routing
+
+.PHONY: sdm_top-images
+sdm_top-images: build/sdm_top/finish.odb
+	@mkdir -p doc/images build/sdm_top/logs
+	$(foreach image,$(sdm_top_IMAGES),QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=build/sdm_top/$(word 2,$(subst :, ,$(image))).def \
+	  PICTURE_PNG=$(CURDIR)/doc/images/sdm_top_$(word 1,$(subst :, ,$(image))).png \
+	  PICTURE_MODE=$(word 3,$(subst :, ,$(image))) \
+	  openroad -no_splash -exit flow/sdm_top/picture.tcl \
+	  > build/sdm_top/logs/picture_$(word 1,$(subst :, ,$(image))).log 2>&1 &&) true
