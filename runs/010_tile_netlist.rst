@@ -47,4 +47,4 @@ finish
 
 The worst routed path runs from a joint sum (``u_combiner.class_sum_m[2][0]``)
 to the decision index of a T5 half tree (``u_trees.decision_index[0][2]``).
-A whole sign-off of run 010 waits for the integrator.
+A whole sign-off of run 010 was not run.

@@ -7,7 +7,7 @@ Run 014: the top on the tile's new views
 =========================================
 
 The tile layout rebuilt the tile and its views at 00:14 UTC, a minute after
-run 013 had read them, for the integrator's second whole sign-off of the
+run 013 had read them, for the second whole sign-off of the
 tile. The outline and pins are unchanged (106.92 x 53.46 um); the timing
 views changed. Run 014 is ``make sdm_top-layout`` again, with the same
 netlist, constraints and flow, on those views; its layout is the one in
