@@ -47,4 +47,18 @@ finish
 
 The worst routed path runs from a joint sum (``u_combiner.class_sum_m[2][0]``)
 to the decision index of a T5 half tree (``u_trees.decision_index[0][2]``).
-A whole sign-off of run 010 was not run.
+
+The whole sign-off run of this layout (the tile's run 2, 00:15 to 00:21 UTC)
+ended in SIGNOFF PASS with 27 checks passed. Its layout figures are listed
+below (``build/signoff/sdm_tile/report.json``).
+
+===========================  ==============
+Sign-off figure              Run 010
+===========================  ==============
+Utilization                  58.08%
+Cell area                    3,141.5 um²
+Power (workload)             14.48 mW
+Static drop                  0.157% (1.10 mV)
+Setup / hold slack           +36.0 / +6.9 ps
+Clock latency, skew          177.9 ps, 18.6 ps
+===========================  ==============

@@ -120,3 +120,21 @@ from     = ["u_format.u_ahb_regs.g_alpha*", "u_format.u_ahb_regs.g_pair*", "u_fo
 to       = ["u_format.u_format_sync.snapshot_*"]
 gated_by = ["u_format.u_format_sync.u_sync_apply_request.sync_stage2*"]
 reason   = "format registers held from the APPLY write until the snapshot toggle returns; the snapshot's clock gate opens on the synchronised request"
+
+# -----------------------------------------------------------------------------
+# Constant outputs and unread inputs of the register interface
+# -----------------------------------------------------------------------------
+# Every register's unused bits read 0 (Rigaudon-SDM interface, register map),
+# and of bits 31 to 10 only the ID register has ones. These hrdata bits are
+# 0 in every register, so synthesis ties them.
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[12]", "hrdata[13]", "hrdata[15]", "hrdata[16]", "hrdata[17]", "hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[26]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
+reason = "bits that read 0 in every register of the map; only ID has ones above bit 9"
+
+# No writable field is wider than 10 bits, and NONSEQ and SEQ transfers are
+# treated alike, so htrans[0] and hwdata[31:10] are not read.
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "writable fields end at bit 9, and the slave treats NONSEQ and SEQ alike"

@@ -1,0 +1,57 @@
+.. ---------------------------------------------------------------------------
+.. README.rst : table of layout and sign-off runs
+.. ---------------------------------------------------------------------------
+
+=================
+Rigaudon-SDM runs
+=================
+
+Each layout run that decided something has a record in this folder, named
+after its number, level and stage. The table below gives the figures of
+each run at the last stage it reached. WNS is the worst setup slack at SS
+with 5% derates and 28 ps of uncertainty, on extracted wires where the run
+was routed; hold is the worst over SS and FF with 8 ps of uncertainty. The
+layout figures are the flow's own timing; sign-off figures are marked.
+Overflow counts global-route edges with no free track, DRC counts the
+router's violations in its final check.
+
+===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
+Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  DRC  Cells    Util.
+===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
+001 floorplan        tile    routed     +36.6       0     +5.81       0         0    18,547   56.03%
+002 pdn              tile    routed     +54.4       0     n/r         0         0    n/r      57.96%
+004 floorplan        tile    routed     +27.9       0     +4.74       0         0    n/r      57.73%
+006 grt              tile    routed     +26.6       0     +5.74       0         0    n/r      57.72%
+007 place            tile    routed     +19.2       0     +6.99       0         0    n/r      57.48%
+008 floorplan        tile    routed     +23.3       0     +5.36       0         0    n/r      58.37%
+009 floorplan        tile    routed     +19.8       0     +7.30       0         0    20,580   58.21%
+010 netlist          tile    routed     +20.5       0     +6.9 (s)    0         0    20,641   58.08%
+011 place            top     placed     +282.8      0     n/r         n/r       n/r  10,959   n/a
+013 route            top     routed     +116.8      0     +10.6       0         0    21,344   n/a
+014 views            top     routed     +71.9       0     +5.8        0         0    20,628   n/a
+===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
+
+Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
+12. "n/r" marks a figure that the run's record does not give; "(s)" marks a
+sign-off figure. Runs 003 and 005 decided nothing and have no record. The
+top's utilization is given per band in its records, since the tiles and the
+SRAMs fill most of its core.
+
+Sign-off runs
+=============
+
+The whole sign-off runs of each level are listed below, with the commit
+whose files they read.
+
+=====  ======  ===============  ======================================  =====================
+Run    Level   Commit           Verdict                                 Excerpt
+=====  ======  ===============  ======================================  =====================
+1      tile    99682cc (RTL)    FAIL: rtl, structure, record            none
+2      tile    a09d30e          SIGNOFF PASS, 27 checks                 ``excerpts/sdm_tile_signoff_run2.txt``
+=====  ======  ===============  ======================================  =====================
+
+Run 1 failed ``structure`` on two drivers of each ``scan_out`` net (the RTL's
+tie cell was left beside the stitched chain, fixed in tile run 007) and
+``rtl`` on 46 registers read in the wrong order from an unpacked array of
+single bits (fixed by a packed vector in the tile's combiner). ``record``
+needed its first row, which run 2 wrote with ``--record``.
