@@ -1,0 +1,97 @@
+# Rigaudon-SDM
+
+Rigaudon-SDM is the 4D soft demapper of a 400G coherent DSP, hardened on
+ASAP7 at 1.08 GHz. In every `clk_core` cycle it takes eight dual-polarization
+symbols from the equalizer and gives, for each, a 7-bit hard decision to
+carrier recovery and seven 6-bit LLRs to the FEC decoder, through a
+ping-pong LLR buffer of six SRAMs read in the decoder's interleaved order.
+It is built in two levels: `sdm_tile`, one lane, hardened once and placed
+eight times, and `sdm_top`, which holds the tiles, the feeders, the LLR
+buffer, the AHB-Lite format registers and two flop stages of a 448-bit
+pass-through bus.
+
+<img src="doc/images/sdm_top_final.png" width="480" alt="Routed sdm_top: eight tiles, the LLR slot with six SRAMs, bands and channels">
+
+## Status
+
+`sdm_tile` is signed off: whole sign-off run 2 gave SIGNOFF PASS
+(`runs/excerpts/sdm_tile_signoff_run2.txt`). `sdm_top` is **not signed off
+yet**: its whole run 1 passed 27 checks and failed `structure` and
+`electrical` (`runs/excerpts/sdm_top_signoff_run1.txt`); the fixes are in
+progress and stand in `signoff/pending`. RTL is frozen at commit `a09d30e`
+for the tile and `5704878` for the top.
+
+The table below gives each target of the requirements against what was
+measured, with the run that measured it. Timing is at SS, 0.63 V, 100 C
+for setup and at FF for hold, with 5% derates, from sign-off on extracted
+parasitics.
+
+| Target | Limit | `sdm_tile` | `sdm_top` | Run |
+|---|---|---|---|---|
+| Clock `clk_core` | 925.926 ps | setup +36.0 ps, hold +6.9 ps | setup +76.0 ps, hold +6.1 ps | sign-off tile 2, top 1 |
+| Uncertainty | 28 ps setup, 8 ps hold | in the SDC, sdc check pass | in the SDC, sdc check pass | sign-off tile 2, top 1 |
+| Port budgets | `sym_*` 420, `dec_*` 460, `llr_*` 370, `tx_*` 500, `h*` 1,250 ps | derived tile budgets met | met (slack check pass) | sign-off top 1 |
+| Decision latency | at most 14 cycles | 8 cycles in the tile | 12 cycles | top bench, workload |
+| Throughput | 8 symbols, 56 LLRs a cycle | 1 and 7 | 8.0 and 56.0 | benches, workload |
+| SLVT share | at most 28% of cells | 2.1% | 3.1% | `scripts/check_cells.py` |
+| Tile utilization, outline | 58%, 2:1, M1 to M6 | 58.08%, 106.92 x 53.46 um | | sign-off tile 2 |
+| Top outline | 2:1 wide N/S, M1 to M7, channels at most 12 um | | 395.28 x 197.64 um, channels 10.26 and 10.58 um | `scripts/check_channels.tcl`, top run 014 |
+| Static IR drop | 3% per rail (0.6% tile, 2.4% top) | 0.157% | 1.07% | sign-off tile 2, top 1 |
+| Bit-slice registers within 2 um after routing | at least 95% | 1,728 of 1,728 | | `make sdm_tile-check-bitslice`, tile run 010 |
+| Cells | estimates 27,000 and 14,000 | 20,641 placed | 20,628 placed | `scripts/check_cells.py` |
+| Whole sign-off | SIGNOFF PASS | PASS | FAIL (structure, electrical) | sign-off tile 2, top 1 |
+
+Figures come from commits `a09d30e` (tile layout and its sign-off) and
+`f7d460b` (top layout run 014 and its sign-off run 1). The SRAM has a
+typical-only timing view, so every figure of a path through it is an
+estimate, derated 10%.
+
+## Build and test
+
+The build folder `build/` is made by the flow; on a workstation it is best a
+link to a fast local disk. One command rebuilds every result from the
+committed files: `make signoff` (both levels to GDS and views, each level's
+whole sign-off run, and the project's own checks). Each stage is redone only
+when the content of its inputs changes.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the reference model's tests, the four-state reset check, the
+function checks of both levels (`signoff run ... --only
+lock,design,bench,coverage,mutants`), the tile's flow through global
+placement with the equivalence proof of that netlist and the floorplan and
+scan checks, and the early constraint checks of both levels.
+
+The project needs these installed tools: `signoff` (the sign-off command),
+the synthesis, place-and-route, simulation and equivalence tools named in
+`tools/README.rst`, Verilator, OpenROAD (`openroad`, `sta`), KLayout, Python
+3, GNU make, `jq` and the ASAP7 kit of `$FLOW_HOME/platforms/asap7`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module a file |
+| `tb/` | benches of both levels, their reference package, scan flush benches, simulation models |
+| `model/` | bit-exact Python reference model and its tests |
+| `tests/cases/` | vector files written by the model |
+| `constraints/` | SDC of each level, both modes |
+| `flow/` | layout stages of each level (one Tcl script a stage) and their make rules |
+| `tools/` | the synthesis, router, simulator and equivalence tools' own scripts and settings |
+| `scripts/` | the project's own checks and the budget derivation |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | specification, interface, design review, budgets, floorplans, integration notes, verification |
+| `runs/` | table and records of the runs, sign-off excerpts |
+
+## Open items
+
+Each open item stands in `signoff/pending` with its figure. The main ones:
+
+1. `sdm_top` whole sign-off: `electrical` (27 input ports meet logic with no
+   buffer) in run 1; a flow fix and a new run are in progress.
+2. The tile's 20,641 cells and the top's 20,628 are 76% and 147% of the
+   plan's estimates. No unit was cut or padded; the estimates are not limits.
+3. The top's mutant draw leaves survivors that no port-level test has
+   reached yet; `doc/verification.rst` lists them.
