@@ -35,7 +35,7 @@ Throughput                     8 symbols and 56 LLRs per ``clk_core`` cycle
 ``clk_core``                   925.926 ps (1.08 GHz)
 ``clk_fab``                    2,500 ps (400 MHz), asynchronous to ``clk_core``
 Decision latency               12 ``clk_core`` cycles, pin to pin (bound 14)
-``METRIC_W``                   10 (9 to 12 accepted)
+``METRIC_W``                   12, set from the first synthesis count (9 to 12 accepted)
 Tile size                      27,000 cells (planned)
 Top's own logic                14,000 cells and six ``fakeregfile_128x64`` (planned)
 Block                          about 230,000 placed cells (planned)
@@ -305,7 +305,7 @@ every output leaves one.
 
 The tile takes one symbol a cycle through eight register stages, T0 to T7,
 one cycle each, so a symbol's results reach the ports 8 cycles after it. The
-stages are listed below with bit counts at W = 10 (planned).
+stages are listed below with bit counts at W = 12, as synthesized.
 
 =====  ==================================================  ===========================================  ======
 Stage  Logic ahead of the register                         Registers                                    Bits
@@ -314,21 +314,21 @@ T0     none                                                four {Q, I} copies pe
                                                            one per subset of four point columns;
                                                            ``sym_vld``, token, cfg port, ``rst_n``
 T1     d = y - 2a and \|d\| against the active alphabet    64 x 6-bit magnitudes                        384
-T2     \|dI\|² + \|dQ\|² as one folded array, >> 2,        32 x W metrics (bit-slice placed)            320
+T2     \|dI\|² + \|dQ\|² as one folded array, >> 2,        32 x W metrics (bit-slice placed)            384
        saturate
-T3     subset minima, conditional minima, argmins          8 subsets x (5 x W + 2)                      416
-T4     pair-table multiplexers, 9 saturating sums a slot   8 x 9 x W sums (bit-slice placed); each      760
+T3     subset minima, conditional minima, argmins          8 subsets x (5 x W + 2)                      496
+T4     pair-table multiplexers, 9 saturating sums a slot   8 x 9 x W sums (bit-slice placed); each      904
                                                            slot's valid and selected {iX, iY} (8 x 5)
-T5     two tree levels; decision candidates                partial minima, slot indices                 about 250
-T6     last tree level, D1 - D0, decision label            7 x (W + 1) differences, 7-bit label         84
+T5     two tree levels; decision candidates                partial minima, slot indices                 302
+T6     last tree level, D1 - D0, decision label            7 x (W + 1) differences, 7-bit label         98
 T7     rounding, saturation                                ``llr_out``, ``dec_out``                     49
 =====  ==================================================  ===========================================  ======
 
 The valid and the token travel beside the data, one flop per stage. With the
-format registers (section 3.3) the tile holds about 3,100 flops (planned).
+format registers (section 3.3) the tile holds 3,472 flops (first synthesis at W = 12).
 
 Only the subset minima cross the tile's centre line between the X and Y
-slices, 2 x (20W + 8) = 416 bits at W = 10. Nothing after T4 reads the pair
+slices, 2 x (20W + 8) = 496 bits at W = 12. Nothing after T4 reads the pair
 table. T4 registers each slot's valid bit and its selected {iX, iY}, and the
 trees and the decision use those.
 
@@ -625,7 +625,10 @@ follows from 3,100 um² of cells for 27,000 cells.
 
 The layout sizes the core from the synthesized netlist once the scan swap and
 the growth of repair and clock tree are added, so these figures move with the
-first synthesis.
+first synthesis. At ``METRIC_W`` = 12 the built tile has 3,141.5 um² of cells
+(20,641 placed cells), a core of 104.004 x 52.380 um in 194 rows, a die of
+106.92 x 53.46 um (2:1) and 58.08% utilization (tile sign-off run 2); the
+Rigaudon-SDM tile floorplan document derives these figures.
 
 Data flows from north to south. Inputs are on the north edge and outputs on
 the south edge, all on M5, with ``clk_core`` at the north centre. The X slice
@@ -640,25 +643,25 @@ M6.
 Every register of the metric and class-sum pipeline (T2, T3 and T4) has an
 assigned site in a column by polarization, point, subset or slot, and bit.
 Bits stand in successive rows. X columns are west, the joint sums M[c] in the
-centre and Y columns east. The groups are listed below for W = 10, which gives
+centre and Y columns east. The groups are listed below for W = 12, which gives
 144 x W registers in all.
 
 ==============  =========  ============================  ========
 Group           Registers  Columns                       Side
 ==============  =========  ============================  ========
-T2 X metrics    160        16, one per point             west
-T2 Y metrics    160        16, one per point             east
-T3 X minima     200        20, subset x 5 minima         west
-T3 Y minima     200        20, subset x 5 minima         east
-T4 CX sums      320        32, slot x 4 sums             west
-T4 M sums       80         8, one per slot               centre
-T4 CY sums      320        32, slot x 4 sums             east
-Total           1,440
+T2 X metrics    192        16, one per point             west
+T2 Y metrics    192        16, one per point             east
+T3 X minima     240        20, subset x 5 minima         west
+T3 Y minima     240        20, subset x 5 minima         east
+T4 CX sums      384        32, slot x 4 sums             west
+T4 M sums       96         8, one per slot               centre
+T4 CY sums      384        32, slot x 4 sums             east
+Total           1,728
 ==============  =========  ============================  ========
 
 A script places and fixes these registers after scan insertion and before
 global placement. The tools place the logic around them. After routing at
-least 95% of them (1,368 of 1,440) lie within 2 um of their sites, and the
+least 95% of them (1,642 of 1,728) lie within 2 um of their sites, and the
 report counts all three stages.
 
 6.3 Top
@@ -778,7 +781,7 @@ figures for them.
 
 The reference model (``model/sdm_model.py``) is Python 3.11 with the standard
 library only. It uses the integer arithmetic of section 2, parameterised by
-``METRIC_W`` (9 to 12, default 10), and is bit-exact on every output bit of a
+``METRIC_W`` (9 to 12, by default the value that ``sdm_pkg`` sets), and is bit-exact on every output bit of a
 valid result. Its entry points are:
 
 * ``demap(symbol, fmt, width)``, the label, the seven LLRs, the packed
