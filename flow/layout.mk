@@ -31,7 +31,8 @@ FORCE:
 # -----------------------------------------------------------------------------
 
 define layout_stage
-build/$(1)/stamps/$(2).stamp: FORCE
+# The level's netlist is made first, so that its stamp reads the new content.
+build/$(1)/stamps/$(2).stamp: FORCE build/$(1)/synth/$(1).v
 	@scripts/stamp.sh $$@ --text "$$(PNR) $(if $(filter $(2),$($(1)_STRICT_STAGES)),$$(PNR_STRICT))" \
 	  flow/$(1)/$(2).tcl $$($(1)_SOURCES) $$($(1)_$(2)_SOURCES) $$($(1)_INPUTS)
 
