@@ -16,9 +16,10 @@ run is named.
 .. image:: images/sdm_tile_place.png
    :width: 100%
 
-The picture shows the placed tile with the bit-slice registers highlighted:
-T2 metrics in one band of 32 columns, T3 minima in one band of 40 columns and
-the T4 class sums in two tiers of 36 columns.
+The pictures of this document are drawn from the layout's DEF files by
+``make sdm_tile-pictures``. This one shows the placed tile with the bit-slice
+registers highlighted, the T2 metrics in one band of 32 columns, the T3 minima
+in one band of 40 columns and the T4 class sums in two tiers of 36 columns.
 
 1 Outline
 =========
@@ -235,8 +236,10 @@ dense rows of the T2 band. Centring the pairs removed that, and the narrower
 M5 pitch and wider M5 straps cut the rail and strap drop. The M6 pitch matters
 little once M5 is dense, so M6 keeps 5.4 um and more of its tracks. On run 010
 the estimate gives 43.4 mW, 0.26% (1.84 mV) for VDD and 0.26% (1.80 mV) for
-VSS, against 0.6%. The whole sign-off run of run 006's layout passed its own
-drop check with its workload's activity.
+VSS, against 0.6%. Sign-off's whole run of the same layout, with its
+workload's activity, read 14.48 mW and a drop of 0.157% (1.10 mV), so the
+flow's input activity of 0.5 overstates the power about three times and
+leaves the grid with margin.
 
 5 Clock
 =======
