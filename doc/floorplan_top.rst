@@ -11,11 +11,8 @@ slots, the LLR buffer with its six ``fakeregfile_128x64`` SRAMs in the ninth
 slot, and its own logic in bands along the die edges and in the channels
 between the tiles. Its layout is built by the stages in ``flow/sdm_top``
 (floorplan, power, pins, place, cts, grt, drt, finish). The figures below
-are those of run 013, the reference run of the flow from the synthesized
-netlist of 8,273 standard cells, unless another run is named. Run 014
-repeated it on the tile's later timing views; its layout is the one built,
-and its figures differ as its record shows (final setup slack +71.9 ps at
-SS, worst hold +5.8 ps at FF). Timing figures of the
+are those of run 015, the layout built, from the synthesized netlist of
+8,288 standard cells, unless another run is named. Timing figures of the
 top count the tiles by their timing views and the SRAMs by their typical
 view, so they are estimates in the sense of the Rigaudon-SDM requirements.
 
@@ -111,19 +108,19 @@ following table gives it after placement and after the final stage.
 ===============================  ==============  ==============
 Band or channel                  Placed          Final
 ===============================  ==============  ==============
-North band                       17.4%           25.7%
-South band                       21.6%           28.3%
-West band                        3.9%            5.4%
-East band                        4.0%            5.3%
-Channel between rows 0 and 1     6.0%            7.8%
-Channel between rows 1 and 2     5.5%            6.7%
-Channel between columns 0 and 1  2.6%            2.6%
+North band                       16.9%           24.2%
+South band                       22.0%           25.0%
+West band                        3.9%            5.0%
+East band                        4.0%            4.4%
+Channel between rows 0 and 1     6.0%            7.5%
+Channel between rows 1 and 2     5.6%            6.7%
+Channel between columns 0 and 1  2.5%            2.5%
 Channel between columns 1 and 2  2.3%            2.4%
-LLR slot                         12.7%           18.0%
+LLR slot                         12.7%           14.6%
 ===============================  ==============  ==============
 
 The growth from placed to final is the clock tree, repair buffers and the
-hold cells (6,860 of them at the final stage, section 10).
+hold cells (1,865 of them at the final stage, section 10).
 
 3 LLR slot and SRAMs
 ====================
@@ -153,7 +150,8 @@ The SRAMs are placed on these grids.
 Each SRAM port has its own clock gate in the RTL. The gate is swapped from
 ``ICGx1`` to ``ICGx4`` of the same function and fixed on the row of the
 SRAM's clock pins, west of the blockage: the pin's 25 fF gave ``ICGx1``
-149 ps of delay and 308 ps of slew (run 012).
+149 ps of delay and 308 ps of slew (run 012). Where the gate takes its
+clock from the tree is set after the tree is built (section 8).
 
 4 Pins
 ======
@@ -178,9 +176,29 @@ West     251    by tile row, north to south; in each row the lanes west to
                 east, symbols at the channel above the row and decisions at
                 the channel below, most significant bit north;
                 ``sym_vld``, ``sym_sof`` and ``dec_vld`` at the middle
+                (see below)
 East     338    ``llr_sof``, ``llr_vld``, then ``llr_out[0]`` to
                 ``llr_out[335]`` south to north, centred on the LLR slot
 =======  =====  ==========================================================
+
+Each run of pins takes the free slots nearest its centre, in the order of
+the script. Row 1's decisions are placed before row 0's symbols in the same
+channel, so the run of row 0's symbols stands on both sides of it:
+``sym_in[120:127]`` below ``dec_out[21:34]`` and ``sym_in[128:143]`` above,
+and ``sym_in[95]`` above the decisions of row 2 in the channel between rows
+1 and 2. The specification fixes the edges, not an order, and the floorplan
+check holds the west pins to their edge and layer in any order.
+
+Every port that switches meets a buffer or an inverter before any logic.
+The place stage queries the port nets once the chains are stitched: an
+input passes where all its loads are buffers, inverters, hold cells or
+registers, and an output where a buffer or an inverter drives it. Clock
+ports, unread inputs and tied outputs are left out. Each port that fails
+gets a ``BUFx2`` before the repair sizes and places it, and the buffers are
+then held against removal. Run 015 gave 109 of them
+(``reports/place_port_buffers.rpt``): AHB-Lite, strobe and test inputs that
+reach logic, the scan ports of the tiles, the top's scan outputs and four
+``hrdata`` bits. The pass-through and symbol ports meet their own registers.
 
 5 Placement regions
 ===================
@@ -235,10 +253,12 @@ block M1 to M6, which leaves M7.
 3. The router holds the wires to M7 (``tools/pnr/top_grt.tcl``); the way
    into a pin may leave it.
 
-``scripts/check_pass_through.tcl`` holds the routed top to this. In run 013
+``scripts/check_pass_through.tcl`` holds the routed top to this. In run 015
 every stage A register stands in the north band, every stage B register in
-the south band, no cell of the bus stands in a channel between tile rows,
-and each of the 448 wires runs at least 98.6% of its length on M7.
+the south band, the 830 cells between stage A and the wires (448 drivers
+and 382 repair buffers on stage A's outputs) stand in the north band, no
+cell of the bus stands in a channel between tile rows, and each of the 448
+wires runs at least 98.6% of its length on M7.
 
 7 Power grid
 ============
@@ -290,54 +310,69 @@ it; the fabric domain's registers stand in the south band. The trees are
 built balanced, without skew spent on timing, from ``BUFx4``, ``BUFx8`` and
 ``BUFx12f`` with a 30 ps skew bound, and then evened out by skew alone.
 
-1. The tiles are sinks with the insertion that their timing view gives
-   (``max_clock_tree_path``, 164 to 210 ps at SS over the pin's slew), so the
+1. The trunk of each tree is built of ``BUFx12f``. Left to pick, the tree
+   builder drove long trunk wires with ``BUFx4`` cells on run 015's
+   placement and reached the tiles' clock pins 130 ps later than run 014
+   (run 015).
+2. The tiles are sinks with the insertion that their timing view gives
+   (``max_clock_tree_path``, 179 to 225 ps at SS over the pin's slew), so the
    top's registers are balanced against the tiles' registers.
-2. The SRAMs' clock pins are taken off their gates while the tree is built,
+3. The SRAMs' clock pins are taken off their gates while the tree is built,
    so that the gates, standing beside the SRAMs, are balanced as register
    sinks; the pins are then joined again. The tree builder would otherwise
    give the SRAMs a macro tree of their own.
-3. Port budgets count from the mean clock arrival, so the constraints are
+4. Each SRAM gate then takes its clock one tree level higher at a time, from
+   the input of the buffer that drove it, until its SRAM pin is clocked at
+   least 50 ps before the registers' mean: the SRAM's view asks 50 ps of
+   hold at its inputs, whose registers are clocked near the mean, and its
+   inputs had over 300 ps of setup slack. A buffer left without loads is
+   removed. In run 015 each of the twelve gates went up three levels.
+5. Port budgets count from the mean clock arrival, so the constraints are
    read again once the tree stands.
 
 ``flow/sdm_top/clocks.tcl`` measures the arrival at each sink, rising edge,
-at SS, with a tile's insertion added at the slew that reaches its pin. Run
-013 gave the following on extracted wires (``reports/finish_clock_arrivals.rpt``).
+the latest at any corner, with a tile's insertion added at the slew that
+reaches its pin. Run 015 gave the following on extracted wires
+(``reports/finish_clock_arrivals.rpt``).
 
 =============================  =======  ========  ========  ========  ========
 Sinks                          Count    Least     Mean      Most      Spread
 =============================  =======  ========  ========  ========  ========
-``clk_core`` registers         3,460    317.9 ps  346.5 ps  372.9 ps  54.9 ps
-``clk_core`` port registers    1,491    318.8 ps  338.2 ps  371.6 ps  52.8 ps
-Tiles, insertion included      8        342.6 ps  354.3 ps  362.2 ps  19.6 ps
-SRAM clock pins                12       371.7 ps  383.2 ps  391.8 ps  20.0 ps
-``clk_fab`` registers          385      174.6 ps  182.2 ps  188.4 ps  13.8 ps
+``clk_core`` registers         3,460    324.0 ps  352.8 ps  377.0 ps  52.9 ps
+``clk_core`` port registers    1,497    324.0 ps  347.1 ps  371.0 ps  47.0 ps
+Tiles, insertion included      8        361.5 ps  369.3 ps  375.6 ps  14.0 ps
+SRAM clock pins                12       298.8 ps  301.3 ps  304.9 ps  6.2 ps
+``clk_fab`` registers          385      188.4 ps  199.6 ps  209.9 ps  21.5 ps
 =============================  =======  ========  ========  ========  ========
 
-The port registers of ``clk_core`` lie within 27.7 ps of the registers' mean
-arrival, and those of ``clk_fab`` within 7.6 ps. The tiles' mean lies 7.8 ps
-after the registers' mean. The SRAMs are clocked 36.7 ps after the
-registers' mean, mostly the gate's own delay; hold cells on their inputs
-make up for it.
+The port registers of ``clk_core`` lie within 28.8 ps of the registers' mean
+arrival, and those of ``clk_fab`` within 11.3 ps; sign-off's own reading is
+23.6 ps at SS against its limit of 46.3 ps. The tiles' mean lies 16.5 ps
+after the registers' mean, and the SRAMs are clocked 51.5 ps before it.
 
 9 Scan
 ======
 
 The top's 3,841 flops are swapped to scan flops in the floorplan stage,
 before the units are grouped, the reset synchronisers' four flops excepted.
-They are stitched after global placement by clock domain, with the shared
-stitch: the ``clk_core`` flops are split by x into seven strips of equal
-count on ``scan_in/scan_out[38:32]``, each chain snaking through its strip in
-12 um bands from north to south, and the ``clk_fab`` flops form one chain on
-bit 39. No chain ends on a synchroniser's first stage. The chains, traced in
-the database, are listed below (``scan_chains.txt``).
+They are stitched after global placement by clock domain: the ``clk_core``
+flops are split by x into seven strips of equal count on
+``scan_in/scan_out[38:32]``, and the ``clk_fab`` flops form one chain on bit
+39. Within a strip the chain runs clock gate by clock gate: the flops behind
+one gate in a snake through 12 um bands from north to south, and the gates
+in the snake order of their middle flop. A link between flops behind
+different gates crosses branches of the tree, whose skew asks for hold
+cells; in run 014, stitched by location alone, 871 of the 885 scan inputs
+with hold cells closed such a link. No chain ends on a synchroniser's first
+stage. The chains, traced in the database, are listed below
+(``scan_chains.txt``).
 
-==========  ==============  =======
-Clock       Scan bits       Flops
-==========  ==============  =======
-clk_core    32 to 38        494 each
-clk_fab     39              383
-==========  ==============  =======
+==========  ==============  ========  =========
+Clock       Scan bits       Flops     Inversion
+==========  ==============  ========  =========
+clk_core    32 to 38        494 each  even
+clk_fab     39              383       odd
+==========  ==============  ========  =========
 
 The tiles' own chains run from ``scan_in[4i+3:4i]`` to ``scan_out[4i+3:4i]``
 through tile i, with no top flop between.
@@ -345,49 +380,69 @@ through tile i, with no top flop between.
 10 Results
 ==========
 
-The reference run's figures at each stage are given below (SS with 5%
-derates and 28 ps of setup uncertainty; hold at SS and FF, 8 ps).
+Run 015's figures at each stage are given below (SS with 5% derates and
+28 ps of setup uncertainty; hold at SS and FF, 8 ps).
 
 =============  ==========  ======  =================  ========
 Stage          WNS at SS   TNS     Worst hold         Cells
 =============  ==========  ======  =================  ========
-Placed         +282.8 ps   0       before the tree    10,959
-Clock tree     +136.2 ps   0       +7.2 ps            14,878
-Global route   +104.9 ps   0       +5.8 ps            21,168
-Final          +116.8 ps   0       +10.6 ps (FF)      21,344
+Placed         +275.8 ps   0       before the tree    11,047
+Clock tree     +120.7 ps   0       +5.2 ps            13,086
+Global route   +113.7 ps   0       +5.1 ps            17,249
+Final          +116.6 ps   0       +5.0 ps (FF)       17,280
 =============  ==========  ======  =================  ========
 
 The final figures are on wires extracted with the kit's rules and read into
-both corners. The global route put two gcell edges one track into the
-router's 15% reserve, both beside SRAM pins, and the router judged the
-placement routable (the tightest place at 108% of what it fills with ease);
-detailed routing left no violation, and the fresh check of the routed layout
-found none. SLVT cells are 3.0% of the top's cells.
+both corners. Sign-off's timing of the same layout gives +119.9 ps of setup
+slack at SS and +4.2 ps of hold slack at FF in both modes. The global route
+put five gcell edges one track into the router's 15% reserve, and the router
+judged the placement routable (the tightest place at 108% of what it fills
+with ease); detailed routing left no violation, and the fresh check of the
+routed layout found none. SLVT cells are 4.0% of the top's cells, and the
+cell area is 2,668.9 um².
 
-Of the final 21,344 cells, 3,845 are flops, 124 clock gates, 4,738 the
-netlist's own logic, 501 the clock tree, 5,276 repair buffers and 6,860 hold
-cells. The hold cells stand before other logic (2,571; most behind input
-ports, whose budget counts from the mean clock arrival with derates on both
-clock paths), before register data pins (1,959), before scan inputs (1,401),
-before SRAM inputs (748) and before output ports (181).
+Of the final 17,280 cells, 3,845 are flops, 124 clock gates, 4,743 the
+netlist's own logic, 476 the clock tree, 109 port buffers, 6,118 repair
+buffers and 1,865 hold cells. The hold cells stand behind input ports
+(1,472), before output ports (253), scan inputs (67), other register and
+gate inputs (54) and SRAM inputs (19). Every input port register needs one
+or two of them: the port budgets count from the mean clock arrival with the
+early derate on the reference clock and the late one on the capture clock,
+which at ``tx_in[263]`` asks the data to arrive 43.7 ps after the reference
+clock at FF. Run 014 had 6,126 hold cells; run 015's record gives the causes
+and the fixes.
 
 11 Checks
 =========
 
-The checks of the floorplan and the bus are scripts of their own.
+The checks of the floorplan and the bus are scripts of their own, each with
+a make target.
 
-1. ``scripts/check_channels.tcl`` holds a checkpoint to a 2:1 die with the
-   wide sides north and south, every channel between tile rows and columns
-   at most 12 um (at its narrowest and widest point), and every port on its
-   edge. It passed on run 013's placement. On a copy with ``u_tile1`` moved
-   4 um east and ``clk_core`` on the west edge it failed both items (run 010).
-2. ``scripts/check_pass_through.tcl`` holds a routed checkpoint to section 6.
-   It passed on run 013. It failed on the same layout with the M7 share
-   raised to 99.9%, and on the unrouted clock-tree checkpoint (run 013).
-3. The shared floorplan check (``scripts/check_floorplan.tcl``) passed 13
-   items on run 013's placement, the outline, macros, supply pins, routing
-   layers, the clock pin at the south centre and the scan chains among them,
-   and failed two on the top's pins (section 4): it holds every pin to one
-   layer and every edge to a typed order. Both wait for the check's owner.
-4. The early sign-off run on run 013's placed DEF passed its lock, placement
+1. ``make sdm_top-check-channels`` (``scripts/check_channels.tcl``) holds the
+   placed top to a 2:1 die with the wide sides north and south, every
+   channel between tile rows and columns at most 12 um (at its narrowest and
+   widest point), and every port on its edge. It passed 11 of 11 items on
+   run 015. On a copy with ``u_tile1`` moved 4 um east and ``clk_core`` on
+   the west edge it failed both items (run 010).
+2. ``make sdm_top-check-pass-through`` (``scripts/check_pass_through.tcl``)
+   holds the routed top to section 6. It passed 7 of 7 on run 015. It
+   failed on run 013's layout with the M7 share raised to 99.9%, and on the
+   unrouted clock-tree checkpoint (run 013).
+3. ``make sdm_top-check-floorplan`` (the shared ``scripts/check_floorplan.tcl``
+   with ``flow/sdm_top/targets.tcl``) passed 17 items on run 015's
+   placement: outline, macros and their orientation, pins by edge and layer
+   (north and south on M7, west and east on M6; ``tx_in``, ``tx_out`` and
+   the LLR pins in order, the others in any order), pins clear of straps,
+   every port listed, the clock pin at the south centre, supply pins,
+   routing layers and the scan chains against the chain file. The
+   utilization item is not judged, since the specification sets none for
+   the top. On a copy with ``hsel`` on the west edge and two ``tx_out`` pins
+   swapped it failed ``pins_south`` and ``pins_clear`` (run 015).
+4. ``make sdm_top-check-scan`` shifts 512 bits through each of the top's
+   eight chains in the routed netlist at the shift period of 10 ns, with the
+   kit's cell models, tiles as port-only stand-ins and the SRAMs' project
+   model, and compares ``scan_out`` with each chain's length and parity from
+   ``final/scan_chains.txt``. It passed 8 of 8 on run 015, and failed chain
+   35 on a copy with one scan input tied low (run 015).
+5. The early sign-off run on run 013's placed DEF passed its lock, placement
    (taps), constrained, exceptions and sdc checks.

@@ -10,7 +10,7 @@ set level sdm_top
 set stage check_channels
 set kit_corners {ss}
 source flow/common/stage.tcl
-source flow/sdm_top/views.tcl
+source flow/sdm_top/macros.tcl
 
 read_kit
 read_macro_views

@@ -150,30 +150,57 @@ proc pin_shape {port_name} {
   return {}
 }
 
-set listed {}
+# Pin layer of an edge
+# target_pin_layers (edge to layer) may give each edge its own layer.
+proc edge_layer {edge} {
+  global target_pin_layer target_pin_layers
+  if {[info exists target_pin_layers] && [dict exists $target_pin_layers $edge]} {
+    return [dict get $target_pin_layers $edge]
+  }
+  return $target_pin_layer
+}
+
+proc on_edge {edge x0 y0 x1 y1} {
+  global die
+  switch $edge {
+    north { return [expr {$y1 == [$die yMax]}] }
+    south { return [expr {$y0 == [$die yMin]}] }
+    west  { return [expr {$x0 == [$die xMin]}] }
+    east  { return [expr {$x1 == [$die xMax]}] }
+  }
+}
+
+# Pins by edge
+# target_pins_EDGE lists ports in order along the edge; the optional
+# target_pins_EDGE_any lists ports held to the edge and layer in any order.
+set listed   {}
+set edge_of  [dict create]
 foreach edge {north south west east} {
-  set ports [expand_ports [set target_pins_$edge]]
-  set faults {}
+  set ordered [expand_ports [set target_pins_$edge]]
+  set free    {}
+  if {[info exists target_pins_${edge}_any]} {
+    set free [expand_ports [set target_pins_${edge}_any]]
+  }
+  set layer_wanted [edge_layer $edge]
+  set faults   {}
   set previous ""
-  foreach port $ports {
+  foreach port [concat $ordered $free] {
     lappend listed $port
+    dict set edge_of $port $edge
     set shape [pin_shape $port]
     if {$shape eq ""} {
       lappend faults "$port:no_pin"
       continue
     }
     lassign $shape layer x0 y0 x1 y1
-    set on_edge [switch $edge {
-      north { expr {$y1 == [$die yMax]} }
-      south { expr {$y0 == [$die yMin]} }
-      west  { expr {$x0 == [$die xMin]} }
-      east  { expr {$x1 == [$die xMax]} }
-    }]
-    if {!$on_edge} {
+    if {![on_edge $edge $x0 $y0 $x1 $y1]} {
       lappend faults "$port:off_edge"
     }
-    if {$layer ne $target_pin_layer} {
+    if {$layer ne $layer_wanted} {
       lappend faults "$port:$layer"
+    }
+    if {[lsearch -exact $ordered $port] < 0} {
+      continue
     }
     set position [expr {($edge eq "north" || $edge eq "south") ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
     if {$previous ne "" && $position <= $previous} {
@@ -181,45 +208,60 @@ foreach edge {north south west east} {
     }
     set previous $position
   }
-  if {[llength $ports] > 0} {
-    verdict pins_$edge [expr {[llength $faults] == 0}] "[llength $ports] pins; faults: [lrange $faults 0 9]"
+  if {[llength $ordered] + [llength $free] > 0} {
+    verdict pins_$edge [expr {[llength $faults] == 0}] \
+      "[llength $ordered] pins in order, [llength $free] in any order; faults: [lrange $faults 0 9]"
   }
 }
 
 # Pins clear of supply straps on their layer
-# A pin above a strap's span could not take its wire straight into the core.
-set strap_spans {}
+# A pin beside a strap's span could not take its wire straight into the core:
+# pins of the north and south edges are compared in x, those of the west and
+# east edges in y, each with the straps of its own layer.
+set straps [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $target_pin_layer} {
+      if {[$wire isVia]} {
         continue
       }
-      lappend strap_spans [list [$wire xMin] [$wire xMax]]
+      dict lappend straps [[$wire getTechLayer] getName] \
+        [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
     }
   }
 }
-set blocked {}
-set spacing [[[ord::get_db_tech] findLayer $target_pin_layer] getSpacing]
-foreach port $listed {
+set blocked  {}
+set compared 0
+dict for {port edge} $edge_of {
   set shape [pin_shape $port]
   if {$shape eq ""} {
     continue
   }
   lassign $shape layer x0 y0 x1 y1
-  foreach span $strap_spans {
-    lassign $span low high
-    if {$x1 + $spacing > $low && $x0 - $spacing < $high} {
+  if {![dict exists $straps $layer]} {
+    continue
+  }
+  set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+  set across  [expr {$edge eq "north" || $edge eq "south"}]
+  foreach strap [dict get $straps $layer] {
+    lassign $strap sx0 sy0 sx1 sy1
+    incr compared
+    if {$across} {
+      set hit [expr {$x1 + $spacing > $sx0 && $x0 - $spacing < $sx1}]
+    } else {
+      set hit [expr {$y1 + $spacing > $sy0 && $y0 - $spacing < $sy1}]
+    }
+    if {$hit} {
       lappend blocked $port
       break
     }
   }
 }
-verdict pins_clear [expr {[llength $blocked] == 0 && [llength $strap_spans] > 0}] \
-  "[llength $strap_spans] strap shapes on $target_pin_layer; pins over them: [lrange $blocked 0 9]"
+verdict pins_clear [expr {[llength $blocked] == 0 && $compared > 0}] \
+  "$compared pin and strap pairs compared; pins over straps: [lrange $blocked 0 9]"
 
 # Every signal port listed once
 set unlisted {}

@@ -11,7 +11,7 @@ set level sdm_top
 set stage check_pass_through
 set kit_corners {ss}
 source flow/common/stage.tcl
-source flow/sdm_top/views.tcl
+source flow/sdm_top/macros.tcl
 source flow/sdm_top/geometry.tcl
 source flow/sdm_top/netlist.tcl
 

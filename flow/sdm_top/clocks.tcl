@@ -208,3 +208,53 @@ proc report_clock_arrivals {ports corner path} {
   close $out
   puts [read_file $path]
 }
+
+# SRAM clock gates up the tree
+# Each SRAM port's gate is balanced as a register sink, so the SRAM pin
+# is clocked after the registers by the gate's own delay, and the SRAM's
+# view asks 50 ps of hold on top: in run 014 the SRAM inputs took 1,457
+# hold cells. Their setup had over 300 ps to spare. Each gate therefore
+# takes its clock one tree level higher, from the input of the buffer
+# that drove it, for as long as its SRAM pin is clocked later than the
+# registers' mean less the advance. A buffer left without loads is removed.
+# Arrivals are the latest at any corner, as in report_clock_arrivals.
+proc raise_sram_gates {advance} {
+  set registers {}
+  foreach {name arrival} [sink_arrivals clk_core ss] {
+    set master [[[ord::get_db_block] findInst [file dirname $name]] getMaster]
+    if {![$master isBlock]} {
+      lappend registers $arrival
+    }
+  }
+  set target [expr {[list_mean $registers] - $advance}]
+  foreach iterm [sram_clock_iterms] {
+    set gate [net_driver [$iterm getNet]]
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set levels 0
+    while {[get_property $pin arrival_max_rise] > $target} {
+      set clock_iterm [$gate findITerm CLK]
+      set buffer [net_driver [$clock_iterm getNet]]
+      if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+        break
+      }
+      $clock_iterm disconnect
+      $clock_iterm connect [[$buffer findITerm A] getNet]
+      remove_unloaded_buffer $buffer
+      estimate_parasitics -placement
+      incr levels
+    }
+    puts [format "clocks: %s up %d levels, pin at %.1f ps against %.1f ps" \
+      [$gate getName] $levels [get_property $pin arrival_max_rise] $target]
+  }
+}
+
+proc remove_unloaded_buffer {buffer} {
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}

@@ -7,7 +7,7 @@ set stage cts
 set kit_corners {ss ff}
 source flow/common/stage.tcl
 source flow/common/reports.tcl
-source flow/sdm_top/views.tcl
+source flow/sdm_top/macros.tcl
 source flow/sdm_top/geometry.tcl
 source flow/sdm_top/netlist.tcl
 source flow/sdm_top/clocks.tcl
@@ -28,9 +28,13 @@ foreach iterm [sram_clock_iterms] {
 }
 
 # Trees
-# The router's own options for the tree and its evening-out come from
-# its hooks.
-set cts_args [list -buf_list $clock_buffer_list -root_buf $clock_root_buffer]
+# The trunk takes the strongest buffer. With the tree builder's own
+# pick, BUFx4 cells drove the trunk's long wires in a trial of run 015,
+# the tiles' clock pins were reached 130 ps later than in run 014, and
+# every register waited for them. The router's own options for the tree
+# and its evening-out come from its hooks.
+set cts_args [list -buf_list $clock_buffer_list -root_buf $clock_root_buffer \
+  -tree_buf $clock_trunk_buffer]
 source_hook cts_options
 clock_tree_synthesis {*}$cts_args
 source_hook cts_balance
@@ -43,6 +47,9 @@ foreach {iterm net} $sram_clocks {
 set clock_tree_built 1
 read_top_constraints
 estimate_parasitics -placement
+
+# SRAMs clocked ahead of the registers by their hold time
+raise_sram_gates $sram_clock_advance
 
 # Repair after the tree
 repair_timing -setup

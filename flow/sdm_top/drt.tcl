@@ -8,7 +8,7 @@ set kit_corners {ss ff}
 set clock_tree_built 1
 source flow/common/stage.tcl
 source flow/common/reports.tcl
-source flow/sdm_top/views.tcl
+source flow/sdm_top/macros.tcl
 source flow/sdm_top/geometry.tcl
 source flow/sdm_top/netlist.tcl
 source flow/sdm_top/reports.tcl

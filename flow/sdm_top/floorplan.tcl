@@ -6,7 +6,7 @@ set level sdm_top
 set stage floorplan
 set kit_corners {ss}
 source flow/common/stage.tcl
-source flow/sdm_top/views.tcl
+source flow/sdm_top/macros.tcl
 source flow/sdm_top/geometry.tcl
 source flow/sdm_top/netlist.tcl
 source flow/common/scan.tcl

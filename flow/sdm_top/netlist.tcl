@@ -55,6 +55,89 @@ proc pass_through_nets {} {
   return [list $crossing $between]
 }
 
+# Ports that meet logic
+# An input port passes where every load of its net is a buffer, an
+# inverter, a hold cell or a register, clock gates counting as logic. A
+# register at a port is the port's own stage, where hold repair puts its
+# delay cells (stage A of the pass-through, R1 of the symbols). An output
+# port passes where a buffer or an inverter drives it. Clock ports,
+# unread inputs and tied outputs do not switch and are left out.
+proc unbuffered_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getName] in $clock_ports} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![port_load_passes $iterm]} {
+          lappend found $bterm
+          break
+        }
+      }
+    } else {
+      set driver [net_driver $net]
+      if {$driver ne "" && ![is_repeater $driver] && ![string match TIE* [[$driver getMaster] getName]]} {
+        lappend found $bterm
+      }
+    }
+  }
+  return $found
+}
+
+proc is_repeater {inst} {
+  global port_repeaters
+  set name [[$inst getMaster] getName]
+  foreach pattern $port_repeaters {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_load_passes {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    return 1
+  }
+  return [is_repeater $inst]
+}
+
+# Buffer at each port that meets logic
+# An input's buffer follows the port and drives the whole net; an output's
+# stands in front of the port alone, so that logic on the same net keeps
+# its driver. Returns {port buffer} pairs.
+proc insert_port_buffers {cell} {
+  set added {}
+  foreach bterm [unbuffered_ports] {
+    set port [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $port] \
+        -buffer_name port_buffer -net_name port_net]
+    } else {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $port \
+        -buffer_name port_buffer -net_name port_net]
+    }
+    lappend added [$bterm getName] [get_full_name $buffer]
+  }
+  return $added
+}
+
 # SRAM clock pins
 proc sram_clock_iterms {} {
   set found {}

@@ -8,7 +8,7 @@ set kit_corners {ss}
 source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
-source flow/sdm_top/views.tcl
+source flow/sdm_top/macros.tcl
 source flow/sdm_top/geometry.tcl
 source flow/sdm_top/netlist.tcl
 source flow/sdm_top/scan.tcl
@@ -65,11 +65,29 @@ remove_regions
 set chain_lengths [stitch_top_chains $scan_plan $scan_chain_limit $scan_band_height \
   $scan_exclude $scan_last_exclude]
 puts "place: chains $chain_lengths"
+
+# Port buffers
+# Every port that switches meets a buffer or an inverter before any
+# logic. The buffers go in after the chains, which drive the scan
+# outputs, and before the repair, which sizes and places them.
+set port_buffers [insert_port_buffers $port_buffer_cell]
+set record [open $report_dir/place_port_buffers.rpt w]
+foreach {port buffer} $port_buffers {
+  puts $record [format "%-16s %s" $port $buffer]
+}
+close $record
+puts "place: [expr {[llength $port_buffers] / 2}] port buffers"
 detailed_placement
 
 # Repair
+# Setup repair removes buffers that no slack asks for, a port buffer
+# among them, so the buffers are held once the first repair has sized
+# them.
 estimate_parasitics -placement
 repair_design
+foreach {port buffer} $port_buffers {
+  set_dont_touch [get_cells $buffer]
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -88,14 +88,18 @@ set sram_clock_gate       ICGx4_ASAP7_75t_L
 set dont_use_cells        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* SDFL* DHL* DLL* ICG*}
 set place_density         0.30
 set place_seed            1
+set port_buffer_cell      BUFx2_ASAP7_75t_L
+set port_repeaters        {BUF* INV* HB*}  ;# masters that count as a port's buffer
 
 # Clock tree
 set clock_buffer_list     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer     BUFx12f_ASAP7_75t_L
+set clock_trunk_buffer    BUFx12f_ASAP7_75t_L
 set clock_max_skew        30       ;# ps
 set hold_margin           5        ;# ps
 set hold_buffer_percent   50       ;# cap on hold cells, share of all cells
 set hold_cells            {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set sram_clock_advance    50       ;# ps before the register mean, the SRAM view's hold time
 
 # Routing
 # Signals on M2 to M7; M1 holds the cells' pins. Clocks from M4 up, since

@@ -36,12 +36,21 @@ set target_pin_layer        M7
 set target_supply_pin_layer M7
 set target_centre_pins      {clk_core south 2.0}
 
-# Pin order, west to east on the north and south edges and south to north
-# on the west and east edges, as pins.tcl places them
+# Pins by edge, as the plan puts them: the pass-through bus and the LLRs
+# in order, west to east on the north and south edges and south to north
+# on the east edge; the others held to their edge in any order.
 set target_pins_north {tx_in[0:447]}
-set target_pins_south {}
+set target_pins_south {tx_out[0:447]}
 set target_pins_west  {}
 set target_pins_east  {llr_sof llr_vld llr_out[0:335]}
+set target_pins_south_any {
+  clk_core clk_fab rst_n scan_en test_mode scan_in[0:39] scan_out[0:39]
+  hsel haddr[0:11] htrans[0:1] hwrite hsize[0:2] hready hwdata[0:31]
+  hreadyout hresp hrdata[0:31]
+}
+set target_pins_west_any {
+  sym_in[0:191] sym_vld sym_sof dec_out[0:55] dec_vld
+}
 
 # Routing layers
 set target_top_layer        M7
