@@ -16,16 +16,16 @@ sdm_tile,wire_length_um,104985
 sdm_top,bench_decision_latency_cycles,12
 sdm_top,bench_llrs_per_cycle,56
 sdm_top,bench_symbols_per_cycle,8
-sdm_top,cell_area_um2,2959
+sdm_top,cell_area_um2,2668.9
 sdm_top,core_area_um2,78123.1
 sdm_top,die_area_um2,78123.1
 sdm_top,excepted_endpoints,2332
 sdm_top,exceptions,10
-sdm_top,hold_slack_ns,0.006071
+sdm_top,hold_slack_ns,0.004182
 sdm_top,max_delays_ns,2.92593
 sdm_top,period_ns,0.925926
-sdm_top,power_mw,184.286
-sdm_top,setup_slack_ns,0.075958
-sdm_top,synth_cells,8273
+sdm_top,power_mw,183.414
+sdm_top,setup_slack_ns,0.119896
+sdm_top,synth_cells,8274
 sdm_top,timed_endpoints,19066
-sdm_top,wire_length_um,336455
+sdm_top,wire_length_um,339509
