@@ -102,7 +102,7 @@ Rigaudon-SDM specification (spec) and the Rigaudon-SDM interface document
        array, then shifts and saturates (spec 3.2).
      - Placed slow-corner timing of the tile within 5% of the period, and the
        SLVT share at most 28%.
-     - Open
+     - Closed. Tile placed at +52.4 ps (layout run 010); tile sign-off run 2 setup +36.0 ps at SS; SLVT 2.1% of cells (``scripts/check_cells.py``).
    * - DR-8 IR limit given whole to the top
      - The top's drop ends at the tiles' M6 pins and the tile's own drop adds
        to it. 2.8% in the top and 0.5% in a tile make 3.3% at a cell.
@@ -110,7 +110,7 @@ Rigaudon-SDM specification (spec) and the Rigaudon-SDM interface document
      - The 3% per rail is shared, at most 2.4% in the top and 0.6% in a tile,
        in their limits (spec 6.4).
      - Sign-off static IR drop at both levels.
-     - Open
+     - Closed. Sign-off ir: tile 0.157% (run 2), top 1.07% (run 2), each fed at its own pins.
    * - R-1 Valid cycles outside a frame undefined
      - The first accepted symbol is valid cycle 20 of the equalizer's frame.
        Read as "a frame is 64 valid cycles", the buffer counts a frame from
@@ -133,4 +133,4 @@ Rigaudon-SDM specification (spec) and the Rigaudon-SDM interface document
        bit, and the report counts them (spec 6.2).
      - Bit-slice report after routing, at least 1,368 of 1,440 registers
        within 2 um of their sites.
-     - Open
+     - Closed. At ``METRIC_W`` = 12, 1,728 of 1,728 registers (480 of them T3) within 2 um after routing (``make sdm_tile-check-bitslice``, tile run 010).

@@ -29,6 +29,8 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 011 place            top     placed     +282.8      0     n/r         n/r       n/r  10,959   n/a
 013 route            top     routed     +116.8      0     +10.6       0         0    21,344   n/a
 014 views            top     routed     +71.9       0     +5.8        0         0    20,628   n/a
+015 closure          top     routed     +116.6      0     +5.0        0         0    17,280   n/a
+016 flat timing      both    timed      +29.5       0     +4.7        n/a       n/a  n/a      n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -48,6 +50,8 @@ Run    Level   Commit           Verdict                                 Excerpt
 =====  ======  ===============  ======================================  =====================
 1      tile    99682cc (RTL)    FAIL: rtl, structure, record            none
 2      tile    a09d30e          SIGNOFF PASS, 27 checks                 ``excerpts/sdm_tile_signoff_run2.txt``
+1      top     f7d460b          FAIL: structure, electrical             ``excerpts/sdm_top_signoff_run1.txt``
+2      top     20a303e          SIGNOFF PASS, 29 checks                 ``excerpts/sdm_top_signoff_run2.txt``
 =====  ======  ===============  ======================================  =====================
 
 Run 1 failed ``structure`` on two drivers of each ``scan_out`` net (the RTL's
@@ -55,3 +59,11 @@ tie cell was left beside the stitched chain, fixed in tile run 007) and
 ``rtl`` on 46 registers read in the wrong order from an unpacked array of
 single bits (fixed by a packed vector in the tile's combiner). ``record``
 needed its first row, which run 2 wrote with ``--record``.
+
+Top run 1 failed ``structure`` on register-map bits that read 0 in every
+register and on unread ``hwdata`` and ``htrans`` bits, now listed under
+``[[allow]]`` with the map's reason, and ``electrical`` on 27 input ports
+that met logic with no buffer, fixed in layout run 015. Top run 2 read run
+015 and passed. Run 016 is the project's own flat timing of the whole block
+(flat SS setup and FF hold in the functional mode); the timing document has
+its full tables.

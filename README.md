@@ -14,37 +14,41 @@ pass-through bus.
 
 ## Status
 
-`sdm_tile` is signed off: whole sign-off run 2 gave SIGNOFF PASS
-(`runs/excerpts/sdm_tile_signoff_run2.txt`). `sdm_top` is **not signed off
-yet**: its whole run 1 passed 27 checks and failed `structure` and
-`electrical` (`runs/excerpts/sdm_top_signoff_run1.txt`); the fixes are in
-progress and stand in `signoff/pending`. RTL is frozen at commit `a09d30e`
-for the tile and `5704878` for the top.
+Both levels are signed off. The whole sign-off run of `sdm_tile` (run 2,
+commit `a09d30e`) and of `sdm_top` (run 2, layout run 015 at commit
+`20a303e`) each end in SIGNOFF PASS (`runs/excerpts/`). The project's own
+checks pass: cells and SLVT share, floorplan and scan targets, channels,
+pass-through, bit-slice placement, scan flush at both levels, four-state
+reset check, and flat timing of the whole block. RTL is frozen at commit
+`a09d30e`: the tile's final cell area is 3,141.5 um², which at 58%
+utilization gives a core of 104.004 x 52.380 um and a die of
+106.92 x 53.46 um.
 
 The table below gives each target of the requirements against what was
 measured, with the run that measured it. Timing is at SS, 0.63 V, 100 C
 for setup and at FF for hold, with 5% derates, from sign-off on extracted
-parasitics.
+parasitics, unless the run named is the flat timing.
 
 | Target | Limit | `sdm_tile` | `sdm_top` | Run |
 |---|---|---|---|---|
-| Clock `clk_core` | 925.926 ps | setup +36.0 ps, hold +6.9 ps | setup +76.0 ps, hold +6.1 ps | sign-off tile 2, top 1 |
-| Uncertainty | 28 ps setup, 8 ps hold | in the SDC, sdc check pass | in the SDC, sdc check pass | sign-off tile 2, top 1 |
-| Port budgets | `sym_*` 420, `dec_*` 460, `llr_*` 370, `tx_*` 500, `h*` 1,250 ps | derived tile budgets met | met (slack check pass) | sign-off top 1 |
+| Clock `clk_core` | 925.926 ps | setup +36.0 ps, hold +6.9 ps | setup +119.9 ps, hold +4.2 ps | sign-off tile 2, top 2 |
+| Whole block, flat | same | setup +29.5 ps, hold +4.7 ps (functional mode) | | run 016, `make flat-timing` |
+| Uncertainty | 28 ps setup, 8 ps hold | in the SDC, sdc check pass | in the SDC, sdc check pass | sign-off tile 2, top 2 |
+| Port budgets | `sym_*` 420, `dec_*` 460, `llr_*` 370, `tx_*` 500, `h*` 1,250 ps | derived tile budgets met | met (slack and clocks checks pass) | sign-off top 2 |
 | Decision latency | at most 14 cycles | 8 cycles in the tile | 12 cycles | top bench, workload |
 | Throughput | 8 symbols, 56 LLRs a cycle | 1 and 7 | 8.0 and 56.0 | benches, workload |
-| SLVT share | at most 28% of cells | 2.1% | 3.1% | `scripts/check_cells.py` |
+| SLVT share | at most 28% of cells | 2.1% | 4.0% | `scripts/check_cells.py` |
 | Tile utilization, outline | 58%, 2:1, M1 to M6 | 58.08%, 106.92 x 53.46 um | | sign-off tile 2 |
-| Top outline | 2:1 wide N/S, M1 to M7, channels at most 12 um | | 395.28 x 197.64 um, channels 10.26 and 10.58 um | `scripts/check_channels.tcl`, top run 014 |
-| Static IR drop | 3% per rail (0.6% tile, 2.4% top) | 0.157% | 1.07% | sign-off tile 2, top 1 |
+| Top outline | 2:1 wide N/S, M1 to M7, channels at most 12 um | | 395.28 x 197.64 um, channels 10.26 and 10.58 um | `make sdm_top-check-channels`, top run 015 |
+| Static IR drop | 3% per rail (0.6% tile, 2.4% top) | 0.157% | 1.07% | sign-off tile 2, top 2 |
 | Bit-slice registers within 2 um after routing | at least 95% | 1,728 of 1,728 | | `make sdm_tile-check-bitslice`, tile run 010 |
-| Cells | estimates 27,000 and 14,000 | 20,641 placed | 20,628 placed | `scripts/check_cells.py` |
-| Whole sign-off | SIGNOFF PASS | PASS | FAIL (structure, electrical) | sign-off tile 2, top 1 |
+| Cells | estimates 27,000 and 14,000 | 20,641 placed | 17,280 placed | `scripts/check_cells.py` |
+| Whole sign-off | SIGNOFF PASS | PASS | PASS | sign-off tile 2, top 2 |
 
-Figures come from commits `a09d30e` (tile layout and its sign-off) and
-`f7d460b` (top layout run 014 and its sign-off run 1). The SRAM has a
-typical-only timing view, so every figure of a path through it is an
-estimate, derated 10%.
+The SRAM has a typical-only timing view, so every figure of a path through
+it is an estimate, derated 10%. The IR drop of each level is fed at its own
+supply pins (the tile's M6 pins, the top's M7 straps), as the chip's grid
+above feeds them; the two shares add to 1.23%.
 
 ## Build and test
 
@@ -87,11 +91,13 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 
 ## Open items
 
-Each open item stands in `signoff/pending` with its figure. The main ones:
-
-1. `sdm_top` whole sign-off: `electrical` (27 input ports meet logic with no
-   buffer) in run 1; a flow fix and a new run are in progress.
-2. The tile's 20,641 cells and the top's 20,628 are 76% and 147% of the
-   plan's estimates. No unit was cut or padded; the estimates are not limits.
-3. The top's mutant draw leaves survivors that no port-level test has
-   reached yet; `doc/verification.rst` lists them.
+1. The tile's 20,641 placed cells are 76% of the plan's estimate of 27,000,
+   with `METRIC_W` at 12, the widest accepted; the top's own 17,280 are 123%
+   of 14,000. No unit was cut or padded; the estimates are not limits.
+2. The top's input ports keep about 1,470 hold cells. They come from the
+   specification's port budgets, counted from the mean clock arrival with
+   opposite derates on the two clock paths (runs/015_top_closure.rst).
+3. Mutants: the top's draw catches 28 of 30 (93%) and 20 of 20 in control
+   logic. `doc/verification.rst` lists each survivor and what reaches it.
+4. Not run: a release run (`signoff run --release`), and DRC on the windows
+   of the die that sign-off's draw left out (160 of 800 at the top).
