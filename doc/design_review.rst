@@ -31,10 +31,12 @@ Rigaudon-SDM specification (spec) and the Rigaudon-SDM interface document
      - High
      - Slices on LLR boundaries, 10, 10, 9, 9, 9 and 9 LLRs, and ``llr_out``
        joined in the same LLR order (spec 4.3).
-     - Top testbench, every ``llr_out`` LLR of full frames of random data
-       against the model. The slice map is also in the model's
-       ``BufferOrder`` tests.
-     - Open
+     - Top testbench runs ``workload``, ``apply``, ``frames`` and
+       ``reset``, every ``llr_out`` LLR of 279 full frames of random and tie
+       data against the bench reference, slice by slice in the read order.
+       The slice map is also in the model's ``BufferOrder`` tests.
+     - Shown 2026-12-23 by ``make test-top``, sign-off's bench check and
+       ``make test-model`` (Rigaudon-SDM verification, section 2.1)
    * - DR-2 Pair table read after T4
      - With one active pair table loaded as the token reaches T4, the two
        symbols ahead of the token finish their trees and decision under the
@@ -43,11 +45,13 @@ Rigaudon-SDM specification (spec) and the Rigaudon-SDM interface document
      - High
      - T4 registers each slot's valid bit and selected {iX, iY}. Only the
        logic ahead of T4 reads the pair table (spec 3.2, 3.3).
-     - Tile testbench, APPLY under full-rate traffic between formats that
-       differ in valid slots and subset choices, every symbol against the
-       model under its own format. Model test
+     - Tile testbench run ``apply_traffic``, 60 applies under full-rate
+       traffic between formats that differ in valid slots, subset choices
+       and shift, every symbol against the model under its own format. Top
+       run ``apply``, 17 applies under traffic. Model test
        ``test_pair_switch_at_token``.
-     - Open
+     - Shown 2026-12-23 by ``make test-tile``, ``make test-top`` and
+       ``make test-model`` (Rigaudon-SDM verification, section 2.1)
    * - DR-3 Clock gates drop the format broadcast
      - A format written and applied with ``sym_vld`` low never loads when the
        cfg port and token registers sit behind a valid-enabled gate, so every
@@ -58,10 +62,12 @@ Rigaudon-SDM specification (spec) and the Rigaudon-SDM interface document
      - Valids, token and cfg port registers are never gated. Each stage's
        data registers are gated by the valid that enters the stage (spec
        3.4).
-     - Tile testbench, configure and apply with ``sym_vld`` low, then stream,
-       then stop and check that the valids fall. Model test
+     - Tile testbench run ``cfg_idle``, three formats configured and
+       applied with ``sym_vld`` low, then a burst, then silence, with the
+       valids checked in every cycle. Model test
        ``test_apply_without_symbols``.
-     - Open
+     - Shown 2026-12-23 by ``make test-tile`` and ``make test-model``
+       (Rigaudon-SDM verification, section 2.1)
    * - DR-4 One acknowledge for two events
      - BUSY cleared on the snapshot acknowledge lets a second APPLY reload the
        snapshot while the broadcaster is at word 15. The tiles take words 0 to
@@ -69,9 +75,12 @@ Rigaudon-SDM specification (spec) and the Rigaudon-SDM interface document
      - High
      - A separate done toggle, through its own synchroniser, clears BUSY once
        the token has left every tile's T7 (spec 4.4, 4.5).
-     - Top testbench, back-to-back APPLYs with different formats, polled and
-       unpolled. Every tile ends on the last format and no symbol sees a mix.
-     - Open
+     - Top testbench run ``apply``, back-to-back APPLYs with different
+       formats, polled and unpolled, APPLY while BUSY and format writes in
+       the snapshot wait. Every symbol must match one format in all eight
+       lanes, and the old one never after the new.
+     - Shown 2026-12-23 by ``make test-top`` and sign-off's bench check
+       (Rigaudon-SDM verification, section 2.1)
    * - DR-5 Synchronous reset behind closed clock gates
      - From a random start state, format copies and valids behind gates
        opened only by write, load or valid enables keep their random values
@@ -80,9 +89,12 @@ Rigaudon-SDM specification (spec) and the Rigaudon-SDM interface document
      - Every gate whose registers carry a reset also opens while reset is
        asserted (spec 3.4).
      - Gate-level simulation in sign-off from random and all-ones start
-       states, and an RTL run from a random start state. Outputs after reset
-       equal the model's under the reset format.
-     - Open
+       states. RTL runs of both benches from random start states (52 runs),
+       every run from an all-ones start in sign-off's mutant check, and the
+       four-state reset run (``make xcheck``). Outputs after reset equal the
+       model's under the reset format.
+     - RTL runs shown 2026-12-23 (Rigaudon-SDM verification, section 3).
+       Open for the gate-level runs, not yet run
    * - DR-6 AHB-Lite ERROR decided from write data
      - An ERROR for APPLY while BUSY decided from ``hwdata`` must begin in
        the same data-phase cycle, which leaves 2,500 - 1,250 - 1,250 - 28 =
@@ -90,9 +102,13 @@ Rigaudon-SDM specification (spec) and the Rigaudon-SDM interface document
      - High
      - APPLY has its own address, and every response is decided from the
        registered address phase and state (interface 5).
-     - Top testbench, the AHB-Lite sequences with their ERROR and wait cases.
-       Sign-off timing, the ``h*`` port budgets met at SS.
-     - Open
+     - Top testbench runs ``ahb``, ``apply`` and ``reset``, the AHB-Lite
+       sequences with their ERROR and wait cases (530 OKAY and 149 ERROR
+       responses in ``ahb``). Sign-off timing, the ``h*`` port budgets met
+       at SS.
+     - Bench part shown 2026-12-23 by ``make test-top`` (Rigaudon-SDM
+       verification, section 2.1). Open for sign-off timing, not run with
+       it
    * - DR-7 T1 too deep for the clock
      - Subtract, square and carry-propagate add in T1 estimate at 896 ps
        against about 755 ps for logic at SS. SLVT for the 7,000 cells of the
@@ -120,10 +136,12 @@ Rigaudon-SDM specification (spec) and the Rigaudon-SDM interface document
      - Only a valid cycle with ``sym_sof`` starts a frame. Other valid cycles
        outside a frame are not stored and set no error (spec 4.3,
        interface 7.1).
-     - Top testbench, a stream joined in mid-frame. No FRAME_ERR, and the
-       first full frame reads back. Model test
+     - Top testbench run ``frames``, 100 valid cycles before any
+       ``sym_sof`` and a ``sym_sof`` with ``sym_vld`` low. FRAME_ERR reads
+       0, and the full frames that follow read back. Model test
        ``test_stream_joined_mid_frame``.
-     - Open
+     - Shown 2026-12-23 by ``make test-top`` and ``make test-model``
+       (Rigaudon-SDM verification, section 2.1)
    * - R-2 Bit-slice placement left out the T3 minima
      - The T3 minima lie inside the metric and class-sum pipeline, between
        T2 and T4, so the 95% criterion counts them. With sites for T2 and T4

@@ -1,0 +1,416 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst : Rigaudon-SDM verification plan and results
+.. ---------------------------------------------------------------------------
+
+=========================
+Rigaudon-SDM verification
+=========================
+
+Rigaudon-SDM is verified at its ports by two self-checking benches, one per
+hardened level, against a bench reference of the function of the
+Rigaudon-SDM specification, section 2. The tile bench drives ``sdm_tile``
+cycle by cycle. The top bench drives ``sdm_top`` with eight lanes of symbols,
+an AHB-Lite master and both clocks, and checks every decision, every LLR of
+every full frame, every AHB-Lite response and the pass-through bus. The same
+runs serve ``make test-tile``, ``make test-top`` and the sign-off bench,
+coverage and mutant checks. Every figure below names the run that made it.
+All runs were made on 2026-12-23 on the RTL of that day.
+
+
+1 Benches
+=========
+
+1.1 Reference
+-------------
+
+``tb/sdm_tb_ref_pkg.sv`` holds the bench reference. ``demap`` forms the point
+metrics, subset minima, slot sums, minimum trees, LLRs and decision of one
+symbol under one format, in the integer arithmetic of the specification,
+section 2, at the RTL's ``METRIC_W``. ``demap_exhaustive`` searches all 128
+labels instead. The tile's random runs compare the two on every symbol, so
+the reference's trees are checked against the max-log definition itself.
+
+The reference model (``model/sdm_model.py``) is separate from the bench
+reference. Its 61 tests (``make test-model``) passed. It writes the four
+vector files ``tests/cases/tile_vec_a.mem`` to ``_d.mem`` (``make
+vectors``), 41 format words and 1,024 symbol records each. A regeneration
+into a scratch folder gave files identical to the committed ones. The tile's
+``vectors`` run applies each file's format, streams its symbols, and checks
+the tile's outputs against the file and the bench reference against the file.
+The cases are listed below.
+
+======  =========================================================  =========
+File    Format                                                     LLR_SHIFT
+======  =========================================================  =========
+a       random 4D-128 alphabet, all 8 slots valid                  2
+b       3 valid slots sharing one class bit, one empty class tree  0
+c       repeated points and pairs, ties on most symbols, symbols   7
+        at the coordinate extremes, class bit 1 tree empty
+d       no valid slot                                              5
+======  =========================================================  =========
+
+1.2 Tile bench
+--------------
+
+``tb/sdm_tile_tb.sv`` models the tile at its ports as the Rigaudon-SDM
+interface, section 2.4, states it. The shadow and active formats follow the
+broadcast port, the token makes the symbol in the ``cfg_apply`` cycle the last
+under the old format, and ``rst_n`` acts one edge after it is sampled. In
+every cycle after reset has acted the bench checks ``dec_vld`` and
+``llr_vld`` against the model, ``dec_out`` and ``llr_out`` bit for bit on a
+valid cycle, and that both hold between valid cycles. The runs are listed
+below, with the cycles of the ``make test-tile`` run.
+
+.. list-table:: Tile bench runs
+   :header-rows: 1
+   :widths: 20 60 10 10
+
+   * - Run
+     - Content
+     - Cycles
+     - Results
+   * - ``vectors``
+     - The four vector files of section 1.1, one format each.
+     - 4,383
+     - 4,096
+   * - ``random``, seeds 1 and 2
+     - 24 random formats (repeated points, no, one or duplicated valid
+       slots, every shift), written to the shadow while symbols still run
+       under the active copy, then a saturated format. Then the tie traffic
+       of section 1.4, 64 formats of 128 symbols. Every symbol is also
+       checked against the exhaustive search.
+     - 16,998 and 17,149
+     - 11,966 and 12,454
+   * - ``apply_traffic``, seed 3
+     - 60 applies under full-rate traffic between four formats that differ
+       in valid slots, subset choices and shift. Some applies enter with an
+       invalid symbol, some back to back.
+     - 1,299
+     - 1,016
+   * - ``cfg_idle``, seed 4
+     - Three formats written and applied with ``sym_vld`` low, a long idle,
+       a burst, silence, then a single symbol. The valids must fall after
+       each burst.
+     - 1,276
+     - 601
+   * - ``reset``, seed 5
+     - Reset in mid-traffic for 44 cycles, writes in the first cycles after
+       reset, reset acting as the token enters each of T0 to T9, reset with
+       the shadow half written, applies that fall in reset, and reset in a
+       stream with gaps.
+     - 1,796
+     - 945
+   * - ``workload``, seed 6
+     - 2,500 symbols at full rate. Prints ``symbols_per_cycle`` 1.0000 and
+       ``llrs_per_cycle`` 7.0000.
+     - 2,619
+     - 2,500
+
+1.3 Top bench
+-------------
+
+``tb/sdm_top_tb.sv`` drives both clocks, ``clk_core`` at the period that
+sign-off passes (0.925926 ns) and ``clk_fab`` at 2.5 ns, with their edges on
+different picoseconds. It keeps a register model of the AHB-Lite slave and a
+model of the formats in the tiles. An APPLY opens an epoch in which a symbol
+may match the old or the new format. Every symbol must match one of them in
+all eight lanes at once, the switch must happen once, and every symbol sampled
+once BUSY has read 0 must match the new format. The frame model follows the
+Rigaudon-SDM interface, section 7, and the read order of section 7.2 is
+checked slice by slice. The reset model follows the interface, section 8.
+The runs are listed below, with the cycles of the ``make test-top`` run.
+
+.. list-table:: Top bench runs
+   :header-rows: 1
+   :widths: 18 62 10 10
+
+   * - Run
+     - Content
+     - ``clk_core`` edges
+     - Frames read
+   * - ``workload``, seed 1
+     - 40 full-rate frames on all lanes. Prints ``symbols_per_cycle``
+       8.0000, ``llrs_per_cycle`` 56.0000 and ``decision_latency_cycles``
+       12, and fails if the latency varies.
+     - 2,914
+     - 40
+   * - ``ahb``, seed 2
+     - Reset values, every register written and read back, read-only and
+       write-only registers, unmapped, unaligned and non-word transfers, IDLE
+       and BUSY transfers, SEQ back to back, ERROR with the next transfer
+       kept and cancelled, another slave's wait states, FRAME_ERR clear,
+       APPLY with format writes in the snapshot wait and APPLY while BUSY,
+       then 300 random transfers (530 OKAY, 149 ERROR).
+     - 3,437
+     - 0
+   * - ``apply``, seed 3
+     - Five polled applies and six unpolled ones (format writes in the
+       snapshot wait, APPLY while BUSY) under full-rate traffic, then applies
+       with gaps and with the stream stopped (17 applies).
+     - 3,707
+     - 47
+   * - ``frames``, seed 4
+     - Valid cycles before any ``sym_sof``, ``sym_sof`` with ``sym_vld``
+       low, frames back to back and with gaps, restarts inside a frame and
+       on its last cycle, ``sym_sof`` on consecutive cycles, restarts during
+       a read, FRAME_ERR set and cleared. Then the tie traffic of section
+       1.4, 64 formats of 2 frames each.
+     - 29,037
+     - 144
+   * - ``reset``, seed 5
+     - Reset of 40 ns in mid-traffic, an AHB-Lite transfer on the second and
+       third ``clk_fab`` edges after release, STATUS and APPLY right after
+       reset, reset in a snapshot wait state and in an ERROR response, reset
+       in each of the 74 ``clk_core`` cycles of an apply, ``clk_core`` held
+       in reset while ``clk_fab`` runs, and ``clk_fab`` held in reset while
+       frames run.
+     - 18,884
+     - 48
+   * - ``passthrough``, seed 6
+     - ``tx_in`` random every cycle, with a reset on the way. ``tx_out``
+       is checked in every cycle, in and out of reset.
+     - 1,113
+     - 0
+
+1.4 Tie traffic
+---------------
+
+A fault in the least significant bit of a comparator input in the minimum
+trees changes an output only where the comparator's later input is the least
+of its tree, is even, and the earlier input is exactly one above it. The
+comparator then passes a value one too high. Random formats and symbols
+almost never meet that case, so both benches add tie traffic.
+
+1. Each alphabet point is drawn from the 3 x 3 grid of alphabet steps around
+   the origin, so point metrics are small and points repeat
+   (``tie_format`` in ``tb/sdm_tb_ref_pkg.sv``).
+2. The first 56 formats leave exactly two slots valid, each of the 28 pairs
+   of slots twice, with distinct subset pairs. Their sums meet only at the
+   comparators where those slots join, in every tree.
+3. Eight more formats have 100%, 75%, 50% or 35% of their slots valid.
+4. LLR_SHIFT is 0, except in four of the last eight formats (1), so every
+   change of one in a difference reaches the pins.
+5. Symbols lie within 2 input steps of a random point of the format in both
+   coordinates. The tile's random runs keep their extreme symbols, 3 in 16.
+
+In the top's ``frames`` run, 114,355 of the 458,752 LLRs of the tie traffic
+were 1 or -1 and 161,876 were 0. The run fails when fewer than a tenth are 1
+or -1. A copy of the bench with symbols drawn at random instead gave 12,458
+and failed that check.
+
+
+2 Results
+=========
+
+2.1 Bench runs
+--------------
+
+``make test-tile test-top xcheck`` passed every run. The run times, one
+thread a run, are listed below.
+
+=====  ====  ==================  =========================================
+Level  Runs  All runs (s)        Longest run (s)
+=====  ====  ==================  =========================================
+Tile   7     0.41                0.11 (``random``, seed 1)
+Top    6     1.98                0.78 (``frames``, seed 4)
+=====  ====  ==================  =========================================
+
+Sign-off's bench check (``signoff run signoff/sdm_top.toml --only
+design,bench,coverage,mutants -j 4`` and the same for ``sdm_tile``) passed
+every run at both levels and measured 2.07 s of RTL simulation at the top and
+0.51 s at the tile, against the 40 s that sign-off allows for all runs of a
+level. Its design check found 6 and 7 runs (at most 12), no parameter
+override, no reference inside the design, no DPI call and no file write.
+
+2.2 Coverage
+------------
+
+Sign-off's coverage check, in the same runs, gave the figures below. Four
+points in constant functions or in code that constants switch off are not
+counted at each level.
+
+=====  ==================  ==================
+Level  Lines               Branches
+=====  ==================  ==================
+Tile   263 of 263, 100%    48 of 48, 100%
+Top    544 of 544, 100%    146 of 146, 100%
+=====  ==================  ==================
+
+2.3 Mutants
+-----------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, and requires 85% and 70% caught. The draw is sign-off's default,
+and neither the draw nor the RTL was changed. The results are listed below,
+before the tie traffic (``--only mutants``) and with it.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - Draw
+     - Before the tie traffic
+     - With the tie traffic
+   * - Tile
+     - All modules
+     - 30 of 30, one more proved equivalent
+     - 30 of 30, one more proved equivalent
+   * - Tile
+     - Control logic
+     - 20 of 20
+     - 20 of 20
+   * - Top
+     - All modules
+     - 27 of 30, two set aside
+     - 28 of 30, two set aside
+   * - Top
+     - Control logic
+     - 20 of 20
+     - 20 of 20
+
+The tile's equivalent mutant inverts bit 0 of a square in the point metric.
+The sum of two squares is 0, 1 or 2 modulo 4, so the shift by 2 drops the
+change, and sign-off proved that no output moves. The top's mutant check took
+495 s of the 8 min 16 s sign-off run, and the tile's 86 s of 1 min 27 s.
+
+2.4 Survivors and mutants set aside
+-----------------------------------
+
+Each mutant of the top's draw that the earlier bench did not catch is
+described below, with the reasoning from the RTL and the specification.
+Mutants 8, 17, 5 and 29 were also run by hand against the six top runs, from
+the sign-off draw's own mutated netlist, from an all-ones start and from
+random starts with seeds 1 to 4. Every one of those 120 runs passed, which is
+consistent with the reasoning but does not prove it. No tool proved any of
+the four equivalent.
+
+Mutant 30, ``rtl/sdm_tile_min_trees.sv`` line 24, caught. Bit 0 of
+``class_sum_cy[7][1][0]`` is inverted at the compare of the second leaf
+comparator of ``u_tile2.u_trees.next_y_half[1][0][1]``. It needs the sum of
+slot 7 to be the least of its tree and even, and the sum of slot 6 exactly
+one above it. No run reached that case before the tie traffic. The
+``frames`` run now fails on it with 16 LLR errors in lane 2, LLR 1. The same
+fault, planted by hand in a scratch copy of the RTL, passed all six runs of the
+earlier bench and failed the new ``frames`` run with the same 16 errors.
+
+Mutant 8, ``rtl/sdm_top_lane_feed.sv`` line 29, no port-level test found.
+``u_lane2.u_feed.cfg_we`` takes 1 instead of ``broadcast_we`` outside reset,
+so tile 2's shadow is written in every cycle with the lane register's
+``cfg_addr`` and ``cfg_wdata``. Those registers load only with a broadcast
+word, so they hold the word last broadcast, or a stale one after a reset, or
+their start value. The tile's active copies load only from the shadow, and
+only on an apply token. The broadcaster sends a token only after all 41 words
+in address order, with word 40 last. While it sends word k the extra write is
+word k again, and afterwards it repeats word 40 with the same data. Every
+shadow word of tile 2 therefore equals every other tile's when a token
+arrives, whatever was written before. Reset clears the shadow and drops any
+token, and the next token again follows a whole broadcast.
+
+Mutant 17, ``rtl/sdm_top_format_sync.sv``, no port-level test found.
+``snapshot_load`` ignores ``broadcast_busy``, so an apply request that reaches
+``clk_core`` during a broadcast would reload the snapshot. A request edge
+comes from an accepted APPLY or from the ``clk_fab`` reset clearing the
+request toggle. An APPLY is accepted only with BUSY at 0, and BUSY clears only
+when the done toggle, sent one edge after the broadcaster returns to idle, has
+crossed into ``clk_fab``. The request edge of such an APPLY crosses back
+later still, so it never meets a broadcast. A reset edge can meet one, since
+``clk_fab`` acts on the first edge after ``rst_n`` falls and the core's format
+logic on the fourth ``clk_core`` edge. In that window the mutant may reload
+the snapshot and flip the snapshot toggle. The core reset then clears the
+toggle and the broadcaster, the ``clk_fab`` synchroniser is held in reset
+for at least 16 cycles, and the at most two words sent from the reloaded
+snapshot reach the tiles' shadows while the tiles are in reset. The snapshot
+registers carry no reset but are loaded again by the next accepted APPLY, on
+the edge on which the broadcaster starts, before it reads them.
+
+Mutant 5, ``rtl/sdm_tile.sv`` line 61, set aside by sign-off and not proved,
+no port-level test found. The write enable of ``u_tile4.stage_token[4]`` is
+stuck at 1, so in reset the token moves from T3 to T4 instead of clearing.
+Reset also clears ``stage_token[5]``, so a token reaches T6 and loads
+LLR_SHIFT only after a reset of a single tile edge, which the top never gives
+(its reset lasts at least 40 ns). Even then the reset has cleared the pair
+table. Until the next token every slot is invalid and every LLR is 0 at any
+shift, and that token loads LLR_SHIFT again on its own, before its first
+symbol with valid slots reaches T7.
+
+Mutant 29, ``rtl/sdm_tile_format.sv`` line 145, set aside by sign-off and not
+proved, no port-level test found. Reset loads one word of tile 3's active Y
+alphabet with bit 9 set (Q = -16) instead of 0. The active alphabet keeps a
+reset value only until the first token after reset. Every symbol that enters
+T1 before that token's alphabet load reaches T4 before its pair-table load,
+so it sees the reset pair table with no valid slot. Its label is then 0 and
+every LLR 0, whatever its metrics (specification, section 2.8).
+
+2.5 Comparator faults planted by hand
+-------------------------------------
+
+To see whether the tie traffic reaches comparator faults beyond mutant 30, a
+scratch copy of ``rtl/sdm_tile_min_trees.sv`` (not kept) let a plusarg invert
+bit 0 of the later input at any one of its 77 comparators, in one chosen
+tile: 14 in the class trees, 24 each in the X and Y index trees, 7 in the
+decision key and 8 in the last tree level. Each fault was run against every
+run until one failed. The results are listed below.
+
+=====================================  ==============  ==============
+Bench, lanes                           Earlier bench   With tie traffic
+=====================================  ==============  ==============
+Top, fault n in lane n mod 8           27 of 77        77 of 77
+Top, fault n in lane (3n + 5) mod 8    not run         77 of 77
+Tile                                   49 of 77        77 of 77
+=====================================  ==============  ==============
+
+With the tie traffic, the top's ``frames`` run caught all 154 placed faults.
+
+
+3 Start states and the four-state check
+=======================================
+
+3.1 Random start states
+-----------------------
+
+The benches were built with Verilator's ``--x-initial unique`` in a scratch
+folder and run with ``+verilator+rand+reset+2`` and seeds 1 to 4. All 52 runs
+(13 runs times 4 seeds) passed, so the outputs after reset match the model
+from random register and memory contents. This build is not a make target.
+Sign-off's mutant check also runs every bench run from an all-ones start
+with no mutant on, and all passed.
+
+3.2 Four-state check
+--------------------
+
+``make xcheck`` runs the top's ``reset`` run in the four-state simulator
+(``tools/tools.mk``), where every register starts unknown. It passes when the
+run reaches its end and reports no cycle with ``dec_vld``, ``llr_vld``,
+``llr_sof``, ``scan_out``, ``hreadyout`` or ``hresp`` unknown once reset has
+acted. The run reached its end after 18,878 ``clk_core`` edges with 0 such
+cycles and BENCH PASS.
+
+
+4 Scan flush
+============
+
+``tb/scan/run_flush.sh`` shifts a pseudo-random pattern of 512 bits through
+each scan chain of a routed netlist in shift mode, with cell models written
+from the kit's Liberty files, and compares what leaves each chain with what
+entered, allowing for the chain's inversion. It was run in a scratch folder
+on the routed netlists and chain records of 2026-12-23 (tile 00:14 UTC, top
+01:32 UTC). The top's tiles are port-only stand-ins there, since each tile's
+chains are flushed on its own netlist. The results are listed below.
+
+=====  ============  =========================  ===========  ======
+Level  Chains        Flops per chain            Inversion    Errors
+=====  ============  =========================  ===========  ======
+Tile   0 to 3        868 each                   none         0
+Top    32 to 38      494 each                   none         0
+Top    39            383 (``clk_fab``)          inverting    0
+=====  ============  =========================  ===========  ======
+
+
+5 Not run
+=========
+
+Sign-off's gate-level runs (``gatesim``) on the synthesized and routed
+netlists, from random and all-ones starts, were not part of these runs, and
+neither were timing, equivalence and the layout checks. Design-review rows
+that rest on them stay open in the Rigaudon-SDM design review.
