@@ -93,8 +93,9 @@ Rigaudon-SDM specification (spec) and the Rigaudon-SDM interface document
        every run from an all-ones start in sign-off's mutant check, and the
        four-state reset run (``make xcheck``). Outputs after reset equal the
        model's under the reset format.
-     - RTL runs shown 2026-12-23 (Rigaudon-SDM verification, section 3).
-       Open for the gate-level runs, not yet run
+     - Closed. RTL runs shown 2026-12-23 (Rigaudon-SDM verification,
+       section 3). Sign-off gatesim, from three random starts and all ones
+       on the synthesized and final netlists, passes in run 3 of both levels.
    * - DR-6 AHB-Lite ERROR decided from write data
      - An ERROR for APPLY while BUSY decided from ``hwdata`` must begin in
        the same data-phase cycle, which leaves 2,500 - 1,250 - 1,250 - 28 =
@@ -106,9 +107,9 @@ Rigaudon-SDM specification (spec) and the Rigaudon-SDM interface document
        sequences with their ERROR and wait cases (530 OKAY and 149 ERROR
        responses in ``ahb``). Sign-off timing, the ``h*`` port budgets met
        at SS.
-     - Bench part shown 2026-12-23 by ``make test-top`` (Rigaudon-SDM
-       verification, section 2.1). Open for sign-off timing, not run with
-       it
+     - Closed. Bench part shown 2026-12-23 by ``make test-top``
+       (Rigaudon-SDM verification, section 2.1). The ``h*`` budgets are met
+       at SS and FF in top sign-off runs 2 and 3.
    * - DR-7 T1 too deep for the clock
      - Subtract, square and carry-propagate add in T1 estimate at 896 ps
        against about 755 ps for logic at SS. SLVT for the 7,000 cells of the

@@ -52,6 +52,8 @@ Run    Level   Commit           Verdict                                 Excerpt
 2      tile    a09d30e          SIGNOFF PASS, 27 checks                 ``excerpts/sdm_tile_signoff_run2.txt``
 1      top     f7d460b          FAIL: structure, electrical             ``excerpts/sdm_top_signoff_run1.txt``
 2      top     20a303e          SIGNOFF PASS, 29 checks                 ``excerpts/sdm_top_signoff_run2.txt``
+3      tile    see excerpt      SIGNOFF PASS, 27 checks                 ``excerpts/sdm_tile_signoff_run3.txt``
+3      top     see excerpt      SIGNOFF PASS, 29 checks                 ``excerpts/sdm_top_signoff_run3.txt``
 =====  ======  ===============  ======================================  =====================
 
 Run 1 failed ``structure`` on two drivers of each ``scan_out`` net (the RTL's
@@ -64,6 +66,7 @@ Top run 1 failed ``structure`` on register-map bits that read 0 in every
 register and on unread ``hwdata`` and ``htrans`` bits, now listed under
 ``[[allow]]`` with the map's reason, and ``electrical`` on 27 input ports
 that met logic with no buffer, fixed in layout run 015. Top run 2 read run
-015 and passed. Run 016 is the project's own flat timing of the whole block
+015 and passed. Runs 3 of both levels repeat runs 2 on the same layouts
+with the benches' tie traffic added, and pass. Run 016 is the project's own flat timing of the whole block
 (flat SS setup and FF hold in the functional mode); the timing document has
 its full tables.

@@ -14,9 +14,9 @@ pass-through bus.
 
 ## Status
 
-Both levels are signed off. The whole sign-off run of `sdm_tile` (run 2,
-commit `a09d30e`) and of `sdm_top` (run 2, layout run 015 at commit
-`20a303e`) each end in SIGNOFF PASS (`runs/excerpts/`). The project's own
+Both levels are signed off. The whole sign-off runs of `sdm_tile` (runs 2 and 3,
+layout at commit `a09d30e`) and of `sdm_top` (runs 2 and 3, layout run 015 at commit
+`20a303e`) end in SIGNOFF PASS; runs 3 read the benches of the latest commit (`runs/excerpts/`). The project's own
 checks pass: cells and SLVT share, floorplan and scan targets, channels,
 pass-through, bit-slice placement, scan flush at both levels, four-state
 reset check, and flat timing of the whole block. RTL is frozen at commit
