@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/synth.mk
 -include flow/equiv.mk
 -include flow/layout.mk
+-include flow/flat.mk
 
 .PHONY: all
 all: test
@@ -55,6 +56,7 @@ signoff-tile: sdm_tile-handoff check-cells-tile
 
 signoff-top: signoff-tile sdm_top-handoff check-cells-top
 	$(SIGNOFF) run signoff/sdm_top.toml
+	$(MAKE) flat-timing clock-report
 
 # Cells per level against the plan's estimates, and the SLVT share (28% at most)
 .PHONY: check-cells-tile check-cells-top

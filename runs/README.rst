@@ -30,7 +30,7 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 013 route            top     routed     +116.8      0     +10.6       0         0    21,344   n/a
 014 views            top     routed     +71.9       0     +5.8        0         0    20,628   n/a
 015 closure          top     routed     +116.6      0     +5.0        0         0    17,280   n/a
-016 flat timing      both    timed      +29.5       0     +4.7        n/a       n/a  n/a      n/a
+016 flat timing      both    timed      +36.0       0     +4.2        n/a       n/a  n/a      n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -68,5 +68,5 @@ register and on unread ``hwdata`` and ``htrans`` bits, now listed under
 that met logic with no buffer, fixed in layout run 015. Top run 2 read run
 015 and passed. Runs 3 of both levels repeat runs 2 on the same layouts
 with the benches' tie traffic added, and pass. Run 016 is the project's own flat timing of the whole block
-(flat SS setup and FF hold in the functional mode); the timing document has
+(flat SS setup and FF hold on sign-off's parasitics); the timing document has
 its full tables.

@@ -1,0 +1,118 @@
+# -----------------------------------------------------------------------------
+# flat.mk : flat timing and clock reports across both levels
+# -----------------------------------------------------------------------------
+# Each session is one timer run at one corner. The default is one session
+# at a time with FLAT_THREADS threads; with make -j N, set FLAT_THREADS to
+# 4 / N so that the 4-thread limit holds.
+
+FLAT_DIR        := build/flat
+FLAT_THREADS    ?= 4
+FLAT_TIMER       = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
+FLAT_TCLSH      ?= tclsh
+
+FLAT_SCOPES     := flat sdm_top sdm_tile
+FLAT_PARASITICS := flow signoff
+FLAT_MODES      := func shift
+FLAT_CORNERS    := SS FF
+CLOCK_CORNERS   := SS TT FF
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+# Both sets are copied once with their file times, so that every session
+# reads the same layout while a level is rebuilt or signed off again.
+
+FLAT_INPUTS := $(FLAT_DIR)/inputs
+FLAT_COPIES := sdm_top.v:build/sdm_top/final/sdm_top.v \
+               sdm_top.spef:build/sdm_top/final/sdm_top.spef \
+               sdm_tile.v:build/sdm_tile/final/sdm_tile.v \
+               sdm_tile.spef:build/sdm_tile/final/sdm_tile.spef \
+               sdm_tile_ss.lib:build/sdm_tile/views/sdm_tile_ss.lib \
+               sdm_tile_tt.lib:build/sdm_tile/views/sdm_tile_tt.lib \
+               sdm_tile_ff.lib:build/sdm_tile/views/sdm_tile_ff.lib
+
+define flat_copy
+$(FLAT_INPUTS)/$(1): $(2)
+	@mkdir -p $$(dir $$@)
+	cp -p $$< $$@
+endef
+$(foreach entry,$(FLAT_COPIES),$(eval $(call flat_copy,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))))))
+
+# Sign-off's netlists, SPEF and figures of each level, as sign-off wrote them
+FLAT_SIGNOFF   := $(FLAT_INPUTS)/signoff
+SIGNOFF_COPIES := $(foreach level,sdm_top sdm_tile,$(level)/layout/final.v $(level)/report.json \
+                  $(foreach corner,SS TT FF,$(level)/parasitics/$(corner).spef))
+
+$(FLAT_SIGNOFF)/%: build/signoff/%
+	@mkdir -p $(dir $@)
+	cp -p $< $@
+
+flat_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+# Environment of a session: $(call flat_env,PARASITICS,SCOPE,CORNER)
+flat_env = TIMING_PARASITICS=$(1) TIMING_SCOPE=$(2) TIMING_CORNER=$(3) FLAT_DIR=$(FLAT_DIR) \
+  $(if $(filter flow,$(1)),TOP_NETLIST=$(FLAT_INPUTS)/sdm_top.v TOP_SPEF=$(FLAT_INPUTS)/sdm_top.spef \
+  TILE_NETLIST=$(FLAT_INPUTS)/sdm_tile.v TILE_SPEF=$(FLAT_INPUTS)/sdm_tile.spef, \
+  TOP_NETLIST=$(FLAT_SIGNOFF)/sdm_top/layout/final.v TOP_SPEF=$(FLAT_SIGNOFF)/sdm_top/parasitics/$(3).spef \
+  TILE_NETLIST=$(FLAT_SIGNOFF)/sdm_tile/layout/final.v TILE_SPEF=$(FLAT_SIGNOFF)/sdm_tile/parasitics/$(3).spef) \
+  TILE_VIEW=$(FLAT_INPUTS)/sdm_tile_$(call flat_lower,$(3)).lib
+
+# Files a session reads: $(call flat_deps,PARASITICS,CORNER)
+flat_deps = constraints/sdm_top.sdc constraints/sdm_tile.sdc \
+  $(addprefix $(FLAT_INPUTS)/,sdm_tile_ss.lib sdm_tile_tt.lib sdm_tile_ff.lib) \
+  $(if $(filter flow,$(1)),$(addprefix $(FLAT_INPUTS)/,sdm_top.v sdm_top.spef sdm_tile.v sdm_tile.spef), \
+  $(foreach level,sdm_top sdm_tile,$(FLAT_SIGNOFF)/$(level)/layout/final.v $(FLAT_SIGNOFF)/$(level)/parasitics/$(2).spef))
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+# Every scope, mode and corner on both parasitics sets; the summary then
+# sets them beside sign-off's hierarchical figures and fails on any
+# missing or failed session and any negative flat slack.
+
+define flat_timing_session
+$(FLAT_DIR)/timing/$(1)/$(2)/$(3)_$(4)/timing.rpt: scripts/flat_timing.tcl $(call flat_deps,$(1),$(4))
+	@mkdir -p $$(dir $$@)
+	@echo "flat timing: $(1) $(2) $(3) $(4)"
+	@$(call flat_env,$(1),$(2),$(4)) SIGNOFF_MODE=$(3) /usr/bin/time -f "wall %e s peak %M KB" \
+	  $$(FLAT_TIMER) scripts/flat_timing.tcl > $$(dir $$@)session.log 2>&1 \
+	  || { grep -E "^FAIL" $$(dir $$@)session.log; exit 1; }
+	@tail -2 $$(dir $$@)session.log
+
+FLAT_TIMING_REPORTS += $(FLAT_DIR)/timing/$(1)/$(2)/$(3)_$(4)/timing.rpt
+endef
+$(foreach parasitics,$(FLAT_PARASITICS),$(foreach scope,$(FLAT_SCOPES),$(foreach mode,$(FLAT_MODES),\
+  $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_session,$(parasitics),$(scope),$(mode),$(corner)))))))
+
+.PHONY: flat-timing
+flat-timing:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k \
+	  $(addprefix $(FLAT_SIGNOFF)/,$(SIGNOFF_COPIES)) $(FLAT_TIMING_REPORTS) \
+	  || echo "flat timing: a session failed"
+	FLAT_DIR=$(FLAT_DIR) SIGNOFF_DIR=$(FLAT_SIGNOFF) FLAT_STEP=summary $(FLAT_TCLSH) scripts/flat_timing.tcl
+
+# -----------------------------------------------------------------------------
+# Clock report
+# -----------------------------------------------------------------------------
+# Each level alone and flat, at SS, TT and FF, on both parasitics sets.
+
+define clock_report_session
+$(FLAT_DIR)/clocks/$(1)/$(2)/$(3)/clocks.rpt: scripts/clock_report.tcl scripts/flat_timing.tcl $(call flat_deps,$(1),$(3))
+	@mkdir -p $$(dir $$@)
+	@echo "clock report: $(1) $(2) $(3)"
+	@$(call flat_env,$(1),$(2),$(3)) /usr/bin/time -f "wall %e s peak %M KB" \
+	  $$(FLAT_TIMER) scripts/clock_report.tcl > $$(dir $$@)session.log 2>&1 \
+	  || { grep -E "^FAIL" $$(dir $$@)session.log; exit 1; }
+	@tail -2 $$(dir $$@)session.log
+
+CLOCK_REPORTS += $(FLAT_DIR)/clocks/$(1)/$(2)/$(3)/clocks.rpt
+endef
+$(foreach parasitics,$(FLAT_PARASITICS),$(foreach scope,$(FLAT_SCOPES),$(foreach corner,$(CLOCK_CORNERS),\
+  $(eval $(call clock_report_session,$(parasitics),$(scope),$(corner))))))
+
+.PHONY: clock-report
+clock-report:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k \
+	  $(addprefix $(FLAT_SIGNOFF)/,$(SIGNOFF_COPIES)) $(CLOCK_REPORTS) \
+	  || echo "clock report: a session failed"
+	FLAT_DIR=$(FLAT_DIR) SIGNOFF_DIR=$(FLAT_SIGNOFF) CLOCK_STEP=summary $(FLAT_TCLSH) scripts/clock_report.tcl

@@ -32,7 +32,7 @@ parasitics, unless the run named is the flat timing.
 | Target | Limit | `sdm_tile` | `sdm_top` | Run |
 |---|---|---|---|---|
 | Clock `clk_core` | 925.926 ps | setup +36.0 ps, hold +6.9 ps | setup +119.9 ps, hold +4.2 ps | sign-off tile 2, top 2 |
-| Whole block, flat | same | setup +29.5 ps, hold +4.7 ps (functional mode) | | run 016, `make flat-timing` |
+| Whole block, flat | same | setup +36.0 ps, hold +4.2 ps, both modes, on sign-off's parasitics | | run 016, `make flat-timing` |
 | Uncertainty | 28 ps setup, 8 ps hold | in the SDC, sdc check pass | in the SDC, sdc check pass | sign-off tile 2, top 2 |
 | Port budgets | `sym_*` 420, `dec_*` 460, `llr_*` 370, `tx_*` 500, `h*` 1,250 ps | derived tile budgets met | met (slack and clocks checks pass) | sign-off top 2 |
 | Decision latency | at most 14 cycles | 8 cycles in the tile | 12 cycles | top bench, workload |
