@@ -48,14 +48,21 @@ ci-early: sdm_tile-place synth-top
 # -----------------------------------------------------------------------------
 # Every level from a clean checkout to GDS and views, tile first, then the
 # whole sign-off run of each level and the project's own checks.
-.PHONY: signoff signoff-tile signoff-top
+# SIGNOFF_FLAGS is empty for a working run; 'make release' sets the release
+# bars, under which nothing may be open.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-tile signoff-top release
 signoff: signoff-tile signoff-top
 
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
 signoff-tile: sdm_tile-handoff check-cells-tile
-	$(SIGNOFF) run signoff/sdm_tile.toml
+	$(SIGNOFF) run signoff/sdm_tile.toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-tile sdm_top-handoff check-cells-top
-	$(SIGNOFF) run signoff/sdm_top.toml
+	$(SIGNOFF) run signoff/sdm_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) flat-timing clock-report
 
 # Cells per level against the plan's estimates, and the SLVT share (28% at most)
