@@ -66,7 +66,7 @@
       "+test=passthrough +seed=6"
     ]
   },
-  "spec": "doc/specification.rst",
+  "spec": "spec/specification.rst",
   "model": "model/sdm_model.py",
   "macros": [
     "fakeregfile_128x64",

@@ -86,7 +86,8 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 | `tools/` | the synthesis, router, simulator and equivalence tools' own scripts and settings |
 | `scripts/` | the project's own checks and the budget derivation |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review, budgets, floorplans, integration notes, verification |
+| `spec/` | the specification: function, pipeline, floorplan, clocking, ports, registers, behaviour at the ports, review table |
+| `doc/` | design review record, budgets, floorplans, timing, integration notes, verification |
 | `runs/` | table and records of the runs, sign-off excerpts |
 
 ## Open items
