@@ -769,10 +769,29 @@ arrival at the registers. With 28 ps uncertainty, flop overhead and 5% derate a
 T1 and T2 split of section 3.2. No AHB-Lite response depends on ``hwdata``,
 since 1.25 ns in and 1.25 ns out leave no time in the data phase.
 
-The tile's input and output budgets are derived in the budget derivation
-(Port budgets, section 4) from the top floorplan, with R2 and R11
-beside each tile, and stand in the tile's constraints. This document gives no
-figures for them.
+The tile's input and output budgets follow from the top floorplan, with R2
+and R11 beside each tile: a channel register drives a tile pin over at most
+120 um of route, and its clock arrives within 30 ps of the tile's mean register
+arrival. The derivation is written down in the budget derivation (Port
+budgets, section 4). The budgets are listed below, in ``clk_core`` and the
+``func`` mode. In the ``shift`` mode every tile port has 2,000 ps in and out.
+
+==================================================  =========  ========  ========
+Tile ports                                          Direction  Max (ps)  Min (ps)
+==================================================  =========  ========  ========
+``sym_in``, ``sym_vld``, ``cfg_*``, ``rst_n``       input      180       -5
+``dec_out``, ``dec_vld``, ``llr_out``, ``llr_vld``  output     110       -45
+``scan_in``, ``scan_en``                            input      185.185   0
+``scan_out``                                        output     185.185   0
+==================================================  =========  ========  ========
+
+Both count from the mean clock arrival at the tile's registers. An input delay
+is the time from the launching edge to the data's arrival at the tile pin. An
+output delay is the time that the path outside the tile needs before the
+capturing edge; the minimum of -45 ps means that the outside path holds a
+value until 45 ps after the edge. These budgets hold only while the top keeps
+its channel registers ``DFFHQNx2`` or stronger, with the routes and clock
+arrivals above. The flat timing of the whole block checks that they do.
 
 
 9 Verification
