@@ -31,7 +31,7 @@ PYTHON  ?= python3
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early
 
-ci-function: test-model xcheck
+ci-function: test-model xcheck test-checks
 	$(SIGNOFF) run signoff/sdm_tile.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/sdm_top.toml --only lock,design,bench,coverage,mutants
 
@@ -64,6 +64,11 @@ signoff-tile: sdm_tile-handoff check-cells-tile
 signoff-top: signoff-tile sdm_top-handoff check-cells-top
 	$(SIGNOFF) run signoff/sdm_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) flat-timing clock-report
+
+# The cell and SLVT check on small fixtures: one passes, two must fail
+.PHONY: test-checks
+test-checks:
+	PYTHON=$(PYTHON) tests/checks/run_checks.sh
 
 # Cells per level against the plan's estimates, and the SLVT share (28% at most)
 .PHONY: check-cells-tile check-cells-top

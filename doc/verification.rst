@@ -407,10 +407,25 @@ Top    39            383 (``clk_fab``)          inverting    0
 =====  ============  =========================  ===========  ======
 
 
-5 Not run
+5 The project's checks on bad inputs
+====================================
+
+Each check that the project writes was run once on a bad input and failed.
+The layout checks are in run records 009 (tile floorplan, bit-slice and scan
+flush), 015 (top floorplan, pass-through and scan flush) and 016 (flat
+timing). The cell and SLVT check, ``scripts/check_cells.py``, runs in CI on
+three DEF fixtures in ``tests/checks/`` (``make test-checks``): 2 SLVT cells
+of 9 pass, 3 of 9 (33.33%) fail the 28% limit, and a DEF without a logic cell
+fails. The runner takes a failure as expected only with exit code 1 and the
+expected line, so a crash does not pass. With the check replaced by a command
+that always fails, the runner failed on the good fixture.
+
+
+6 Not run
 =========
 
-Sign-off's gate-level runs (``gatesim``) on the synthesized and routed
-netlists, from random and all-ones starts, were not part of these runs, and
-neither were timing, equivalence and the layout checks. Design-review rows
-that rest on them stay open in the Rigaudon-SDM design review.
+The 52 runs from random start states are not a make target. Sign-off's
+gate-level runs (``gatesim``) on the synthesized and routed netlists, from
+random and all-ones starts, are part of each whole sign-off run and passed in
+runs 3 and the release runs of both levels (Rigaudon-SDM runs, sign-off
+runs).

@@ -31,6 +31,7 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 014 views            top     routed     +71.9       0     +5.8        0         0    20,628   n/a
 015 closure          top     routed     +116.6      0     +5.0        0         0    17,280   n/a
 016 flat timing      both    timed      +36.0       0     +4.2        n/a       n/a  n/a      n/a
+017 release          both    signed     +36.0 (s)   0     +4.2 (s)    0         0    n/a      n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -54,6 +55,8 @@ Run    Level   Commit           Verdict                                 Excerpt
 2      top     20a303e          SIGNOFF PASS, 29 checks                 ``excerpts/sdm_top_signoff_run2.txt``
 3      tile    see excerpt      SIGNOFF PASS, 27 checks                 ``excerpts/sdm_tile_signoff_run3.txt``
 3      top     see excerpt      SIGNOFF PASS, 29 checks                 ``excerpts/sdm_top_signoff_run3.txt``
+R1     tile    9f313dc          SIGNOFF PASS, 27 checks, ``--release``  ``excerpts/sdm_tile_signoff_release1.txt``
+R1     top     9f313dc          SIGNOFF PASS, 29 checks, ``--release``  ``excerpts/sdm_top_signoff_release1.txt``
 =====  ======  ===============  ======================================  =====================
 
 Run 1 failed ``structure`` on two drivers of each ``scan_out`` net (the RTL's
@@ -70,3 +73,8 @@ that met logic with no buffer, fixed in layout run 015. Top run 2 read run
 with the benches' tie traffic added, and pass. Run 016 is the project's own flat timing of the whole block
 (flat SS setup and FF hold on sign-off's parasitics); the timing document has
 its full tables.
+
+Release run R1 of both levels (run record 017) rebuilt every result from a
+clean clone of commit ``9f313dc`` with ``make release`` and passed under the
+release bars, with every recorded figure equal to that of runs 3. Its
+``lock`` check was N/A, since no locked limits lay beside the clone.

@@ -14,15 +14,23 @@ pass-through bus.
 
 ## Status
 
-Both levels are signed off. The whole sign-off runs of `sdm_tile` (runs 2 and 3,
-layout at commit `a09d30e`) and of `sdm_top` (runs 2 and 3, layout run 015 at commit
-`20a303e`) end in SIGNOFF PASS; runs 3 read the benches of the latest commit (`runs/excerpts/`). The project's own
-checks pass: cells and SLVT share, floorplan and scan targets, channels,
-pass-through, bit-slice placement, scan flush at both levels, four-state
-reset check, and flat timing of the whole block. RTL is frozen at commit
-`a09d30e`: the tile's final cell area is 3,141.5 um², which at 58%
-utilization gives a core of 104.004 x 52.380 um and a die of
-106.92 x 53.46 um.
+Both levels are signed off, and the release bars are met. From a clean clone
+of commit `9f313dc`, `make release` rebuilt every result from the committed
+files in 68 minutes and both whole sign-off runs ended in SIGNOFF PASS under
+`--release` (tile 27 checks, top 29; release run 1, run record 017). Every
+rebuilt netlist, DEF, SPEF and timing view equals the working build's byte
+for byte, and the GDS geometry is identical. The layouts are those of tile
+layout run 010 (commit `a09d30e`) and top layout run 015 (commit `20a303e`),
+which whole sign-off runs 2 and 3 of each level also passed.
+
+The project's own checks pass: cells and SLVT share, floorplan and scan
+targets, channels, pass-through, bit-slice placement, scan flush at both
+levels, four-state reset check, and flat timing of the whole block. Each was
+seen to fail once on a bad input (Rigaudon-SDM verification, section 5).
+
+RTL is frozen at commit `a09d30e`: the tile's final cell area is
+3,141.5 um², which at 58% utilization gives a core of 104.004 x 52.380 um
+and a die of 106.92 x 53.46 um.
 
 The table below gives each target of the requirements against what was
 measured, with the run that measured it. Timing is at SS, 0.63 V, 100 C
@@ -44,27 +52,43 @@ parasitics, unless the run named is the flat timing.
 | Bit-slice registers within 2 um after routing | at least 95% | 1,728 of 1,728 | | `make sdm_tile-check-bitslice`, tile run 010 |
 | Cells | estimates 27,000 and 14,000 | 20,641 placed | 17,280 placed | `scripts/check_cells.py` |
 | Whole sign-off | SIGNOFF PASS | PASS | PASS | sign-off tile 2, top 2 |
+| Release bars | SIGNOFF PASS with `--release` | PASS | PASS | release run 1 (run 017) |
 
-The SRAM has a typical-only timing view, so every figure of a path through
+Sign-off runs 2 and 3 and release run 1 gave the same figures to the last
+digit. The SRAM has a typical-only timing view, so every figure of a path through
 it is an estimate, derated 10%. The IR drop of each level is fed at its own
 supply pins (the tile's M6 pins, the top's M7 straps), as the chip's grid
 above feeds them; the two shares add to 1.23%.
+
+## Sizing
+
+The first synthesis of `sdm_tile` (gatesyn at SS, registers kept) gave
+16,198, 17,517, 18,065 and 18,961 cells at `METRIC_W` 9, 10, 11 and 12
+(commit `11d4b93` records the count). `METRIC_W` was set to 12, the width
+nearest the plan's estimate of 27,000 cells; the tile is still 30% short of
+it, since the estimate lies above what the function needs. The routed tile
+has 20,641 cells (76% of 27,000). The top's own logic synthesizes to 8,274
+cells (59% of the estimate of 14,000) and is placed and routed at 17,280
+(123%), of which 6,118 are repair buffers on the long wires of a
+395 um die, 1,865 hold cells and 476 clock-tree cells (run record 015). No
+unit was cut or padded to move a count.
 
 ## Build and test
 
 The build folder `build/` is made by the flow; on a workstation it is best a
 link to a fast local disk. One command rebuilds every result from the
 committed files: `make signoff` (both levels to GDS and views, each level's
-whole sign-off run, and the project's own checks). Each stage is redone only
-when the content of its inputs changes.
+whole sign-off run, and the project's own checks), or `make release` for the
+same with sign-off's release bars. Each stage is redone only when the content
+of its inputs changes. A release run starts from an empty `build/`.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the four-state reset check, the
-function checks of both levels (`signoff run ... --only
-lock,design,bench,coverage,mutants`), the tile's flow through global
+It runs the reference model's tests, the four-state reset check, the cell
+check on its fixtures, the function checks of both levels (`signoff run ...
+--only lock,design,bench,coverage,mutants`), the tile's flow through global
 placement with the equivalence proof of that netlist and the floorplan and
 scan checks, and the early constraint checks of both levels.
 
@@ -81,6 +105,7 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 | `tb/` | benches of both levels, their reference package, scan flush benches, simulation models |
 | `model/` | bit-exact Python reference model and its tests |
 | `tests/cases/` | vector files written by the model |
+| `tests/checks/` | fixtures of the cell and SLVT check and their runner |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | layout stages of each level (one Tcl script a stage) and their make rules |
 | `tools/` | the synthesis, router, simulator and equivalence tools' own scripts and settings |
@@ -97,8 +122,20 @@ the synthesis, place-and-route, simulation and equivalence tools named in
    of 14,000. No unit was cut or padded; the estimates are not limits.
 2. The top's input ports keep about 1,470 hold cells. They come from the
    specification's port budgets, counted from the mean clock arrival with
-   opposite derates on the two clock paths (runs/015_top_closure.rst).
+   opposite derates on the two clock paths (run record 015, section 2).
 3. Mutants: the top's draw catches 28 of 30 (93%) and 20 of 20 in control
-   logic. `doc/verification.rst` lists each survivor and what reaches it.
-4. Not run: a release run (`signoff run --release`), and DRC on the windows
-   of the die that sign-off's draw left out (160 of 800 at the top).
+   logic. Survivors 8 and 17, and mutants 5 and 29 that sign-off set aside,
+   have no port-level test; the reasoning for each is in Rigaudon-SDM
+   verification, section 2.4. No tool proved them equivalent.
+4. DRC: sign-off checks a drawn fifth of the top's 800 windows of 10 um and
+   36 of the tile's 66. Five further draws at the top and three at the tile
+   (`--seed`) found no marker beyond the stock rules, and raised the checked
+   windows to 393 of 800 at the top and 58 of 66 at the tile (run record
+   017, section 2). The other windows were not checked; 261 of the top's 407
+   lie wholly inside a tile.
+5. The tile's port budgets assume that the top's channel registers are
+   clocked within 30 ps of each tile's mean register arrival. Flat at SS,
+   the largest offset is 36.65 ps (a capturing register of `u_tile6`), and
+   two more lie beyond 30 ps, all early. The boundary paths pass flat with
+   at least 479.67 ps of setup and 85.17 ps of hold at SS (Rigaudon-SDM
+   timing across the levels, section 3.3).
