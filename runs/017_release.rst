@@ -7,8 +7,8 @@ Run 017: release runs and DRC on further windows
 ==================================================
 
 Run 017 rebuilds every result from the committed files in a clean clone,
-judges both levels under sign-off's release bars, and checks more of each
-die's DRC windows than one sign-off run draws.
+twice, judges both levels under sign-off's release bars, and checks more of
+each die's DRC windows than one sign-off run draws.
 
 1 Release run 1
 ===============
@@ -42,7 +42,21 @@ only in their library time stamp: KLayout's layout comparison found their
 geometry identical at both levels. The flat timing and clock reports are
 equal byte for byte. The flow therefore repeats exactly at 4 threads.
 
-2 DRC on further windows
+2 Release run 2
+===============
+
+Release run 2 repeated release run 1 at commit ``3e4140f`` (the specification
+joined into one document, the cell check's fixtures, this record's first
+part), in a clean clone beside the locked limits, from 05:29 UTC, for 63 min 0 s. The whole
+runs ended in SIGNOFF PASS under the release bars: the tile with 28 checks,
+the top with 30, ``lock`` passing at both levels and ``levels`` at the top.
+The figures line of each level equals that of release run 1 character for
+character (``runs/excerpts/sdm_*_signoff_release2.txt``). Its rebuilt
+netlists, DEF, SPEF and views equal the working build's byte for byte, and
+its GDS geometry is identical, compared as in section 1.2. Its flat timing
+and clock reports equal those of run 016 byte for byte.
+
+3 DRC on further windows
 ========================
 
 Sign-off's ``drc`` checks 36 windows of 10 um or a fifth of the die,

@@ -57,6 +57,8 @@ Run    Level   Commit           Verdict                                 Excerpt
 3      top     see excerpt      SIGNOFF PASS, 29 checks                 ``excerpts/sdm_top_signoff_run3.txt``
 R1     tile    9f313dc          SIGNOFF PASS, 27 checks, ``--release``  ``excerpts/sdm_tile_signoff_release1.txt``
 R1     top     9f313dc          SIGNOFF PASS, 29 checks, ``--release``  ``excerpts/sdm_top_signoff_release1.txt``
+R2     tile    3e4140f          SIGNOFF PASS, 28 checks, ``--release``  ``excerpts/sdm_tile_signoff_release2.txt``
+R2     top     3e4140f          SIGNOFF PASS, 30 checks, ``--release``  ``excerpts/sdm_top_signoff_release2.txt``
 =====  ======  ===============  ======================================  =====================
 
 Run 1 failed ``structure`` on two drivers of each ``scan_out`` net (the RTL's
@@ -77,4 +79,6 @@ its full tables.
 Release run R1 of both levels (run record 017) rebuilt every result from a
 clean clone of commit ``9f313dc`` with ``make release`` and passed under the
 release bars, with every recorded figure equal to that of runs 3. Its
-``lock`` check was N/A, since no locked limits lay beside the clone.
+``lock`` check was N/A, since no locked limits lay beside the clone. Release
+run R2 repeated it at commit ``3e4140f`` beside the locked limits, where
+``lock`` passed at both levels, with the same figures.

@@ -15,13 +15,15 @@ pass-through bus.
 ## Status
 
 Both levels are signed off, and the release bars are met. From a clean clone
-of commit `9f313dc`, `make release` rebuilt every result from the committed
-files in 68 minutes and both whole sign-off runs ended in SIGNOFF PASS under
-`--release` (tile 27 checks, top 29; release run 1, run record 017). Every
-rebuilt netlist, DEF, SPEF and timing view equals the working build's byte
-for byte, and the GDS geometry is identical. The layouts are those of tile
-layout run 010 (commit `a09d30e`) and top layout run 015 (commit `20a303e`),
-which whole sign-off runs 2 and 3 of each level also passed.
+of commit `3e4140f` beside the locked limits, `make release` rebuilt every
+result from the committed files and both whole sign-off runs ended in
+SIGNOFF PASS under `--release`: the tile with 28 checks, the top with 30,
+`lock` included (release run 2, run record 017). Release run 1, from a clone
+of commit `9f313dc`, took 68 minutes and gave the same figures. Every rebuilt
+netlist, DEF, SPEF and timing view equals the working build's byte for byte,
+and the GDS geometry is identical. The layouts are those of tile layout run
+010 (commit `a09d30e`) and top layout run 015 (commit `20a303e`), which whole
+sign-off runs 2 and 3 of each level also passed.
 
 The project's own checks pass: cells and SLVT share, floorplan and scan
 targets, channels, pass-through, bit-slice placement, scan flush at both
@@ -52,10 +54,10 @@ parasitics, unless the run named is the flat timing.
 | Bit-slice registers within 2 um after routing | at least 95% | 1,728 of 1,728 | | `make sdm_tile-check-bitslice`, tile run 010 |
 | Cells | estimates 27,000 and 14,000 | 20,641 placed | 17,280 placed | `scripts/check_cells.py` |
 | Whole sign-off | SIGNOFF PASS | PASS | PASS | sign-off tile 2, top 2 |
-| Release bars | SIGNOFF PASS with `--release` | PASS | PASS | release run 1 (run 017) |
+| Release bars | SIGNOFF PASS with `--release` | PASS, 28 checks | PASS, 30 checks | release run 2 (run 017) |
 
-Sign-off runs 2 and 3 and release run 1 gave the same figures to the last
-digit. The SRAM has a typical-only timing view, so every figure of a path through
+Sign-off runs 2 and 3 and release runs 1 and 2 gave the same figures to the
+last digit. The SRAM has a typical-only timing view, so every figure of a path through
 it is an estimate, derated 10%. The IR drop of each level is fed at its own
 supply pins (the tile's M6 pins, the top's M7 straps), as the chip's grid
 above feeds them; the two shares add to 1.23%.
