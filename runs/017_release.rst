@@ -64,7 +64,7 @@ whichever is more, drawn with a weight toward windows with more signal
 wires; ``--seed`` draws others. The draws below were run with
 ``signoff run ... --only drc --seed N`` on the same layouts, each with its
 own ``--out``, from 04:40 to 05:15 UTC, four threads each for the top and
-two for the tile. ``scripts/drc_windows.py`` read the windows of each draw
+two for the tile unless marked. ``scripts/drc_windows.py`` read the windows of each draw
 back from its window files: every shape of a window file touches the window,
 so the window lies midway between the shapes' least right edge and greatest
 left edge. The draw of release run 1 is that of runs 2 and 3 (no seed).
@@ -76,7 +76,11 @@ Tile   release run 1          36 of 66     236 (1)    30,738              0
 Tile   seed 1                 36           640        32,120              0
 Tile   seed 2                 36           660        30,894              0
 Tile   seed 3                 36           653        30,766              0
-Tile   union                  58 of 66
+Tile   seed 4 (2)             36           488        31,220              0
+Tile   seed 5 (2)             36           488        32,413              0
+Tile   seed 6 (2)             36           481        30,865              0
+Tile   seed 7 (2)             36           470        30,904              0
+Tile   union                  59 of 66
 Top    release run 1          160 of 800   824 (1)    82,496              0
 Top    seed 1                 160          1,558      82,269              0
 Top    seed 2                 160          1,577      85,183              0
@@ -87,13 +91,15 @@ Top    union                  393 of 800
 =====  =====================  ===========  =========  ==================  ======
 
 (1) Time into the whole run at which the check ended, with other checks
-beside it.
+beside it. (2) Run from 06:37 to 06:46 UTC, three threads each.
 "Beyond" counts markers in rules that stock blocks do not break; each draw
 passed ``drc`` with none.
 
 No draw found a marker in a rule beyond those that stock blocks break too.
 The draws favour windows with many signal wires, so each new seed added
-fewer new windows. Of the top's 407 windows in no draw, 261 lie wholly
-inside a tile, whose own geometry the tile's draws cover in 58 of its 66
+fewer new windows: seeds 4 to 7 of the tile added one. The tile's 7 windows
+in no draw lie on its west and east edges (columns 0, 9 and 10 of 11), where
+few signal wires run. Of the top's 407 windows in no draw, 261 lie wholly
+inside a tile, whose own geometry the tile's draws cover in 59 of its 66
 windows, 97 lie partly over a tile or an SRAM, and 49 over no macro. The
 windows in no draw at either level were not checked.

@@ -130,11 +130,11 @@ the synthesis, place-and-route, simulation and equivalence tools named in
    have no port-level test; the reasoning for each is in Rigaudon-SDM
    verification, section 2.4. No tool proved them equivalent.
 4. DRC: sign-off checks a drawn fifth of the top's 800 windows of 10 um and
-   36 of the tile's 66. Five further draws at the top and three at the tile
+   36 of the tile's 66. Five further draws at the top and seven at the tile
    (`--seed`) found no marker beyond the stock rules, and raised the checked
-   windows to 393 of 800 at the top and 58 of 66 at the tile (run record
-   017, section 2). The other windows were not checked; 261 of the top's 407
-   lie wholly inside a tile.
+   windows to 393 of 800 at the top and 59 of 66 at the tile (run record
+   017, section 3). The other windows were not checked; 261 of the top's 407
+   lie wholly inside a tile, and the tile's 7 lie on its west and east edges.
 5. The tile's port budgets assume that the top's channel registers are
    clocked within 30 ps of each tile's mean register arrival. Flat at SS,
    the largest offset is 36.65 ps (a capturing register of `u_tile6`), and
