@@ -64,7 +64,7 @@ above feeds them; the two shares add to 1.23%.
 
 ## Sizing
 
-The first synthesis of `sdm_tile` (gatesyn at SS, registers kept) gave
+The first synthesis of `sdm_tile` (at SS, registers kept) gave
 16,198, 17,517, 18,065 and 18,961 cells at `METRIC_W` 9, 10, 11 and 12
 (commit `11d4b93` records the count). `METRIC_W` was set to 12, the width
 nearest the plan's estimate of 27,000 cells; the tile is still 30% short of
