@@ -65,10 +65,10 @@ signoff-top: signoff-tile sdm_top-handoff check-cells-top
 	$(SIGNOFF) run signoff/sdm_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) flat-timing clock-report
 
-# The cell and SLVT check on small fixtures: one passes, two must fail
+# The cell and SLVT check on small cases: one passes, two must fail
 .PHONY: test-checks
 test-checks:
-	PYTHON=$(PYTHON) tests/checks/run_checks.sh
+	PYTHON=$(PYTHON) tests/run_checks.sh
 
 # Cells per level against the plan's estimates, and the SLVT share (28% at most)
 .PHONY: check-cells-tile check-cells-top

@@ -414,11 +414,11 @@ Each check that the project writes was run once on a bad input and failed.
 The layout checks are in run records 009 (tile floorplan, bit-slice and scan
 flush), 015 (top floorplan, pass-through and scan flush) and 016 (flat
 timing). The cell and SLVT check, ``scripts/check_cells.py``, runs in CI on
-three DEF fixtures in ``tests/checks/`` (``make test-checks``): 2 SLVT cells
+three DEF cases in ``tests/cases/`` (``make test-checks``): 2 SLVT cells
 of 9 pass, 3 of 9 (33.33%) fail the 28% limit, and a DEF without a logic cell
 fails. The runner takes a failure as expected only with exit code 1 and the
 expected line, so a crash does not pass. With the check replaced by a command
-that always fails, the runner failed on the good fixture.
+that always fails, the runner failed on the good case.
 
 
 6 Not run

@@ -1,23 +1,23 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
-# run_checks.sh : the cell and SLVT check on small DEF fixtures
+# run_checks.sh : the cell and SLVT check on small DEF cases
 # -----------------------------------------------------------------------------
-# The good fixture must pass; each bad one must fail with its own message.
+# The good case must pass; each bad one must fail with its own message.
 # A crash or a usage error is not taken as the expected failure: the exit
 # code must be 1 and the output must hold the expected line.
 set -u
 PYTHON=${PYTHON:-python3}
 status=0
 
-# expect FIXTURE EXIT PATTERN: run the check and compare exit code and output
+# expect CASE EXIT PATTERN: run the check and compare exit code and output
 expect() {
-  local fixture=$1 want_exit=$2 pattern=$3 out rc
-  out=$($PYTHON scripts/check_cells.py "tests/checks/$fixture" 10 28 2>&1)
+  local case_file=$1 want_exit=$2 pattern=$3 out rc
+  out=$($PYTHON scripts/check_cells.py "tests/cases/$case_file" 10 28 2>&1)
   rc=$?
   if [ "$rc" -eq "$want_exit" ] && grep -q -- "$pattern" <<<"$out"; then
-    echo "PASS $fixture: exit $rc, '$pattern'"
+    echo "PASS $case_file: exit $rc, '$pattern'"
   else
-    echo "FAIL $fixture: exit $rc, wanted $want_exit and '$pattern'; output:"
+    echo "FAIL $case_file: exit $rc, wanted $want_exit and '$pattern'; output:"
     echo "$out"
     status=1
   fi

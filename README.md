@@ -106,8 +106,8 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `tb/` | benches of both levels, their reference package, scan flush benches, simulation models |
 | `model/` | bit-exact Python reference model and its tests |
-| `tests/cases/` | vector files written by the model |
-| `tests/checks/` | fixtures of the cell and SLVT check and their runner |
+| `tests/cases/` | vector files written by the model, DEF cases of the cell and SLVT check |
+| `tests/run_checks.sh` | runner of the cell and SLVT check on its cases |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | layout stages of each level (one Tcl script a stage) and their make rules |
 | `tools/` | the synthesis, router, simulator and equivalence tools' own scripts and settings |
