@@ -89,7 +89,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests, the four-state reset check, the cell
-check on its fixtures, the function checks of both levels (`signoff run ...
+check on its cases, the function checks of both levels (`signoff run ...
 --only lock,design,bench,coverage,mutants`), the tile's flow through global
 placement with the equivalence proof of that netlist and the floorplan and
 scan checks, and the early constraint checks of both levels.
