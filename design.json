@@ -66,7 +66,7 @@
       "+test=passthrough +seed=6"
     ]
   },
-  "spec": "spec/specification.rst",
+  "spec": "doc/specification.rst",
   "model": "model/sdm_model.py",
   "macros": [
     "fakeregfile_128x64",

@@ -46,7 +46,7 @@
       "+test=workload +seed=6"
     ]
   },
-  "spec": "spec/specification.rst",
+  "spec": "doc/specification.rst",
   "model": "model/sdm_model.py",
   "macros": [],
   "platform": "asap7",
