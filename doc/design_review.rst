@@ -10,9 +10,9 @@ This record holds the faults found in the plan, each with its failing
 case, its severity, the fix and the test or run that shows the fix holds.
 Rows DR-1 to DR-8 are the findings of the Rigaudon-SDM design review. Rows R-1
 and R-2 were found later by reading the plan. Section numbers refer to the
-Rigaudon-SDM specification (spec), whose section 20 repeats each row's fix,
-test and state as the review table. A state stays open until a named run
-shows the fix.
+Rigaudon-SDM specification (spec), whose section 10 repeats each row's fix,
+test and state as the review table, and to the Rigaudon-SDM interface
+(interface). A state stays open until a named run shows the fix.
 
 .. list-table:: Design review findings
    :header-rows: 1
@@ -31,7 +31,7 @@ shows the fix.
        symbol produced.
      - High
      - Slices on LLR boundaries, 10, 10, 9, 9, 9 and 9 LLRs, and ``llr_out``
-       joined in the same LLR order (spec 4.3).
+       joined in the same LLR order (spec 4.3, interface 7.2).
      - Top testbench runs ``workload``, ``apply``, ``frames`` and
        ``reset``, every ``llr_out`` LLR of 279 full frames of random and tie
        data against the bench reference, slice by slice in the read order.
@@ -103,7 +103,7 @@ shows the fix.
        -28 ps for the logic.
      - High
      - APPLY has its own address, and every response is decided from the
-       registered address phase and state (spec 14).
+       registered address phase and state (interface 5).
      - Top testbench runs ``ahb``, ``apply`` and ``reset``, the AHB-Lite
        sequences with their ERROR and wait cases (530 OKAY and 149 ERROR
        responses in ``ahb``). Sign-off timing, the ``h*`` port budgets met
@@ -136,8 +136,8 @@ shows the fix.
        inside it and sets FRAME_ERR on a good stream.
      - Medium
      - Only a valid cycle with ``sym_sof`` starts a frame. Other valid cycles
-       outside a frame are not stored and set no error (spec 4.3,
-       16.1).
+       outside a frame are not stored and set no error (interface
+       7.1).
      - Top testbench run ``frames``, 100 valid cycles before any
        ``sym_sof`` and a ``sym_sof`` with ``sym_vld`` low. FRAME_ERR reads
        0, and the full frames that follow read back. Model test

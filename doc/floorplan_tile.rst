@@ -84,10 +84,11 @@ within 12.5 um of a tap along each of its wells, against the kit's rule of
 ======
 
 Signal pins are on M5 at the north and south edges, 0.024 x 0.40 um, in the
-specification's order from west to east. They stand in groups, each centred at
-a share of the die width and at a pitch of 0.96 um. A pin that would sit over
-a vertical power strap pair moves east past it onto the next free track, so
-that its wire drops straight into the core. The groups are listed below.
+order of the Rigaudon-SDM interface, section 2.3, from west to east. They
+stand in groups, each centred at a share of the die width and at a pitch of
+0.96 um. A pin that would sit over a vertical power strap pair moves east
+past it onto the next free track, so that its wire drops straight into the
+core. The groups are listed below.
 
 =======  ========  =====================================================  ====================
 Edge     Centre    Ports, west to east                                    Reason

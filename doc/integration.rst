@@ -11,8 +11,8 @@ blocks carry the chip's 69.12 GBd. Each block takes eight symbols per
 ``clk_core`` cycle from the equalizer, returns eight 7-bit decisions to
 carrier recovery after 12 cycles, and streams 56 LLRs per cycle to the FEC
 decoder in its interleaved order. The ports, registers and protocols are
-specified in the Rigaudon-SDM specification, sections 10 to 19. This note lists what the
-chip must provide and what it receives.
+specified in the Rigaudon-SDM interface. This note lists what the chip must
+provide and what it receives.
 
 1 Views
 =======
@@ -79,8 +79,8 @@ Ports                Edge         Budget
 ``rst_n`` is asynchronous and active low. It must stay low for at least
 40 ns. The block clears every pipeline and handshake in that time and
 accepts no symbol and no AHB-Lite transfer while its logic is in reset.
-The reset behaviour of each domain is given in the Rigaudon-SDM
-specification, section 17.
+The reset behaviour of each domain is given in the Rigaudon-SDM interface,
+section 8.
 
 5 Power
 =======

@@ -21,41 +21,41 @@ Figures marked *planned* have not been measured by a run.
 1.1 Port list
 -------------
 
-The ports of ``sdm_top`` are listed below. Budgets are the external share of
-the clock period, counted from the mean clock arrival at the block's
-registers. In shift mode every port has 2 ns.
+The ports of ``sdm_top`` are listed below. Their input and output delay
+budgets, in both modes, are the timing targets of the Rigaudon-SDM
+specification, section 8.
 
-================  ====  =====  ============  ===========  ======  ==============================================
-Port              Dir   Width  Clock         Budget       Edge    Description
-================  ====  =====  ============  ===========  ======  ==============================================
-``clk_core``      in    1      (clock)       none         south   core clock, 925.926 ps
-``clk_fab``       in    1      (clock)       none         south   fabric clock, 2,500 ps, asynchronous
-``rst_n``         in    1      async         none         south   reset, active low
-``scan_en``       in    1      both          none         south   scan shift enable, clock gates' test enable
-``test_mode``     in    1      both          none         south   bypasses the reset synchronisers
-``scan_in``       in    40     per chain     none         south   scan chain inputs
-``scan_out``      out   40     per chain     none         south   scan chain outputs
-``sym_in``        in    192    ``clk_core``  420 ps in    west    symbols, lane i at [24i+23:24i]
-``sym_vld``       in    1      ``clk_core``  420 ps in    west    ``sym_in`` valid
-``sym_sof``       in    1      ``clk_core``  420 ps in    west    first valid cycle of a frame
-``dec_out``       out   56     ``clk_core``  460 ps out   west    decisions, lane i at [7i+6:7i]
-``dec_vld``       out   1      ``clk_core``  460 ps out   west    ``dec_out`` valid
-``llr_out``       out   336    ``clk_core``  370 ps out   east    LLRs of one frame word, LLR n at [6n+5:6n]
-``llr_vld``       out   1      ``clk_core``  370 ps out   east    ``llr_out`` valid
-``llr_sof``       out   1      ``clk_core``  370 ps out   east    first read cycle of a frame
-``tx_in``         in    448    ``clk_core``  500 ps in    north   pass-through bus in
-``tx_out``        out   448    ``clk_core``  500 ps out   south   pass-through bus out
-``hsel``          in    1      ``clk_fab``   1.25 ns in   south   AHB-Lite select
-``haddr``         in    12     ``clk_fab``   1.25 ns in   south   byte address
-``htrans``        in    2      ``clk_fab``   1.25 ns in   south   transfer type
-``hwrite``        in    1      ``clk_fab``   1.25 ns in   south   write
-``hsize``         in    3      ``clk_fab``   1.25 ns in   south   transfer size
-``hready``        in    1      ``clk_fab``   1.25 ns in   south   bus ready
-``hwdata``        in    32     ``clk_fab``   1.25 ns in   south   write data
-``hreadyout``     out   1      ``clk_fab``   1.25 ns out  south   slave ready
-``hresp``         out   1      ``clk_fab``   1.25 ns out  south   response, 1 = ERROR
-``hrdata``        out   32     ``clk_fab``   1.25 ns out  south   read data
-================  ====  =====  ============  ===========  ======  ==============================================
+================  ====  =====  ============  ======  ==============================================
+Port              Dir   Width  Clock         Edge    Description
+================  ====  =====  ============  ======  ==============================================
+``clk_core``      in    1      (clock)       south   core clock, 925.926 ps
+``clk_fab``       in    1      (clock)       south   fabric clock, 2,500 ps, asynchronous
+``rst_n``         in    1      async         south   reset, active low
+``scan_en``       in    1      both          south   scan shift enable, clock gates' test enable
+``test_mode``     in    1      both          south   bypasses the reset synchronisers
+``scan_in``       in    40     per chain     south   scan chain inputs
+``scan_out``      out   40     per chain     south   scan chain outputs
+``sym_in``        in    192    ``clk_core``  west    symbols, lane i at [24i+23:24i]
+``sym_vld``       in    1      ``clk_core``  west    ``sym_in`` valid
+``sym_sof``       in    1      ``clk_core``  west    first valid cycle of a frame
+``dec_out``       out   56     ``clk_core``  west    decisions, lane i at [7i+6:7i]
+``dec_vld``       out   1      ``clk_core``  west    ``dec_out`` valid
+``llr_out``       out   336    ``clk_core``  east    LLRs of one frame word, LLR n at [6n+5:6n]
+``llr_vld``       out   1      ``clk_core``  east    ``llr_out`` valid
+``llr_sof``       out   1      ``clk_core``  east    first read cycle of a frame
+``tx_in``         in    448    ``clk_core``  north   pass-through bus in
+``tx_out``        out   448    ``clk_core``  south   pass-through bus out
+``hsel``          in    1      ``clk_fab``   south   AHB-Lite select
+``haddr``         in    12     ``clk_fab``   south   byte address
+``htrans``        in    2      ``clk_fab``   south   transfer type
+``hwrite``        in    1      ``clk_fab``   south   write
+``hsize``         in    3      ``clk_fab``   south   transfer size
+``hready``        in    1      ``clk_fab``   south   bus ready
+``hwdata``        in    32     ``clk_fab``   south   write data
+``hreadyout``     out   1      ``clk_fab``   south   slave ready
+``hresp``         out   1      ``clk_fab``   south   response, 1 = ERROR
+``hrdata``        out   32     ``clk_fab``   south   read data
+================  ====  =====  ============  ======  ==============================================
 
 Every ``clk_core`` and ``clk_fab`` input lands on a flop and every output
 leaves one. Scan chains j = 0 to 31 are tile i's chains (``scan_in[4i+3:4i]``
@@ -108,9 +108,9 @@ South edge:
 -------------
 
 The ports of ``sdm_tile`` are listed below, in the RTL's order. All are on
-``clk_core``. The input and output budgets are derived in the budget
-derivation (Port budgets, section 4) and stand in the tile's
-constraints.
+``clk_core``. The input and output budgets are listed in the Rigaudon-SDM
+specification, section 8, are derived in the budget derivation (Port
+budgets, section 4) and stand in the tile's constraints.
 
 ================  ====  =====  ======  ====================================================
 Port              Dir   Width  Edge    Description
@@ -358,8 +358,8 @@ Frames are counted on the input symbol bus, as listed below.
 
 1. Only a valid cycle (``sym_vld`` high) with ``sym_sof`` high starts a frame.
    ``sym_sof`` in a cycle with ``sym_vld`` low is ignored.
-2. A frame is 64 valid cycles. Cycles with ``sym_vld`` low inside a frame do
-   not count.
+2. A frame is 64 valid cycles (512 symbols). Cycles with ``sym_vld`` low
+   inside a frame do not count.
 3. Valid cycles outside a frame are not stored and do not set FRAME_ERR.
 4. A valid cycle with ``sym_sof`` inside a frame discards the partial frame,
    starts a new frame with that cycle and sets FRAME_ERR.
@@ -407,12 +407,11 @@ So at r = 9, ``llr_out[5:0]`` is LLR 0 of word 9 (lane 0, label bit 0), and
 
 ``llr_sof`` of a frame rises a fixed number of ``clk_core`` cycles after the
 input cycle of the frame's last valid symbol, the same for every frame. The
-planned figure is 16 cycles: 12 register stages to the buffer, the write, one
-cycle to the first read, the read register and the output register. Frames
-sent back to back are read back to back, with ``llr_vld`` high throughout and
-``llr_sof`` marking each frame's r = 0. With
-``llr_vld`` low, ``llr_out`` holds. It is undefined from reset until the first
-read.
+planned figure is 16 cycles, counted stage by stage in the Rigaudon-SDM
+specification, section 4.2. Frames sent back to back are read back to back,
+with ``llr_vld`` high throughout and ``llr_sof`` marking each frame's r = 0.
+With ``llr_vld`` low, ``llr_out`` holds. It is undefined from reset until the
+first read.
 
 7.4 FRAME_ERR
 -------------
@@ -498,9 +497,10 @@ func        0            0              ``clk_core`` 925.926 ps, ``clk_fab`` 2,5
 shift       1            1              both 10 ns
 ==========  ===========  =============  =======================================
 
-In shift mode every flop but the four reset synchroniser flops shifts. Chain
-j runs from ``scan_in[j]`` to ``scan_out[j]``, holds at most 1,000 flops of
-one clock domain, and may invert. The clock gates are open while ``scan_en``
+In shift mode every flop in the scan chains shifts. The flops that the
+chains hold are given in the Rigaudon-SDM specification, section 5. Chain j
+runs from ``scan_in[j]`` to ``scan_out[j]``, holds at most 1,000 flops of one
+clock domain, and may invert. The clock gates are open while ``scan_en``
 is 1.
 
 

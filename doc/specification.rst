@@ -72,9 +72,10 @@ Name                           Meaning
 ----------------------
 
 Input coordinates are 6-bit two's complement (-32 to 31). A tile's
-``sym_in`` is {YQ, YI, XQ, XI}. Alphabet coordinates are 5-bit two's
-complement (-16 to 15) on twice the input step, so an alphabet point a stands
-at 2a on the input scale.
+``sym_in`` carries XI, XQ, YI and YQ, packed as the Rigaudon-SDM interface,
+section 2.1, lists. Alphabet coordinates are 5-bit two's complement (-16 to
+15) on twice the input step, so an alphabet point a stands at 2a on the input
+scale.
 
 Each polarization has 16 alphabet points, ALPHA_X[p] and ALPHA_Y[p], each an
 (I, Q) pair. Subset s (0 to 3) of a polarization holds its points 4s to
@@ -281,14 +282,14 @@ F-2     Two valid slots may hold the same (sX, sY). Both enter the trees and the
 F-3     Conditional minima carry no index. Only the subset minimum has an argmin.
 F-4     Rounding uses floor division for both signs, so a half rounds toward plus infinity.
 F-5     The symbol presented with ``cfg_apply`` is the last one under the old format (section 3.3).
-F-6     ``cfg_we`` stays low in the ``cfg_apply`` cycle and the seven cycles after it (section 3.3).
+F-6     ``cfg_we`` stays low in the ``cfg_apply`` cycle and the seven cycles after it (Rigaudon-SDM interface, section 2.4).
 F-7     The tile registers ``rst_n`` before use, so its reset acts one cycle late (section 3.4).
-F-8     Result ports hold while the valid is low, and are undefined after reset until the first result.
+F-8     Result ports hold while the valid is low, and are undefined after reset until the first result (Rigaudon-SDM interface, sections 2.4, 3 and 7.3).
 F-9     A frame restarted inside a frame is written into the half of the frame it discards (section 4.3).
-F-10    ``sym_sof`` in a cycle with ``sym_vld`` low is ignored.
-F-11    A write to ID or to the BUSY bit gets OKAY and changes nothing. A read of APPLY returns 0.
+F-10    ``sym_sof`` in a cycle with ``sym_vld`` low is ignored (Rigaudon-SDM interface, section 7.1).
+F-11    A write to ID or to the BUSY bit gets OKAY and changes nothing. A read of APPLY returns 0 (Rigaudon-SDM interface, sections 4.1 and 5.2).
 F-12    FRAME_ERR is held in ``clk_core`` and read through a synchroniser. Its clear crosses as a toggle (section 4.5).
-F-13    The ERROR for APPLY uses BUSY at the address phase, counting an APPLY that completes in that cycle.
+F-13    The ERROR for APPLY uses BUSY at the address phase, counting an APPLY that completes in that cycle (Rigaudon-SDM interface, section 5.1).
 F-14    The read of a frame starts one cycle after its last write (section 4.3).
 ======  ===========================================================================
 
@@ -364,10 +365,10 @@ LLR_SHIFT      T7                       n + 7                             port c
 A write on the port in cycle m reaches the shadow on the edge ending cycle
 m + 1. The alphabet copy therefore takes every write up to port cycle n - 1,
 and the LLR_SHIFT copy every write up to port cycle n + 5. A write in cycles n
-to n + 5 would reach some copies and not others, so the shadow is not written
-within 8 cycles of ``cfg_apply``: ``cfg_we`` stays low in cycles n to n + 7,
-which leaves two cycles of margin. The top's broadcaster keeps this rule by
-construction (section 4.4).
+to n + 5 would reach some copies and not others. The rule on ``cfg_we``
+around ``cfg_apply`` (Rigaudon-SDM interface, section 2.4) keeps the shadow
+unwritten in those cycles with two cycles of margin. The top's broadcaster
+keeps this rule by construction (section 4.4).
 
 All format registers reset to zero, synchronously.
 
@@ -390,8 +391,8 @@ architecture, section 3.4.
 
 ``rst_n`` lands on a flop like every other input. Each edge at which that flop
 holds reset clears the registers that carry one. The tile therefore enters and
-leaves reset one cycle after ``rst_n``. A transfer on the ports in cycle k is
-taken when ``rst_n`` was high in cycle k - 1.
+leaves reset one cycle after ``rst_n``. The transfers that the ports take
+around reset are given in the Rigaudon-SDM interface, section 2.4.
 
 
 4 Top
@@ -444,8 +445,8 @@ R12          1       12
 
 The LLR path has the same 10 stages to the tile's T7, then L1 and L2 (12), the
 SRAM write (13), one cycle to the first read (14), the read register (15) and
-the output register (16). ``llr_sof`` therefore rises 16 cycles after the input
-cycle of the frame's last valid symbol (planned, to be measured by the top
+the output register (16). These stages set the ``llr_sof`` timing of the
+Rigaudon-SDM interface, section 7.3 (planned, to be measured by the top
 testbench).
 
 4.3 LLR buffer
@@ -454,37 +455,33 @@ testbench).
 Six ``fakeregfile_128x64`` memories (128 words of 64 bits, one write and one
 read port) form the buffer. Both their clocks are ``clk_core``, each behind its
 own clock gate in ``sdm_llr_ram``. Word t of a frame holds the 56 LLRs of the
-frame's valid cycle t in lane order, LLR n being LLR n mod 7 of lane n/7. The
-word is split on LLR boundaries, as listed below. Unused bits are written 0.
+frame's valid cycle t, numbered as in the Rigaudon-SDM interface, section
+7.1. The word is split on LLR boundaries, as listed below. Unused bits are
+written 0.
 
-======  ==========  ======  ======================  ===========
-SRAM    LLRs        Bits    ``llr_out`` bits        Read row
-======  ==========  ======  ======================  ===========
-0       0 to 9      60      [59:0]                  r mod 64
-1       10 to 19    60      [119:60]                (r + 11) mod 64
-2       20 to 28    54      [173:120]               (r + 22) mod 64
-3       29 to 37    54      [227:174]               (r + 33) mod 64
-4       38 to 46    54      [281:228]               (r + 44) mod 64
-5       47 to 55    54      [335:282]               (r + 55) mod 64
-======  ==========  ======  ======================  ===========
+======  ==========  ======  ===========
+SRAM    LLRs        Bits    Read row
+======  ==========  ======  ===========
+0       0 to 9      60      r mod 64
+1       10 to 19    60      (r + 11) mod 64
+2       20 to 28    54      (r + 22) mod 64
+3       29 to 37    54      (r + 33) mod 64
+4       38 to 46    54      (r + 44) mod 64
+5       47 to 55    54      (r + 55) mod 64
+======  ==========  ======  ===========
 
-A frame is 64 valid cycles (512 symbols). The two halves of every memory,
-rows 0 to 63 and 64 to 127, take alternate frames, and word t goes to row t of
-the half being filled. Frames follow these rules.
+Frames start, restart and complete by the frame rules of the Rigaudon-SDM
+interface, section 7.1. The two halves of every memory, rows 0 to 63 and 64
+to 127, take alternate frames, and word t goes to row t of the half being
+filled. The halves swap when a frame completes. A frame restarted inside a
+frame is written into the same half as the discarded one, which keeps the
+half being read intact.
 
-1. Only a valid cycle with ``sym_sof`` starts a frame.
-2. Valid cycles outside a frame are not stored and set no error.
-3. A valid cycle with ``sym_sof`` inside a frame discards the partial frame,
-   starts a new frame with that cycle and sets FRAME_ERR. The new frame is
-   written into the same half as the discarded one, which keeps the half being
-   read intact.
-4. A frame completes on its 64th valid cycle. The halves then swap.
-
-The read of a frame starts one cycle after its last write and takes 64
-consecutive cycles. At read cycle r, SRAM k reads row (r + 11k) mod 64 of the
-frame's half, and ``llr_out`` joins the six slices in LLR order. ``llr_sof``
-marks r = 0. A frame that completes as the previous read ends is read back to
-back with it.
+The read of a frame starts one cycle after its last write. At read cycle r,
+SRAM k reads row (r + 11k) mod 64 of the frame's half, as listed above, and
+gives slice k of ``llr_out``. The read order, the ``llr_out`` bits of each
+slice, ``llr_sof`` and back-to-back reads at the ports are given in the
+Rigaudon-SDM interface, sections 7.2 and 7.3.
 
 The read must start within 11 cycles of the last write. The frame after next
 writes the same half, at the earliest from 65 cycles after the last write, row
@@ -514,10 +511,11 @@ Rigaudon-SDM interface, section 6.
    every tile and toggles the done signal.
 6. Done crosses into ``clk_fab`` through its own ``sdm_sync2`` and clears BUSY.
 
-A write to APPLY while BUSY gets ERROR, so the core side never sees a request
-during a broadcast. The broadcaster sends nothing within 8 cycles after
-``cfg_apply``, which keeps the rule of section 3.3. The eight tiles switch
-format on the same input cycle.
+The slave refuses a write to APPLY while BUSY (Rigaudon-SDM interface,
+section 5.2), so the core side never sees a request during a broadcast. The
+broadcaster sends nothing within 8 cycles after ``cfg_apply``, which keeps the
+rule on ``cfg_we`` of the Rigaudon-SDM interface, section 2.4. The switch
+point at the ports is given in the Rigaudon-SDM interface, section 6.2.
 
 4.5 Clock-domain crossings
 --------------------------
@@ -559,9 +557,8 @@ thus leave reset one cycle after R1, while a symbol taken by R1 on that first
 cycle needs two cycles to reach T0, so no accepted symbol meets a tile still in
 reset.
 
-``rst_n`` must be held low for at least 40 ns with both clocks running, which
-is 16 ``clk_fab`` cycles and, rounded up, 44 ``clk_core`` cycles. The clearing
-chains are short by comparison.
+The minimum length of ``rst_n`` at the pin is given in the Rigaudon-SDM
+interface, section 8.1. The clearing chains are short by comparison.
 
 * ``clk_core``: three distribution stages, the tile's reset flop and one
   clearing edge, 5 edges (4.6 ns). Clock gates of reset registers open during
@@ -573,36 +570,34 @@ distribution. The SRAM contents are not cleared. After reset no frame is open
 and no read runs, and a half is read only after a frame has written it.
 
 The pin resets both domains together, so neither domain is reset alone in
-normal use. The domains leave reset at different times, and the interface is
-specified for either one running while the other is still in reset. No port
-accepts a transfer while the logic behind it is in reset. ``sym_vld`` is
-ignored, ``hreadyout`` stays high and AHB transfers are ignored. In
-``test_mode`` the synchronisers are bypassed and the pin drives both domains'
-resets directly.
+normal use. The domains leave reset at different times. The Rigaudon-SDM
+interface, section 8, specifies the ports during reset, for either domain
+running while the other is still in reset, and in ``test_mode``, where the
+synchronisers are bypassed.
 
 
 5 Modes and scan
 ================
 
-The block has two modes. ``func`` has ``scan_en`` = 0 and ``test_mode`` = 0.
-``shift`` has ``scan_en`` = 1 and ``test_mode`` = 1, with both clocks at
-10 ns. Every flop is scanned except the four flops of the two reset
-synchronisers. ASAP7 scan flops have no asynchronous reset and only a QN
-output, so the logic uses synchronous resets and a chain may invert. The clock
-gates' test enable is ``scan_en``.
+The block has two modes, ``func`` and ``shift``, whose port settings and
+clocks are given in the Rigaudon-SDM interface, section 9. Every flop is
+scanned except the four flops of the two reset synchronisers. ASAP7 scan
+flops have no asynchronous reset and only a QN output, so the logic uses
+synchronous resets and a chain may invert. The clock gates' test enable is
+``scan_en``.
 
-There are N = 40 chains, each in one clock domain, each at most 1,000 flops
-long, and none ending on a synchroniser's first stage. Chain j runs from
-``scan_in[j]`` to ``scan_out[j]``. The chains are listed below with planned
-lengths.
+There are N = 40 chains, none ending on a synchroniser's first stage. Their
+pins, their length limit and their clock domains at the ports are given in
+the Rigaudon-SDM interface, sections 1.1 and 9. The chains are listed below
+with planned lengths.
 
-====================  ============  =======================  ======================
-Chains                Domain        Pins                     Length (planned)
-====================  ============  =======================  ======================
-4 per tile, 32        ``clk_core``  ``scan_in[4i+3:4i]``     about 780 flops each
-7 top core chains     ``clk_core``  ``scan_in[38:32]``       about 480 flops each
-1 top fabric chain    ``clk_fab``   ``scan_in[39]``          about 400 flops
-====================  ============  =======================  ======================
+====================  ============  ======================
+Chains                Domain        Length (planned)
+====================  ============  ======================
+4 per tile, 32        ``clk_core``  about 780 flops each
+7 top core chains     ``clk_core``  about 480 flops each
+1 top fabric chain    ``clk_fab``   about 400 flops
+====================  ============  ======================
 
 The tile's chains are stitched in the tile's layout and reach top pins
 directly. In the RTL the tile's ``scan_out`` and the top's own ``scan_out``
@@ -633,12 +628,12 @@ first synthesis. At ``METRIC_W`` = 12 the built tile has 3,141.5 um² of cells
 106.92 x 53.46 um (2:1) and 58.08% utilization (tile sign-off run 2); the
 Rigaudon-SDM tile floorplan document derives these figures.
 
-Data flows from north to south. Inputs are on the north edge and outputs on
-the south edge, all on M5, with ``clk_core`` at the north centre. The X slice
-fills the west half and the Y slice the east half, mirrored. The combiner,
-trees and LLR rounding sit in a centre band where the slices meet. Power uses
-M1 rails and M2, M5 and M6 straps, with supply pins on M6. Signals use M1 to
-M6.
+Data flows from north to south, from the input pins to the output pins,
+whose edges, layers and order are given in the Rigaudon-SDM interface,
+section 2.3. The X slice fills the west half and the Y slice the east half,
+mirrored. The combiner, trees and LLR rounding sit in a centre band where the
+slices meet. Power uses M1 rails and M2, M5 and M6 straps, with supply pins
+on M6. Signals use M1 to M6.
 
 6.2 Bit-slice placement
 -----------------------
@@ -705,12 +700,13 @@ keeps the 2:1 outline.
 
 The six SRAMs (8.36 x 33.6 um each) stand in one row on the south side of the
 buffer slot, 50.2 um wide, with their pins on M4 facing west. The pass-through
-bus runs north to south on M7 over the tiles. Bit i enters and leaves at the
-same x, and no cell of the bus stands in a west-east channel. Its 448 wires
-take 7.5% of the 6,000 M7 tracks across the die.
+bus runs north to south on M7 over the tiles, each bit between its two pins
+(Rigaudon-SDM interface, section 1.2), and no cell of the bus stands in a
+west-east channel. Its 448 wires take 7.5% of the 6,000 M7 tracks across the
+die.
 
-Top pins on the north and south edges are on M7, which runs vertically. Pins on
-the west and east edges are on M6, which runs horizontally.
+M7 runs vertically and M6 horizontally, which sets the layers of the top's
+pins given in the Rigaudon-SDM interface, section 1.2.
 
 6.4 Power grid and IR drop
 --------------------------
@@ -764,11 +760,14 @@ Cells                          LVT by default; SLVT at most 28% of cells at each
                                no RVT except for hold
 =============================  =======================================================
 
-A port budget is the external share of the period, counted from the mean clock
-arrival at the registers. With 28 ps uncertainty, flop overhead and 5% derate a
+A port budget is the external share of the clock period, counted from the
+mean clock arrival at the block's registers. The clock pins, ``rst_n``,
+``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have no budget in the
+``func`` mode. With 28 ps uncertainty, flop overhead and 5% derate a
 ``clk_core`` stage has about 755 ps for logic at SS (planned), which sets the
-T1 and T2 split of section 3.2. No AHB-Lite response depends on ``hwdata``,
-since 1.25 ns in and 1.25 ns out leave no time in the data phase.
+T1 and T2 split of section 3.2. The 1.25 ns in and 1.25 ns out of the AHB-Lite
+ports leave no time for logic in the data phase, so the slave decides its
+responses as the Rigaudon-SDM interface, section 5.1, states.
 
 The tile's input and output budgets follow from the top floorplan, with R2
 and R11 beside each tile: a channel register drives a tile pin over at most
@@ -812,7 +811,8 @@ valid result. Its entry points are:
 * ``TileCycleModel``, the tile at its ports cycle by cycle, with the token
   timing of section 3.3 and the registered reset of section 3.4;
 * ``frame_read_order``, the 64 ``llr_out`` words of a frame in read order,
-  and ``collect_frames``, the frame rules of section 4.3.
+  and ``collect_frames``, the frame rules of the Rigaudon-SDM interface,
+  section 7.1.
 
 Its tests (``make test-model``) compare with figures derived by hand: the
 worked example of section 2.10, ties, saturation, a saturated best slot, empty
@@ -950,7 +950,7 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
    * - R-1 Valid cycles outside a frame undefined
      - Only a valid cycle with ``sym_sof`` starts a frame; other valid cycles
        outside a frame are not stored and set no error.
-     - 4.3, interface 7.1
+     - interface 7.1
      - Top bench run ``frames``; model test ``test_stream_joined_mid_frame``.
      - Shown
    * - R-2 Bit-slice placement left out the T3 minima

@@ -53,7 +53,7 @@ d       no valid slot                                              5
 --------------
 
 ``tb/sdm_tile_tb.sv`` models the tile at its ports as the Rigaudon-SDM
-specification, section 11.4, states it. The shadow and active formats follow the
+interface, section 2.4, states it. The shadow and active formats follow the
 broadcast port, the token makes the symbol in the ``cfg_apply`` cycle the last
 under the old format, and ``rst_n`` acts one edge after it is sampled. In
 every cycle after reset has acted the bench checks ``dec_vld`` and
@@ -116,8 +116,8 @@ model of the formats in the tiles. An APPLY opens an epoch in which a symbol
 may match the old or the new format. Every symbol must match one of them in
 all eight lanes at once, the switch must happen once, and every symbol sampled
 once BUSY has read 0 must match the new format. The frame model follows the
-Rigaudon-SDM specification, section 16, and the read order of section 16.2
-is checked slice by slice. The reset model follows section 17.
+Rigaudon-SDM interface, section 7, and the read order of section 7.2 is
+checked slice by slice. The reset model follows the interface, section 8.
 The runs are listed below, with the cycles of the ``make test-top`` run.
 
 .. list-table:: Top bench runs

@@ -2,9 +2,9 @@
 # check_channels.tcl : sdm_top outline, tile channels and pin edges
 # -----------------------------------------------------------------------------
 # Reads CHECK_DB (a checkpoint of the top) and holds it to the
-# specification: a 2:1 die with the wide sides north and south, every
-# plain channel between tiles at most 12 um wide, and every port on its
-# edge. Exits with an error if any item fails or cannot be judged.
+# specification and the interface: a 2:1 die with the wide sides north and
+# south, every plain channel between tiles at most 12 um wide, and every
+# port on its edge. Exits with an error if any item fails or cannot be judged.
 
 set level sdm_top
 set stage check_channels

@@ -124,7 +124,7 @@ reason   = "format registers held from the APPLY write until the snapshot toggle
 # -----------------------------------------------------------------------------
 # Constant outputs and unread inputs of the register interface
 # -----------------------------------------------------------------------------
-# Every register's unused bits read 0 (Rigaudon-SDM specification, section 13.1),
+# Every register's unused bits read 0 (Rigaudon-SDM interface, section 4.1),
 # and of bits 31 to 10 only the ID register has ones. These hrdata bits are
 # 0 in every register, so synthesis ties them.
 [[allow]]

@@ -111,7 +111,7 @@ proc place_pin_groups {groups die_width die_height} {
   }
 
   # Order along each edge
-  # Groups must not interleave, or the specification's order breaks.
+  # Groups must not interleave, or the interface's pin order breaks.
   foreach edge {north south} {
     set previous ""
     foreach entry $placed {
