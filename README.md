@@ -113,7 +113,8 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 | `tools/` | the synthesis, router, simulator and equivalence tools' own scripts and settings |
 | `scripts/` | the project's own checks and the budget derivation |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `spec/` | the specification: function, pipeline, floorplan, clocking, ports, registers, behaviour at the ports, review table |
+| `doc/specification.rst` | the specification: function, pipeline, floorplan, clocking, timing targets and port budgets, verification, review table |
+| `doc/interface.rst` | the interface: ports and pin order of both levels, registers, AHB-Lite behaviour, format change, frames, reset, modes, meeting requests |
 | `doc/` | design review record, budgets, floorplans, timing, integration notes, verification |
 | `runs/` | table and records of the runs, sign-off excerpts |
 
