@@ -11,6 +11,7 @@ source flow/common/reports.tcl
 source flow/sdm_top/macros.tcl
 source flow/sdm_top/geometry.tcl
 source flow/sdm_top/netlist.tcl
+source flow/sdm_top/clocks.tcl
 source flow/sdm_top/reports.tcl
 
 # Global route first
@@ -37,6 +38,23 @@ detailed_route \
 
 set violations [drc_count $report_dir/drt_violations.rpt]
 puts "drt: $violations violations after the route"
+
+# Tile clock pins against their boundary registers
+# Measured on extracted wires at SS, where the offsets are largest; the
+# SPEF is read into each corner, since one extraction annotates the first
+# corner alone.
+file mkdir $build_dir/scratch
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/scratch/drt_balance.spef
+foreach corner $kit_corners {
+  read_spef -corner $corner $build_dir/scratch/drt_balance.spef
+}
+balance_tile_clocks ss $tile_clock_tolerance $tile_clock_rounds $clock_buffer_list
+if {[move_boundary_registers ss $boundary_move_limit $boundary_move_radius $boundary_leaf_fanout \
+  $boundary_delay_buffer] > 0} {
+  source_hook clock_edits
+}
+balance_tile_clocks ss $tile_clock_tolerance 1 $clock_buffer_list
 
 # Timing on extracted wires
 # The estimates of the earlier stages differ most on the clock wires, so

@@ -100,6 +100,12 @@ set hold_margin           5        ;# ps
 set hold_buffer_percent   50       ;# cap on hold cells, share of all cells
 set hold_cells            {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set sram_clock_advance    50       ;# ps before the register mean, the SRAM view's hold time
+set tile_clock_tolerance  4.0      ;# ps, offset of a tile's mean left untrimmed
+set tile_clock_rounds     3        ;# rounds of trims on the routed tree
+set boundary_move_limit   15.0     ;# ps from its tile's mean, beyond which a register moves leaf
+set boundary_move_radius  30.0     ;# um from a register to a leaf buffer that may take it
+set boundary_leaf_fanout  64       ;# pins on a leaf net, the tree builder's own cap
+set boundary_delay_buffer BUFx4_ASAP7_75t_L ;# clock delay for early boundary registers, 25 to 30 ps at SS
 
 # Routing
 # Signals on M2 to M7; M1 holds the cells' pins. Clocks from M4 up, since

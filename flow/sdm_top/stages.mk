@@ -22,8 +22,9 @@ sdm_top_cts_SOURCES   := flow/sdm_top/netlist.tcl flow/sdm_top/clocks.tcl \
                          tools/pnr/top_hold_options.tcl
 sdm_top_grt_SOURCES   := flow/sdm_top/netlist.tcl tools/pnr/top_grt.tcl tools/pnr/top_grt_judge.tcl \
                          tools/pnr/top_hold_options.tcl
-sdm_top_drt_SOURCES   := flow/sdm_top/netlist.tcl tools/pnr/top_drt.tcl \
-                         tools/pnr/top_drt_repair.tcl tools/pnr/top_drt_finish.tcl
+sdm_top_drt_SOURCES   := flow/sdm_top/netlist.tcl flow/sdm_top/clocks.tcl tools/pnr/top_drt.tcl \
+                         tools/pnr/top_clock_edits.tcl tools/pnr/top_drt_repair.tcl \
+                         tools/pnr/top_drt_finish.tcl
 sdm_top_finish_SOURCES := flow/sdm_top/clocks.tcl flow/common/scan.tcl flow/sdm_top/scan.tcl
 
 # GDS merge: the tile's layout, and no layout for the SRAMs
