@@ -271,9 +271,9 @@ proc report_tiles {scope tiles arrivals inputs} {
 # The top's registers that launch into a tile's data inputs or capture its
 # data outputs, clock and scan pins aside. The tile's port budgets assume
 # their clock within 30 ps of the tile's mean register arrival (Port
-# budgets, section 2.4). The offset is reported against that figure; the
-# boundary paths' flat slack, from flat_timing.tcl, is what judges the
-# budgets.
+# budgets, section 2.4), and the specification obliges the top to hold it.
+# A session reports the largest offset; the summary fails on any offset
+# beyond the limit, in either parasitics set and at every corner.
 
 set boundary_limit 30.0
 
@@ -363,7 +363,7 @@ proc report_boundary {scope tiles tile_means} {
   }
   figure boundary_worst_offset [ps $worst]
   if {$worst > $::boundary_limit} {
-    out "NOTE a boundary register lies [ps $worst] ps from its tile's mean register arrival, beyond the budgets' $::boundary_limit ps"
+    out "NOTE a boundary register lies [ps $worst] ps from its tile's mean register arrival, beyond the specification's $::boundary_limit ps"
   }
 }
 
@@ -442,8 +442,13 @@ proc summary_rows {parasitics scope corner signoff problems_name} {
     }
   }
   if {[dict exists $figures tiles_after_top_registers]} {
+    set worst [dict get $figures boundary_worst_offset]
     lappend rows [format "%-8s %-8s %-6s tiles' mean after the top's %s ps; boundary registers within %s ps of their tile's mean" \
-      $parasitics $scope $corner [dict get $figures tiles_after_top_registers] [dict get $figures boundary_worst_offset]]
+      $parasitics $scope $corner [dict get $figures tiles_after_top_registers] $worst]
+    # The specification's obligation on the top, which the tile's budgets rest on
+    if {$worst > $::boundary_limit} {
+      lappend problems "$parasitics $scope $corner: a boundary register lies $worst ps from its tile's mean, beyond $::boundary_limit ps"
+    }
   }
   return $rows
 }
