@@ -186,8 +186,9 @@ the script. Row 1's decisions are placed before row 0's symbols in the same
 channel, so the run of row 0's symbols stands on both sides of it:
 ``sym_in[120:127]`` below ``dec_out[21:34]`` and ``sym_in[128:143]`` above,
 and ``sym_in[95]`` above the decisions of row 2 in the channel between rows
-1 and 2. The specification fixes the edges, not an order, and the floorplan
-check holds the west pins to their edge and layer in any order.
+1 and 2. The Rigaudon-SDM interface, section 1.2, states this order. The
+floorplan check holds the west pins to their edge and layer, not to their
+order.
 
 Every port that switches meets a buffer or an inverter before any logic.
 The place stage queries the port nets once the chains are stitched: an

@@ -74,7 +74,12 @@ stand on each edge in the order below.
 West edge, by tile row from north to south:
 
 1. For each row, the ``sym_in`` pins of the row's lanes stand in the strip
-   above the row and the ``dec_out`` pins in the strip below it.
+   above the row and the ``dec_out`` pins in the strip below it. Each run
+   takes the free slots nearest its centre, so where a channel holds one
+   row's decisions and the next row's symbols, a run that finds no room
+   on its own side continues past the other run. This places
+   ``sym_in[120:127]`` below ``dec_out[21:34]`` and ``sym_in[95]`` above the
+   north row's decisions.
 2. Within each group the lowest lane is northmost, and each lane's bits run
    from its most significant bit at the north to bit 0 at the south.
 3. ``sym_vld``, ``sym_sof`` and ``dec_vld`` stand together at the middle of

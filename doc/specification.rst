@@ -632,7 +632,7 @@ Data flows from north to south, from the input pins to the output pins,
 whose edges, layers and order are given in the Rigaudon-SDM interface,
 section 2.3. The X slice fills the west half and the Y slice the east half,
 mirrored. The combiner, trees and LLR rounding sit in a centre band where the
-slices meet. Power uses M1 rails and M2, M5 and M6 straps, with supply pins
+slices meet. Power uses M1 and M2 rails and M5 and M6 straps, with supply pins
 on M6. Signals use M1 to M6.
 
 6.2 Bit-slice placement
@@ -869,8 +869,8 @@ DRC and LVS. The project's own scripts cover scan shift through every chain, a
 four-state simulation with no control output unknown after reset, flat timing
 of the whole block, tile utilization and outline, channel widths, the SLVT
 share, bit-slice displacement, clock skew and insertion, and cells per level.
-The model's tests (``make test-model``) are the only run that this document
-relies on. Every other figure here is planned until a run measures it.
+A measured figure in this document names the run that measured it. Every
+other figure is planned.
 
 
 10 Review table

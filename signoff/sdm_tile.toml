@@ -70,8 +70,8 @@ output_ns = [-0.045, 0.11]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
 
-# Scan ports in the functional mode, where the specification sets no budget.
-# A fifth of the clk_core period.
+# Scan ports in the functional mode: a fifth of the clk_core period, the
+# specification's 185.185 ps, to the nearest picosecond.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
