@@ -546,7 +546,8 @@ resource. Each has its outcome, or states that the order is free.
      - BUSY = 1.
    * - Read of a format register during the snapshot wait
      - No wait; returns the register's value.
-   * - W1C of FRAME_ERR in the cycle a new frame error is set
+   * - W1C of FRAME_ERR whose clear reaches ``clk_core`` in the cycle a new
+       frame error is set
      - The set wins. FRAME_ERR stays 1.
    * - W1C of FRAME_ERR while a frame error is on its way to ``clk_fab``
      - An error set in ``clk_core`` before the clear arrives there (2 to 4
