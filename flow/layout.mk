@@ -80,10 +80,13 @@ build/$(1)/final/$(1).gds: build/$(1)/finish.odb
 	  -rd in_files="$$(KIT_GDS) $$($(1)_MACRO_GDS)" \
 	  -rd seal_file= \
 	  -rd layer_map= \
-	  -rd out_file=$$@ \
+	  -rd out_file=build/$(1)/final/$(1).stamped.gds \
 	  -rd tech_file=build/$(1)/final/klayout.lyt \
 	  -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 \
 	  || { tail -20 build/$(1)/logs/gds.log; exit 1; }
+	$$(PYTHON_EXE) scripts/gds_clear_times.py build/$(1)/final/$(1).stamped.gds $$@ >> build/$(1)/logs/gds.log 2>&1 \
+	  || { tail -5 build/$(1)/logs/gds.log; exit 1; }
+	rm -f build/$(1)/final/$(1).stamped.gds
 
 # Views
 # Early: the LEF from the power grid, the timing models from placement.
