@@ -330,6 +330,26 @@ built balanced, without skew spent on timing, from ``BUFx4``, ``BUFx8`` and
    removed. In run 015 each of the twelve gates went up three levels.
 5. Port budgets count from the mean clock arrival, so the constraints are
    read again once the tree stands.
+6. The specification obliges the top to clock every register that meets a
+   tile pin within 30 ps of that tile's mean register arrival. The tree
+   builder balances the tiles on estimated wires, and after routing the
+   tiles' mean came 13.6 ps after the top's register mean at SS, with
+   boundary registers up to 37.3 ps early (run 016). The detailed-route
+   stage therefore measures, on extracted wires at SS, each tile's mean
+   (its pin's arrival plus the middle of the view's earliest and latest
+   insertion at the pin's slew) against the middle of its boundary
+   registers, and trims the tile's leaf buffer: a larger size, or a bypass
+   that hands the pin the leaf's input net, whichever leaves the smaller
+   offset. Trims stop within 4 ps or after three rounds.
+7. A boundary register still more than 15 ps from its tile's mean then
+   takes its clock from a leaf within 30 um, of the same gating, whose
+   registers lie nearer that mean. An early one that no such leaf serves
+   gets a ``BUFx4`` of its own on its leaf, 25 to 30 ps of delay at SS.
+   These are the lanes' ungated control registers (valid bits,
+   configuration strobes, reset branches); the lanes' data registers sit
+   behind clock gates and come 20 to 35 ps later. Each round is routed and
+   extracted before the next is measured, and the stage's log lists every
+   trim and move.
 
 ``flow/sdm_top/clocks.tcl`` measures the arrival at each sink, rising edge,
 the latest at any corner, with a tile's insertion added at the slew that
