@@ -9,11 +9,12 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 
-# Synthesis, equivalence and layout stages
+# Synthesis, equivalence, layout stages and hand-off
 -include flow/synth.mk
 -include flow/equiv.mk
 -include flow/layout.mk
 -include flow/flat.mk
+-include flow/handoff.mk
 
 .PHONY: all
 all: test
