@@ -11,12 +11,13 @@
 # Both sessions of a pair read the same netlist, SPEF and Liberty views.
 # The source session reads constraints/LEVEL.sdc as the flow does
 # (flat_timing.tcl's procedures); the hand-off session reads the written
-# file alone, with no helper and no setting of its own. The comparison
-# takes the worst setup and hold slack, the counts of endpoints, violations
-# and unconstrained endpoints, the worst slack of every endpoint, and the
-# setup and hold slack of every data port on each edge. The worst slack of
-# a level is often a register-to-register path that no port budget
-# reaches, so the endpoint and port tables are what see a wrong budget.
+# file alone, with no sign-off procedure and no setting of its own. The
+# comparison takes the worst setup and hold slack, the counts of
+# endpoints, violations and unconstrained endpoints, the worst slack of
+# every endpoint, and the setup and hold slack of every data port on each
+# edge. The worst slack of a level is often a register-to-register path
+# that no port budget reaches, so the endpoint and port tables are what
+# see a wrong budget.
 # Equal means within 0.01 ps. The comparison exits 1 on any difference, a
 # missing or failed session, a missing report line, or unconstrained
 # endpoints.
