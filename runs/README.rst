@@ -32,11 +32,13 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 015 closure          top     routed     +116.6      0     +5.0        0         0    17,280   n/a
 016 flat timing      both    timed      +36.0       0     +4.2        n/a       n/a  n/a      n/a
 017 release          both    signed     +36.0 (s)   0     +4.2 (s)    0         0    n/a      n/a
+018 hand-off SDC     both    timed      +29.5       0     +4.7        n/a       n/a  n/a      n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
-12. "n/r" marks a figure that the run's record does not give; "(s)" marks a
-sign-off figure. Runs 003 and 005 decided nothing and have no record. The
+12. Run 018 gives the flow set's figures (the router's extraction), which
+are the same for the source constraints and the hand-off SDC. "n/r" marks a
+figure that the run's record does not give; "(s)" marks a sign-off figure. Runs 003 and 005 decided nothing and have no record. The
 top's utilization is given per band in its records, since the tiles and the
 SRAMs fill most of its core.
 

@@ -84,6 +84,12 @@ whole sign-off run, and the project's own checks), or `make release` for the
 same with sign-off's release bars. Each stage is redone only when the content
 of its inputs changes. A release run starts from an empty `build/`.
 
+`make handoff` builds every view of both levels into `build/handoff/`: GDS,
+abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, plain SDC for each
+mode and corner with the port budgets as numbers, the bit-slice placement
+files and a manifest. It times every SDC against the source constraints and
+fails on any difference (Rigaudon-SDM integration notes, sections 1 to 3).
+
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
@@ -108,10 +114,11 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 | `model/` | bit-exact Python reference model and its tests |
 | `tests/cases/` | vector files written by the model, DEF cases of the cell and SLVT check |
 | `tests/run_checks.sh` | runner of the cell and SLVT check on its cases |
+| `tests/run_handoff_check.sh` | the hand-off SDC check on the right view and on wrong ones |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | layout stages of each level (one Tcl script a stage) and their make rules |
 | `tools/` | the synthesis, router, simulator and equivalence tools' own scripts and settings |
-| `scripts/` | the project's own checks and the budget derivation |
+| `scripts/` | the project's own checks, the budget derivation and the hand-off SDC writer |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `spec/` | the specification: function, pipeline, floorplan, clocking, ports, registers, behaviour at the ports, review table |
 | `doc/` | design review record, budgets, floorplans, timing, integration notes, verification |
