@@ -94,7 +94,9 @@ Total                                                             9 min 23 s
 
 A second ``make handoff`` with nothing changed rewrote no copy, SDC or
 check report and took 1 min 3 s (level targets, manifest and the wrong
-views).
+views). After a comment change to the check script, ``make handoff`` at
+commit ``8685436`` (07:58:40 to 08:04:53 UTC) reran the 24 check sessions
+and the wrong views in 6 min 13 s and gave the same table and results.
 
 3.2 Results
 -----------
