@@ -11,10 +11,10 @@ blocks carry the chip's 69.12 GBd. Each block takes eight symbols per
 ``clk_core`` cycle from the equalizer, returns eight 7-bit decisions to
 carrier recovery after 12 cycles, and streams 56 LLRs per cycle to the FEC
 decoder in its interleaved order. The ports, registers and protocols are
-specified in the Rigaudon-SDM specification, sections 10 to 19. ``sdm_tile``,
-placed eight times inside ``sdm_top``, is handed over with its own views.
-This note lists the hand-off files, the constraints that the chip's timing
-reads, and what the chip must provide.
+specified in the Rigaudon-SDM interface. ``sdm_tile``, placed eight times
+inside ``sdm_top``, is handed over with its own views. This note lists the
+hand-off files, the constraints that the chip's timing reads, and what the
+chip must provide.
 
 Every ``sdm_top`` figure and view below that involves timing rests in part
 on the SRAM's typical-only view (``fakeregfile_128x64``, derated 10% at
@@ -423,8 +423,8 @@ In ``shift`` mode every minimum is 0 ps.
 ``rst_n`` is asynchronous and active low. It must stay low for at least
 40 ns. The block clears every pipeline and handshake in that time and
 accepts no symbol and no AHB-Lite transfer while its logic is in reset.
-The reset behaviour of each domain is given in the Rigaudon-SDM
-specification, section 17.
+The reset behaviour of each domain is given in the Rigaudon-SDM interface,
+section 8.
 
 7 Power
 =======

@@ -1,6 +1,6 @@
 .. ---------------------------------------------------------------------------
-.. specification.rst : Rigaudon-SDM function, pipeline, floorplan, clocking,
-..                     ports, registers, behaviour at the ports and review table
+.. specification.rst : Rigaudon-SDM function, pipeline, floorplan, clocking
+..                     and review table
 .. ---------------------------------------------------------------------------
 
 ==========================
@@ -17,8 +17,9 @@ AHB-Lite format registers and two flop stages of a pass-through bus.
 
 Figures marked *planned* come from the plan and have not been measured by a
 run. Sections 1 to 9 give the function, the pipeline, the floorplan and the
-clocking. Sections 10 to 19 give the ports of both levels, the registers and
-all behaviour seen at the ports. Section 20 holds the review table.
+clocking, and section 10 holds the review table. The ports of both levels,
+the registers and all behaviour seen at the ports are specified in the
+Rigaudon-SDM interface.
 
 
 1 Overview
@@ -71,9 +72,10 @@ Name                           Meaning
 ----------------------
 
 Input coordinates are 6-bit two's complement (-32 to 31). A tile's
-``sym_in`` is {YQ, YI, XQ, XI}. Alphabet coordinates are 5-bit two's
-complement (-16 to 15) on twice the input step, so an alphabet point a stands
-at 2a on the input scale.
+``sym_in`` carries XI, XQ, YI and YQ, packed as the Rigaudon-SDM interface,
+section 2.1, lists. Alphabet coordinates are 5-bit two's complement (-16 to
+15) on twice the input step, so an alphabet point a stands at 2a on the input
+scale.
 
 Each polarization has 16 alphabet points, ALPHA_X[p] and ALPHA_Y[p], each an
 (I, Q) pair. Subset s (0 to 3) of a polarization holds its points 4s to
@@ -280,14 +282,14 @@ F-2     Two valid slots may hold the same (sX, sY). Both enter the trees and the
 F-3     Conditional minima carry no index. Only the subset minimum has an argmin.
 F-4     Rounding uses floor division for both signs, so a half rounds toward plus infinity.
 F-5     The symbol presented with ``cfg_apply`` is the last one under the old format (section 3.3).
-F-6     ``cfg_we`` stays low in the ``cfg_apply`` cycle and the seven cycles after it (section 3.3).
+F-6     ``cfg_we`` stays low in the ``cfg_apply`` cycle and the seven cycles after it (Rigaudon-SDM interface, section 2.4).
 F-7     The tile registers ``rst_n`` before use, so its reset acts one cycle late (section 3.4).
-F-8     Result ports hold while the valid is low, and are undefined after reset until the first result.
+F-8     Result ports hold while the valid is low, and are undefined after reset until the first result (Rigaudon-SDM interface, sections 2.4, 3 and 7.3).
 F-9     A frame restarted inside a frame is written into the half of the frame it discards (section 4.3).
-F-10    ``sym_sof`` in a cycle with ``sym_vld`` low is ignored.
-F-11    A write to ID or to the BUSY bit gets OKAY and changes nothing. A read of APPLY returns 0.
+F-10    ``sym_sof`` in a cycle with ``sym_vld`` low is ignored (Rigaudon-SDM interface, section 7.1).
+F-11    A write to ID or to the BUSY bit gets OKAY and changes nothing. A read of APPLY returns 0 (Rigaudon-SDM interface, sections 4.1 and 5.2).
 F-12    FRAME_ERR is held in ``clk_core`` and read through a synchroniser. Its clear crosses as a toggle (section 4.5).
-F-13    The ERROR for APPLY uses BUSY at the address phase, counting an APPLY that completes in that cycle.
+F-13    The ERROR for APPLY uses BUSY at the address phase, counting an APPLY that completes in that cycle (Rigaudon-SDM interface, section 5.1).
 F-14    The read of a frame starts one cycle after its last write (section 4.3).
 ======  ===========================================================================
 
@@ -299,8 +301,8 @@ F-14    The read of a frame starts one cycle after its last write (section 4.3).
 ---------
 
 The tile's ports, their timing and the tile's pin order are given in the
-section 11. Every input lands on a flop and
-every output leaves one.
+Rigaudon-SDM interface, section 2. Every input lands on a flop and every
+output leaves one.
 
 3.2 Pipeline
 ------------
@@ -363,10 +365,10 @@ LLR_SHIFT      T7                       n + 7                             port c
 A write on the port in cycle m reaches the shadow on the edge ending cycle
 m + 1. The alphabet copy therefore takes every write up to port cycle n - 1,
 and the LLR_SHIFT copy every write up to port cycle n + 5. A write in cycles n
-to n + 5 would reach some copies and not others, so the shadow is not written
-within 8 cycles of ``cfg_apply``: ``cfg_we`` stays low in cycles n to n + 7,
-which leaves two cycles of margin. The top's broadcaster keeps this rule by
-construction (section 4.4).
+to n + 5 would reach some copies and not others. The rule on ``cfg_we``
+around ``cfg_apply`` (Rigaudon-SDM interface, section 2.4) keeps the shadow
+unwritten in those cycles with two cycles of margin. The top's broadcaster
+keeps this rule by construction (section 4.4).
 
 All format registers reset to zero, synchronously.
 
@@ -389,8 +391,8 @@ architecture, section 3.4.
 
 ``rst_n`` lands on a flop like every other input. Each edge at which that flop
 holds reset clears the registers that carry one. The tile therefore enters and
-leaves reset one cycle after ``rst_n``. A transfer on the ports in cycle k is
-taken when ``rst_n`` was high in cycle k - 1.
+leaves reset one cycle after ``rst_n``. The transfers that the ports take
+around reset are given in the Rigaudon-SDM interface, section 2.4.
 
 
 4 Top
@@ -443,8 +445,8 @@ R12          1       12
 
 The LLR path has the same 10 stages to the tile's T7, then L1 and L2 (12), the
 SRAM write (13), one cycle to the first read (14), the read register (15) and
-the output register (16). ``llr_sof`` therefore rises 16 cycles after the input
-cycle of the frame's last valid symbol (planned, to be measured by the top
+the output register (16). These stages set the ``llr_sof`` timing of the
+Rigaudon-SDM interface, section 7.3 (planned, to be measured by the top
 testbench).
 
 4.3 LLR buffer
@@ -453,37 +455,33 @@ testbench).
 Six ``fakeregfile_128x64`` memories (128 words of 64 bits, one write and one
 read port) form the buffer. Both their clocks are ``clk_core``, each behind its
 own clock gate in ``sdm_llr_ram``. Word t of a frame holds the 56 LLRs of the
-frame's valid cycle t in lane order, LLR n being LLR n mod 7 of lane n/7. The
-word is split on LLR boundaries, as listed below. Unused bits are written 0.
+frame's valid cycle t, numbered as in the Rigaudon-SDM interface, section
+7.1. The word is split on LLR boundaries, as listed below. Unused bits are
+written 0.
 
-======  ==========  ======  ======================  ===========
-SRAM    LLRs        Bits    ``llr_out`` bits        Read row
-======  ==========  ======  ======================  ===========
-0       0 to 9      60      [59:0]                  r mod 64
-1       10 to 19    60      [119:60]                (r + 11) mod 64
-2       20 to 28    54      [173:120]               (r + 22) mod 64
-3       29 to 37    54      [227:174]               (r + 33) mod 64
-4       38 to 46    54      [281:228]               (r + 44) mod 64
-5       47 to 55    54      [335:282]               (r + 55) mod 64
-======  ==========  ======  ======================  ===========
+======  ==========  ======  ===========
+SRAM    LLRs        Bits    Read row
+======  ==========  ======  ===========
+0       0 to 9      60      r mod 64
+1       10 to 19    60      (r + 11) mod 64
+2       20 to 28    54      (r + 22) mod 64
+3       29 to 37    54      (r + 33) mod 64
+4       38 to 46    54      (r + 44) mod 64
+5       47 to 55    54      (r + 55) mod 64
+======  ==========  ======  ===========
 
-A frame is 64 valid cycles (512 symbols). The two halves of every memory,
-rows 0 to 63 and 64 to 127, take alternate frames, and word t goes to row t of
-the half being filled. Frames follow these rules.
+Frames start, restart and complete by the frame rules of the Rigaudon-SDM
+interface, section 7.1. The two halves of every memory, rows 0 to 63 and 64
+to 127, take alternate frames, and word t goes to row t of the half being
+filled. The halves swap when a frame completes. A frame restarted inside a
+frame is written into the same half as the discarded one, which keeps the
+half being read intact.
 
-1. Only a valid cycle with ``sym_sof`` starts a frame.
-2. Valid cycles outside a frame are not stored and set no error.
-3. A valid cycle with ``sym_sof`` inside a frame discards the partial frame,
-   starts a new frame with that cycle and sets FRAME_ERR. The new frame is
-   written into the same half as the discarded one, which keeps the half being
-   read intact.
-4. A frame completes on its 64th valid cycle. The halves then swap.
-
-The read of a frame starts one cycle after its last write and takes 64
-consecutive cycles. At read cycle r, SRAM k reads row (r + 11k) mod 64 of the
-frame's half, and ``llr_out`` joins the six slices in LLR order. ``llr_sof``
-marks r = 0. A frame that completes as the previous read ends is read back to
-back with it.
+The read of a frame starts one cycle after its last write. At read cycle r,
+SRAM k reads row (r + 11k) mod 64 of the frame's half, as listed above, and
+gives slice k of ``llr_out``. The read order, the ``llr_out`` bits of each
+slice, ``llr_sof`` and back-to-back reads at the ports are given in the
+Rigaudon-SDM interface, sections 7.2 and 7.3.
 
 The read must start within 11 cycles of the last write. The frame after next
 writes the same half, at the earliest from 65 cycles after the last write, row
@@ -496,7 +494,7 @@ memories leave more room. The plan allows 2 cycles, and the design uses 1.
 
 The format registers live in ``clk_fab`` behind the AHB-Lite slave. A format
 reaches the tiles in the steps below. Their timing is given in the
-section 15.
+Rigaudon-SDM interface, section 6.
 
 1. A write to APPLY sets BUSY and toggles the apply request.
 2. The request crosses into ``clk_core`` through ``sdm_sync2``. Its edge loads
@@ -513,10 +511,11 @@ section 15.
    every tile and toggles the done signal.
 6. Done crosses into ``clk_fab`` through its own ``sdm_sync2`` and clears BUSY.
 
-A write to APPLY while BUSY gets ERROR, so the core side never sees a request
-during a broadcast. The broadcaster sends nothing within 8 cycles after
-``cfg_apply``, which keeps the rule of section 3.3. The eight tiles switch
-format on the same input cycle.
+The slave refuses a write to APPLY while BUSY (Rigaudon-SDM interface,
+section 5.2), so the core side never sees a request during a broadcast. The
+broadcaster sends nothing within 8 cycles after ``cfg_apply``, which keeps the
+rule on ``cfg_we`` of the Rigaudon-SDM interface, section 2.4. The switch
+point at the ports is given in the Rigaudon-SDM interface, section 6.2.
 
 4.5 Clock-domain crossings
 --------------------------
@@ -558,9 +557,8 @@ thus leave reset one cycle after R1, while a symbol taken by R1 on that first
 cycle needs two cycles to reach T0, so no accepted symbol meets a tile still in
 reset.
 
-``rst_n`` must be held low for at least 40 ns with both clocks running, which
-is 16 ``clk_fab`` cycles and, rounded up, 44 ``clk_core`` cycles. The clearing
-chains are short by comparison.
+The minimum length of ``rst_n`` at the pin is given in the Rigaudon-SDM
+interface, section 8.1. The clearing chains are short by comparison.
 
 * ``clk_core``: three distribution stages, the tile's reset flop and one
   clearing edge, 5 edges (4.6 ns). Clock gates of reset registers open during
@@ -572,36 +570,34 @@ distribution. The SRAM contents are not cleared. After reset no frame is open
 and no read runs, and a half is read only after a frame has written it.
 
 The pin resets both domains together, so neither domain is reset alone in
-normal use. The domains leave reset at different times, and the interface is
-specified for either one running while the other is still in reset. No port
-accepts a transfer while the logic behind it is in reset. ``sym_vld`` is
-ignored, ``hreadyout`` stays high and AHB transfers are ignored. In
-``test_mode`` the synchronisers are bypassed and the pin drives both domains'
-resets directly.
+normal use. The domains leave reset at different times. The Rigaudon-SDM
+interface, section 8, specifies the ports during reset, for either domain
+running while the other is still in reset, and in ``test_mode``, where the
+synchronisers are bypassed.
 
 
 5 Modes and scan
 ================
 
-The block has two modes. ``func`` has ``scan_en`` = 0 and ``test_mode`` = 0.
-``shift`` has ``scan_en`` = 1 and ``test_mode`` = 1, with both clocks at
-10 ns. Every flop is scanned except the four flops of the two reset
-synchronisers. ASAP7 scan flops have no asynchronous reset and only a QN
-output, so the logic uses synchronous resets and a chain may invert. The clock
-gates' test enable is ``scan_en``.
+The block has two modes, ``func`` and ``shift``, whose port settings and
+clocks are given in the Rigaudon-SDM interface, section 9. Every flop is
+scanned except the four flops of the two reset synchronisers. ASAP7 scan
+flops have no asynchronous reset and only a QN output, so the logic uses
+synchronous resets and a chain may invert. The clock gates' test enable is
+``scan_en``.
 
-There are N = 40 chains, each in one clock domain, each at most 1,000 flops
-long, and none ending on a synchroniser's first stage. Chain j runs from
-``scan_in[j]`` to ``scan_out[j]``. The chains are listed below with planned
-lengths.
+There are N = 40 chains, none ending on a synchroniser's first stage. Their
+pins, their length limit and their clock domains at the ports are given in
+the Rigaudon-SDM interface, sections 1.1 and 9. The chains are listed below
+with planned lengths.
 
-====================  ============  =======================  ======================
-Chains                Domain        Pins                     Length (planned)
-====================  ============  =======================  ======================
-4 per tile, 32        ``clk_core``  ``scan_in[4i+3:4i]``     about 780 flops each
-7 top core chains     ``clk_core``  ``scan_in[38:32]``       about 480 flops each
-1 top fabric chain    ``clk_fab``   ``scan_in[39]``          about 400 flops
-====================  ============  =======================  ======================
+====================  ============  ======================
+Chains                Domain        Length (planned)
+====================  ============  ======================
+4 per tile, 32        ``clk_core``  about 780 flops each
+7 top core chains     ``clk_core``  about 480 flops each
+1 top fabric chain    ``clk_fab``   about 400 flops
+====================  ============  ======================
 
 The tile's chains are stitched in the tile's layout and reach top pins
 directly. In the RTL the tile's ``scan_out`` and the top's own ``scan_out``
@@ -632,12 +628,12 @@ first synthesis. At ``METRIC_W`` = 12 the built tile has 3,141.5 um² of cells
 106.92 x 53.46 um (2:1) and 58.08% utilization (tile sign-off run 2); the
 Rigaudon-SDM tile floorplan document derives these figures.
 
-Data flows from north to south. Inputs are on the north edge and outputs on
-the south edge, all on M5, with ``clk_core`` at the north centre. The X slice
-fills the west half and the Y slice the east half, mirrored. The combiner,
-trees and LLR rounding sit in a centre band where the slices meet. Power uses
-M1 rails and M2, M5 and M6 straps, with supply pins on M6. Signals use M1 to
-M6.
+Data flows from north to south, from the input pins to the output pins,
+whose edges, layers and order are given in the Rigaudon-SDM interface,
+section 2.3. The X slice fills the west half and the Y slice the east half,
+mirrored. The combiner, trees and LLR rounding sit in a centre band where the
+slices meet. Power uses M1 and M2 rails and M5 and M6 straps, with supply pins
+on M6. Signals use M1 to M6.
 
 6.2 Bit-slice placement
 -----------------------
@@ -704,12 +700,13 @@ keeps the 2:1 outline.
 
 The six SRAMs (8.36 x 33.6 um each) stand in one row on the south side of the
 buffer slot, 50.2 um wide, with their pins on M4 facing west. The pass-through
-bus runs north to south on M7 over the tiles. Bit i enters and leaves at the
-same x, and no cell of the bus stands in a west-east channel. Its 448 wires
-take 7.5% of the 6,000 M7 tracks across the die.
+bus runs north to south on M7 over the tiles, each bit between its two pins
+(Rigaudon-SDM interface, section 1.2), and no cell of the bus stands in a
+west-east channel. Its 448 wires take 7.5% of the 6,000 M7 tracks across the
+die.
 
-Top pins on the north and south edges are on M7, which runs vertically. Pins on
-the west and east edges are on M6, which runs horizontally.
+M7 runs vertically and M6 horizontally, which sets the layers of the top's
+pins given in the Rigaudon-SDM interface, section 1.2.
 
 6.4 Power grid and IR drop
 --------------------------
@@ -763,11 +760,14 @@ Cells                          LVT by default; SLVT at most 28% of cells at each
                                no RVT except for hold
 =============================  =======================================================
 
-A port budget is the external share of the period, counted from the mean clock
-arrival at the registers. With 28 ps uncertainty, flop overhead and 5% derate a
+A port budget is the external share of the clock period, counted from the
+mean clock arrival at the block's registers. The clock pins, ``rst_n``,
+``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have no budget in the
+``func`` mode. With 28 ps uncertainty, flop overhead and 5% derate a
 ``clk_core`` stage has about 755 ps for logic at SS (planned), which sets the
-T1 and T2 split of section 3.2. No AHB-Lite response depends on ``hwdata``,
-since 1.25 ns in and 1.25 ns out leave no time in the data phase.
+T1 and T2 split of section 3.2. The 1.25 ns in and 1.25 ns out of the AHB-Lite
+ports leave no time for logic in the data phase, so the slave decides its
+responses as the Rigaudon-SDM interface, section 5.1, states.
 
 The tile's input and output budgets follow from the top floorplan, with R2
 and R11 beside each tile: a channel register drives a tile pin over at most
@@ -811,7 +811,8 @@ valid result. Its entry points are:
 * ``TileCycleModel``, the tile at its ports cycle by cycle, with the token
   timing of section 3.3 and the registered reset of section 3.4;
 * ``frame_read_order``, the 64 ``llr_out`` words of a frame in read order,
-  and ``collect_frames``, the frame rules of section 4.3.
+  and ``collect_frames``, the frame rules of the Rigaudon-SDM interface,
+  section 7.1.
 
 Its tests (``make test-model``) compare with figures derived by hand: the
 worked example of section 2.10, ties, saturation, a saturated best slot, empty
@@ -849,7 +850,8 @@ The tile testbench must check every result against the model, over the
 vector files, random formats and symbols, format changes under full-rate
 traffic (the token timing), a format applied with ``sym_vld`` low, the valids
 falling after the stream, and reset from random and all-ones start states. The
-top testbench is self-checking and written from this document. It must compare every decision and every LLR of full
+top testbench is self-checking and written from this document and the
+Rigaudon-SDM interface. It must compare every decision and every LLR of full
 frames with the model, and run the AHB-Lite sequences with their ERROR and
 wait cases, the frame rules, and each reset alone, in mid-traffic and at its
 minimum length. Its sustained workload reports the figures
@@ -867,595 +869,11 @@ DRC and LVS. The project's own scripts cover scan shift through every chain, a
 four-state simulation with no control output unknown after reset, flat timing
 of the whole block, tile utilization and outline, channel widths, the SLVT
 share, bit-slice displacement, clock skew and insertion, and cells per level.
-The model's tests (``make test-model``) are the only run that this document
-relies on. Every other figure here is planned until a run measures it.
+A measured figure in this document names the run that measured it. Every
+other figure is planned.
 
 
-10 sdm_top ports
-================
-
-Rigaudon-SDM takes eight symbols a cycle on its west edge. It returns their
-decisions on the west edge 12 cycles later and their LLRs, frame by frame, on
-the east edge. Formats are written through an AHB-Lite slave on ``clk_fab``.
-``sdm_tile``, the hardened demapper of one lane, has its own ports, which are
-specified here as well. The function (labels, metrics, LLRs) is given in
-section 2, and the reference model computes it.
-
-10.1 Port list
---------------
-
-The ports of ``sdm_top`` are listed below. Budgets are the external share of
-the clock period, counted from the mean clock arrival at the block's
-registers. In shift mode every port has 2 ns.
-
-================  ====  =====  ============  ===========  ======  ==============================================
-Port              Dir   Width  Clock         Budget       Edge    Description
-================  ====  =====  ============  ===========  ======  ==============================================
-``clk_core``      in    1      (clock)       none         south   core clock, 925.926 ps
-``clk_fab``       in    1      (clock)       none         south   fabric clock, 2,500 ps, asynchronous
-``rst_n``         in    1      async         none         south   reset, active low
-``scan_en``       in    1      both          none         south   scan shift enable, clock gates' test enable
-``test_mode``     in    1      both          none         south   bypasses the reset synchronisers
-``scan_in``       in    40     per chain     none         south   scan chain inputs
-``scan_out``      out   40     per chain     none         south   scan chain outputs
-``sym_in``        in    192    ``clk_core``  420 ps in    west    symbols, lane i at [24i+23:24i]
-``sym_vld``       in    1      ``clk_core``  420 ps in    west    ``sym_in`` valid
-``sym_sof``       in    1      ``clk_core``  420 ps in    west    first valid cycle of a frame
-``dec_out``       out   56     ``clk_core``  460 ps out   west    decisions, lane i at [7i+6:7i]
-``dec_vld``       out   1      ``clk_core``  460 ps out   west    ``dec_out`` valid
-``llr_out``       out   336    ``clk_core``  370 ps out   east    LLRs of one frame word, LLR n at [6n+5:6n]
-``llr_vld``       out   1      ``clk_core``  370 ps out   east    ``llr_out`` valid
-``llr_sof``       out   1      ``clk_core``  370 ps out   east    first read cycle of a frame
-``tx_in``         in    448    ``clk_core``  500 ps in    north   pass-through bus in
-``tx_out``        out   448    ``clk_core``  500 ps out   south   pass-through bus out
-``hsel``          in    1      ``clk_fab``   1.25 ns in   south   AHB-Lite select
-``haddr``         in    12     ``clk_fab``   1.25 ns in   south   byte address
-``htrans``        in    2      ``clk_fab``   1.25 ns in   south   transfer type
-``hwrite``        in    1      ``clk_fab``   1.25 ns in   south   write
-``hsize``         in    3      ``clk_fab``   1.25 ns in   south   transfer size
-``hready``        in    1      ``clk_fab``   1.25 ns in   south   bus ready
-``hwdata``        in    32     ``clk_fab``   1.25 ns in   south   write data
-``hreadyout``     out   1      ``clk_fab``   1.25 ns out  south   slave ready
-``hresp``         out   1      ``clk_fab``   1.25 ns out  south   response, 1 = ERROR
-``hrdata``        out   32     ``clk_fab``   1.25 ns out  south   read data
-================  ====  =====  ============  ===========  ======  ==============================================
-
-Every ``clk_core`` and ``clk_fab`` input lands on a flop and every output
-leaves one. Scan chains j = 0 to 31 are tile i's chains (``scan_in[4i+3:4i]``
-to ``scan_out[4i+3:4i]``), chains 32 to 38 are the top's ``clk_core`` chains
-and chain 39 the top's ``clk_fab`` chain.
-
-10.2 Pin order
---------------
-
-Pins on the north and south edges are on M7 and pins on the west and east
-edges on M6. The lanes' tile slots are given in section 6.3 (lanes 0 to 2
-in the north row, 3 and 4 in the middle row, 5 to 7 in the south row, each
-row from west to east). The pins
-stand on each edge in the order below.
-
-West edge, by tile row from north to south:
-
-1. For each row, the ``sym_in`` pins of the row's lanes stand in the strip
-   above the row and the ``dec_out`` pins in the strip below it.
-2. Within each group the lowest lane is northmost, and each lane's bits run
-   from its most significant bit at the north to bit 0 at the south.
-3. ``sym_vld``, ``sym_sof`` and ``dec_vld`` stand together at the middle of
-   the edge.
-
-East edge, south to north, in one run centred on the LLR buffer's slot:
-``llr_sof``, ``llr_vld``, then ``llr_out[0]`` to ``llr_out[335]``.
-
-North edge, west to east: ``tx_in[0]`` to ``tx_in[447]``, spread evenly over
-the edge between the M7 supply straps.
-
-South edge:
-
-1. ``tx_out[i]`` stands at the x of ``tx_in[i]``.
-2. ``clk_core`` stands at the centre.
-3. West of the centre, from west to east: ``clk_fab``, ``rst_n``, ``hsel``,
-   ``hwrite``, ``hready``, ``htrans[0:1]``, ``hsize[0:2]``, ``haddr[0:11]``,
-   ``hwdata[0:31]``.
-4. East of the centre, from west to east: ``scan_en``, ``test_mode``,
-   ``hreadyout``, ``hresp``, ``hrdata[0:31]``, ``scan_in[32:39]``,
-   ``scan_out[32:39]``.
-5. Under the west end of each lane's tile column: ``scan_in[4i]``,
-   ``scan_in[4i+1]``, ``scan_out[4i]``, ``scan_out[4i+1]``. Under its east end
-   the same for bits 4i + 2 and 4i + 3.
-
-
-11 sdm_tile ports
-=================
-
-11.1 Port list
---------------
-
-The ports of ``sdm_tile`` are listed below, in the RTL's order. All are on
-``clk_core``. The input and output budgets are derived in the budget
-derivation (Port budgets, section 4) and stand in the tile's
-constraints.
-
-================  ====  =====  ======  ====================================================
-Port              Dir   Width  Edge    Description
-================  ====  =====  ======  ====================================================
-``clk_core``      in    1      north   core clock
-``rst_n``         in    1      north   reset, synchronous, active low, registered first
-``scan_en``       in    1      north   scan shift enable, clock gates' test enable
-``scan_in``       in    4      north   scan chain inputs (unread in the RTL)
-``scan_out``      out   4      south   scan chain outputs (0 in the RTL)
-``sym_in``        in    24     north   {YQ, YI, XQ, XI}, XI [5:0], XQ [11:6], YI [17:12], YQ [23:18]
-``sym_vld``       in    1      north   ``sym_in`` valid
-``cfg_we``        in    1      north   format word write
-``cfg_addr``      in    6      north   format word address, 0 to 40
-``cfg_wdata``     in    10     north   format word
-``cfg_apply``     in    1      north   format apply token
-``dec_out``       out   7      south   label {c[2:0], iX[1:0], iY[1:0]}
-``dec_vld``       out   1      south   ``dec_out`` valid
-``llr_out``       out   42     south   LLR k at [6k+5:6k], k = label bit
-``llr_vld``       out   1      south   ``llr_out`` valid, equal to ``dec_vld``
-================  ====  =====  ======  ====================================================
-
-11.2 Format words
------------------
-
-The broadcast port writes the 41 format words listed below. Other addresses
-are ignored, and so are unused data bits.
-
-==========  ===============  ============================================
-Address     Word             Fields of ``cfg_wdata``
-==========  ===============  ============================================
-0 to 15     ALPHA_X[p]       [4:0] I, [9:5] Q, two's complement
-16 to 31    ALPHA_Y[p]       [4:0] I, [9:5] Q, two's complement
-32 to 39    PAIR[c]          [1:0] sY, [3:2] sX, [4] valid
-40          CTRL             [2:0] LLR_SHIFT
-==========  ===============  ============================================
-
-11.3 Pin order
---------------
-
-Inputs are on the north edge and outputs on the south edge, signal pins on M5
-and supply pins on M6. Within a bus bit 0 is westmost. The order is listed
-below from west to east.
-
-North edge:
-
-1. ``scan_in[0]``, ``scan_in[1]``
-2. ``sym_in[5:0]`` (XI), ``sym_in[11:6]`` (XQ)
-3. ``cfg_we``, ``cfg_addr[5:0]``, ``cfg_wdata[9:0]``, ``rst_n``
-4. ``clk_core``, at the centre
-5. ``scan_en``, ``cfg_apply``, ``sym_vld``
-6. ``sym_in[17:12]`` (YI), ``sym_in[23:18]`` (YQ)
-7. ``scan_in[2]``, ``scan_in[3]``
-
-South edge:
-
-1. ``scan_out[0]``, ``scan_out[1]``
-2. ``llr_out[23:12]`` (LLRs 2 and 3, the X index bits)
-3. ``llr_out[41:24]`` (LLRs 4 to 6, the class bits)
-4. ``dec_out[6:0]``, ``dec_vld``, ``llr_vld``
-5. ``llr_out[11:0]`` (LLRs 0 and 1, the Y index bits)
-6. ``scan_out[2]``, ``scan_out[3]``
-
-11.4 Tile timing
-----------------
-
-A symbol on the ports in cycle k with ``sym_vld`` high has its results on
-the ports in cycle k + 8, with ``dec_vld`` and ``llr_vld`` high. In a cycle
-with ``dec_vld`` low, ``dec_out`` and ``llr_out`` hold the values of the last
-valid symbol. They are undefined from reset until the first valid symbol
-leaves.
-
-A format change on the broadcast port follows the rules below, with
-``cfg_apply`` high in cycle n.
-
-1. Words written up to cycle n - 1 form the new format.
-2. The symbol in cycle n and every earlier one are demapped under the old
-   format. The symbol in cycle n + 1 and every later one are demapped under
-   the new format.
-3. ``cfg_we`` is low in cycles n to n + 7. The result of a symbol is not
-   defined if this rule is broken.
-4. ``cfg_apply`` needs no valid symbol, and is taken with ``sym_vld`` low.
-
-``rst_n`` is registered before use. A transfer on ``sym_vld``, ``cfg_we`` or
-``cfg_apply`` in cycle k is taken when ``rst_n`` was high in cycle k - 1.
-Reset clears the valids, the token and every format register, so after reset
-the tile has no valid slot and gives label 0 with all LLRs 0.
-
-
-12 Symbols, decisions and LLRs at the top
-=========================================
-
-A cycle with ``sym_vld`` high carries one symbol per lane. The eight
-decisions of that input cycle leave together on ``dec_out``, 12 ``clk_core``
-cycles later, with ``dec_vld`` high. The block takes a new symbol bus every
-cycle, with no stall and no back-pressure. In a cycle with ``dec_vld`` low,
-``dec_out`` holds. Decision bits follow the label, LLR bits the label bits of
-section 2.1.
-
-``tx_out`` repeats ``tx_in`` two ``clk_core`` cycles later, in functional mode,
-with or without reset. The bus has no valid.
-
-LLRs leave through the LLR buffer by frames (section 16).
-
-
-13 Registers
-============
-
-13.1 Register map
------------------
-
-The registers sit on the AHB-Lite port in ``clk_fab``, at the byte offsets of
-``haddr[11:0]`` listed below. All registers reset to 0. Unused bits read 0.
-
-==============  ===========  ======  ============================================
-Offset          Name         Access  Content
-==============  ===========  ======  ============================================
-0x000           ID           RO      32'h5344_4D01
-0x004           CTRL         RW      [2:0] LLR_SHIFT
-0x008           APPLY        WO      a write starts a format apply, a read gives 0
-0x00C           STATUS       RO/W1C  [0] BUSY, [1] FRAME_ERR
-0x040 + 4p      ALPHA_X[p]   RW      p = 0 to 15, [4:0] I, [9:5] Q
-0x080 + 4p      ALPHA_Y[p]   RW      p = 0 to 15, [4:0] I, [9:5] Q
-0x0C0 + 4c      PAIR[c]      RW      c = 0 to 7, [1:0] sY, [3:2] sX, [4] valid
-==============  ===========  ======  ============================================
-
-Every other offset (0x010 to 0x03C and 0x0E0 to 0xFFC) is unmapped. CTRL,
-ALPHA_X, ALPHA_Y and PAIR are the format registers, 363 bits in all. They
-read back the values last written, not the format in use in the tiles.
-
-13.2 Fields
------------
-
-The fields are listed below.
-
-==============  ======  ==========  ===========================================================
-Register        Bits    Access      Meaning
-==============  ======  ==========  ===========================================================
-CTRL            [2:0]   RW          LLR_SHIFT, 0 to 7
-APPLY           [31:0]  WO          a write starts an apply, its data is ignored
-STATUS          [0]     RO          BUSY: an apply is in progress, or the core domain is in reset
-STATUS          [1]     RO, W1C     FRAME_ERR, set when a frame restarts inside a frame
-ALPHA_X[p]      [4:0]   RW          I of X point p, two's complement
-ALPHA_X[p]      [9:5]   RW          Q of X point p, two's complement
-ALPHA_Y[p]      [4:0]   RW          I of Y point p
-ALPHA_Y[p]      [9:5]   RW          Q of Y point p
-PAIR[c]         [1:0]   RW          sY, Y subset of slot c
-PAIR[c]         [3:2]   RW          sX, X subset of slot c
-PAIR[c]         [4]     RW          valid
-==============  ======  ==========  ===========================================================
-
-
-14 AHB-Lite behaviour
-=====================
-
-14.1 Transfers
---------------
-
-The slave takes an address phase when ``hsel``, ``hready`` and ``htrans[1]``
-are high (NONSEQ or SEQ). IDLE and BUSY transfers get OKAY with no wait state
-and change nothing. Every response, the read data's selection and every wait
-state are decided from the registered address phase (``haddr``, ``hsize``,
-``hwrite``) and the slave's state, never from ``hwdata``.
-
-A transfer is illegal when ``hsize`` is not 2 (word), when ``haddr[1:0]`` is
-not 0 or when the offset is unmapped. A write to APPLY is refused when BUSY
-is 1 in the cycle of its address phase. A write to APPLY that completes in
-that same cycle counts as BUSY.
-
-14.2 Responses
---------------
-
-The responses are listed below. A data phase with no wait state takes one
-cycle, and a write takes effect on the edge that ends its data phase.
-
-===================================================  =====================================================
-Transfer                                             Response
-===================================================  =====================================================
-Legal read                                           OKAY with no wait, ``hrdata`` from the register in the data-phase cycle
-Legal write to CTRL, ALPHA_X, ALPHA_Y or PAIR        OKAY with no wait, register written
-Same, while a snapshot is pending (section 15)       wait states until the snapshot is taken, then OKAY and written
-Write to APPLY, BUSY = 0                             OKAY with no wait, BUSY reads 1 from the next cycle
-Write to APPLY, BUSY = 1                             ERROR, nothing changes
-Write to STATUS                                      OKAY with no wait, bit 1 = 1 clears FRAME_ERR, bit 0 ignored
-Write to ID                                          OKAY with no wait, nothing changes
-Illegal transfer                                     ERROR, nothing changes
-===================================================  =====================================================
-
-The ERROR response takes two cycles. In the first ``hreadyout`` is 0 and
-``hresp`` 1, in the second both are 1. As AHB-Lite allows, the master may
-change the next address phase to IDLE during the first cycle. A wait state
-has ``hreadyout`` 0 and ``hresp`` 0. ``hrdata`` is 0 outside the data phase of
-an accepted read.
-
-
-15 Format change
-================
-
-15.1 Sequence
--------------
-
-A format is loaded and applied in the steps below.
-
-1. Write CTRL, ALPHA_X, ALPHA_Y and PAIR as needed. Unwritten registers keep
-   their values.
-2. Write APPLY. BUSY reads 1 from the next cycle.
-3. The core domain takes a snapshot of all 363 format bits. Until the snapshot
-   is taken, writes to CTRL, ALPHA_X, ALPHA_Y and PAIR wait with
-   ``hreadyout`` low (the snapshot wait). Reads and writes to STATUS and ID do
-   not wait.
-4. The snapshot is broadcast to every tile, followed by the apply token. The
-   eight tiles switch format on the same input cycle.
-5. BUSY falls once the token has left every tile's last stage.
-
-Writes after the snapshot go into the format registers and take effect at the
-next APPLY. The planned timing is listed below.
-
-==========================================  ==================================================
-Interval                                    Planned length
-==========================================  ==================================================
-Snapshot wait, for a format write right     3 to 5 ``clk_fab`` wait states (two synchronisers
-behind the APPLY write                      and the snapshot edge)
-Broadcast                                   41 words, the token, 9 cycles to leave T7:
-                                            about 52 ``clk_core`` cycles
-BUSY from the APPLY write                   about 60 ns, 25 ``clk_fab`` cycles
-==========================================  ==================================================
-
-15.2 Switch point
------------------
-
-The tiles change format on one input cycle m of the symbol bus. Symbols of
-input cycles up to m are demapped under the old format and symbols from m + 1
-on under the new one, in every lane. The cycle m lies between the APPLY write
-and BUSY falling, and it cannot be told in advance, since the request crosses
-between clocks. Every symbol that enters after BUSY reads 0 is demapped under
-the new format. LLRs of a frame that spans the switch carry both formats.
-
-
-16 Frames and LLR output
-========================
-
-16.1 Frame rules
-----------------
-
-Frames are counted on the input symbol bus, as listed below.
-
-1. Only a valid cycle (``sym_vld`` high) with ``sym_sof`` high starts a frame.
-   ``sym_sof`` in a cycle with ``sym_vld`` low is ignored.
-2. A frame is 64 valid cycles. Cycles with ``sym_vld`` low inside a frame do
-   not count.
-3. Valid cycles outside a frame are not stored and do not set FRAME_ERR.
-4. A valid cycle with ``sym_sof`` inside a frame discards the partial frame,
-   starts a new frame with that cycle and sets FRAME_ERR.
-
-Word t of a frame holds the 56 LLRs of its valid cycle t. LLR n is LLR n mod 7
-of lane n / 7 (integer division), and LLR k of a lane belongs to label bit k.
-
-16.2 Read order
----------------
-
-The read of a frame takes 64 consecutive cycles with ``llr_vld`` high. At
-read cycle r (0 to 63), slice k of ``llr_out`` carries the LLRs of frame word
-(r + 11k) mod 64. ``llr_sof`` is high at r = 0 only. The slices are listed
-below.
-
-=====  ==========  ==================  ======================
-Slice  LLRs        ``llr_out`` bits    Frame word at cycle r
-=====  ==========  ==================  ======================
-0      0 to 9      [59:0]              r
-1      10 to 19    [119:60]            (r + 11) mod 64
-2      20 to 28    [173:120]           (r + 22) mod 64
-3      29 to 37    [227:174]           (r + 33) mod 64
-4      38 to 46    [281:228]           (r + 44) mod 64
-5      47 to 55    [335:282]           (r + 55) mod 64
-=====  ==========  ==================  ======================
-
-As an example, the frame words behind each slice at four read cycles are
-listed below.
-
-========  =======  =======  =======  =======  =======  =======
-Cycle r   Slice 0  Slice 1  Slice 2  Slice 3  Slice 4  Slice 5
-========  =======  =======  =======  =======  =======  =======
-0         0        11       22       33       44       55
-9         9        20       31       42       53       0
-53        53       0        11       22       33       44
-63        63       10       21       32       43       54
-========  =======  =======  =======  =======  =======  =======
-
-So at r = 9, ``llr_out[5:0]`` is LLR 0 of word 9 (lane 0, label bit 0), and
-``llr_out[287:282]`` is LLR 47 of word 0 (lane 6, label bit 5).
-``llr_out[125:120]`` at r = 0 is LLR 20 of word 22 (lane 2, label bit 6).
-
-16.3 Timing
------------
-
-``llr_sof`` of a frame rises a fixed number of ``clk_core`` cycles after the
-input cycle of the frame's last valid symbol, the same for every frame. The
-planned figure is 16 cycles: 12 register stages to the buffer, the write, one
-cycle to the first read, the read register and the output register. Frames
-sent back to back are read back to back, with ``llr_vld`` high throughout and
-``llr_sof`` marking each frame's r = 0. With
-``llr_vld`` low, ``llr_out`` holds. It is undefined from reset until the first
-read.
-
-16.4 FRAME_ERR
---------------
-
-FRAME_ERR is set by each frame restart of rule 4 and stays set until cleared
-by writing 1 to STATUS bit 1. It is kept in ``clk_core`` and read through a
-synchroniser, so reads see it with a delay.
-
-* After the input cycle of the ``sym_sof`` that restarts a frame, STATUS reads
-  FRAME_ERR = 1 within 8 ``clk_fab`` cycles (planned).
-* After the write that clears it, STATUS reads FRAME_ERR = 0 within 6
-  ``clk_fab`` cycles (planned), unless a new restart has set it again. Reads in
-  between may return 1.
-
-
-17 Reset
-========
-
-17.1 Pin and length
--------------------
-
-``rst_n`` is the only reset pin. It is asynchronous and active low, and it
-must be held low for at least 40 ns (16 ``clk_fab`` cycles, 44 ``clk_core``
-cycles) with both clocks running. Within that time every clock gate, pipeline
-and handshake is cleared. A shorter pulse has no defined effect.
-
-17.2 During reset
------------------
-
-Both domains enter reset together. The outputs behave as listed below.
-
-========================================  ===============================================================
-Output                                    In reset
-========================================  ===============================================================
-``dec_vld``, ``llr_vld``, ``llr_sof``     0 from the fourth ``clk_core`` edge after ``rst_n`` falls
-``dec_out``, ``llr_out``                  hold; undefined after reset until the first result
-``hreadyout``, ``hresp``, ``hrdata``      1, 0 and 0 from the first ``clk_fab`` edge after ``rst_n`` falls
-``tx_out``                                ``tx_in`` two cycles later, as always
-``scan_out``                              chain data
-========================================  ===============================================================
-
-No port accepts a transfer while the logic behind it is in reset.
-``sym_vld`` is ignored, ``hreadyout`` stays high and AHB-Lite transfers are
-ignored. A transfer cut by reset is lost. Every register of the register map
-returns to 0, BUSY and FRAME_ERR included, and any frame, read or broadcast in
-progress is dropped. The SRAM contents are kept but never read before they are
-written again.
-
-17.3 Release
-------------
-
-Each domain leaves reset on its own clock, as listed below, counting rising
-edges after ``rst_n`` rises. The synchroniser may add one edge.
-
-==============  ===================================================================
-Domain          First transfer taken
-==============  ===================================================================
-``clk_fab``     the AHB-Lite address phase sampled on the third edge
-``clk_core``    the symbol sampled on the sixth edge (two synchroniser edges and
-                three distribution stages)
-==============  ===================================================================
-
-Either domain may run while the other is still in reset. With ``clk_fab`` out
-and ``clk_core`` still in reset, BUSY reads 1, APPLY gets ERROR, and format
-writes are taken without waiting. With ``clk_core`` out and ``clk_fab`` still in
-reset, symbols are demapped under the reset format (no valid slot, label 0,
-LLRs 0) and frames are stored and read. A frame restart in that time sets
-FRAME_ERR in ``clk_core``, and STATUS shows it once ``clk_fab`` is out.
-
-In ``test_mode`` the synchronisers are bypassed and ``rst_n`` acts on both
-domains directly.
-
-
-18 Modes and scan at the ports
-==============================
-
-The port settings of the two modes are listed below.
-
-==========  ===========  =============  =======================================
-Mode        ``scan_en``  ``test_mode``  Clocks
-==========  ===========  =============  =======================================
-func        0            0              ``clk_core`` 925.926 ps, ``clk_fab`` 2,500 ps
-shift       1            1              both 10 ns
-==========  ===========  =============  =======================================
-
-In shift mode every flop but the four reset synchroniser flops shifts. Chain
-j runs from ``scan_in[j]`` to ``scan_out[j]``, holds at most 1,000 flops of
-one clock domain, and may invert. The clock gates are open while ``scan_en``
-is 1.
-
-
-19 Meeting requests
-===================
-
-The cases below are those where two requests can meet on one address or
-resource. Each has its outcome, or states that the order is free.
-
-.. list-table:: Outcome where requests meet
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Case
-     - Outcome
-   * - Format write (CTRL, ALPHA_X, ALPHA_Y, PAIR) during the snapshot wait
-     - Waits with ``hreadyout`` low until the snapshot is taken, then is
-       written. It is not part of the format being applied, and is part of the
-       next one.
-   * - Format write while BUSY, after the snapshot
-     - Written with no wait state. It takes effect at the next APPLY.
-   * - Write to APPLY while BUSY
-     - Two-cycle ERROR. Nothing changes, and the apply in progress completes.
-   * - Write to APPLY right behind another write to APPLY
-     - The second address phase falls in the first write's data phase, which
-       counts as BUSY, so the second gets ERROR.
-   * - Write to APPLY in the cycle BUSY falls
-     - Decided by BUSY in the cycle of the address phase. A master that has
-       read BUSY = 0 is never refused, because BUSY rises only on its own
-       APPLY write.
-   * - Write to APPLY while ``clk_core`` is still in reset
-     - ERROR, since BUSY reads 1.
-   * - Read of STATUS while BUSY falls
-     - Returns BUSY as it stands in the data-phase cycle, either 1 or 0; the
-       order is free. After a read of 0, BUSY reads 0 until the next APPLY
-       write.
-   * - Read of STATUS right after a write to APPLY
-     - BUSY = 1.
-   * - Read of a format register during the snapshot wait
-     - No wait; returns the register's value.
-   * - W1C of FRAME_ERR in the cycle a new frame error is set
-     - The set wins. FRAME_ERR stays 1.
-   * - W1C of FRAME_ERR while a frame error is on its way to ``clk_fab``
-     - An error set in ``clk_core`` before the clear arrives there (2 to 4
-       ``clk_core`` cycles after the write) is cleared with it, even if no read
-       had shown it; one set in the same cycle or later stays. The order is
-       free within that window.
-   * - Read of STATUS right after a W1C of FRAME_ERR
-     - May return 1 for up to 6 ``clk_fab`` cycles (planned), then 0.
-   * - ``sym_sof`` on the last valid cycle (63) of a frame
-     - It lies inside the frame. The 63 words are discarded, a new frame starts
-       with that cycle, and FRAME_ERR is set.
-   * - ``sym_sof`` on the first valid cycle after a frame completes
-     - A new frame starts. No error.
-   * - ``sym_sof`` on consecutive valid cycles
-     - Each after the first restarts the frame and sets FRAME_ERR.
-   * - ``sym_sof`` with ``sym_vld`` low
-     - Ignored. It starts no frame and sets no error.
-   * - Valid cycles before the first ``sym_sof``, or after a completed frame
-     - Not stored. No error.
-   * - A frame completes while the previous frame is being read
-     - At the earliest in the last cycle of that read, since a frame takes 64
-       valid cycles. The reads then follow back to back, ``llr_vld`` stays
-       high and ``llr_sof`` marks each frame's r = 0.
-   * - Frame restart while the previous frame is being read
-     - The new frame is written into the half of the discarded frame. The read
-       in progress is not disturbed.
-   * - SRAM row written and read in one cycle
-     - Cannot happen. The read of a frame starts one cycle after its last
-       write, and the frame after next reaches the same half at the earliest
-       65 cycles after that write (section 4.3).
-   * - APPLY while a frame is being written
-     - The frame's symbols before the switch cycle use the old format and the
-       rest the new one. The buffer does not separate them.
-   * - Tile port: ``cfg_we`` within 8 cycles of ``cfg_apply``
-     - Not allowed (section 11.4). The top's broadcaster never does it.
-   * - Tile port: ``cfg_apply`` with ``sym_vld`` low
-     - The token is taken and the format switches for the next symbol.
-   * - Reset during an AHB-Lite transfer, a wait state or an ERROR
-     - The transfer is lost. ``hreadyout`` is 1 from the next ``clk_fab`` edge.
-   * - Reset during the snapshot wait or a broadcast
-     - Both sides drop the apply. Every register, the tiles' formats included,
-       returns to 0, and BUSY reads 0 once both domains are out of reset.
-   * - Reset during a frame or a frame read
-     - The frame and the read are dropped. ``llr_vld`` falls.
-   * - AHB-Lite access in the first cycle after ``clk_fab`` leaves reset
-     - Served as in any other cycle.
-   * - Symbol in the first cycle after ``clk_core`` leaves reset
-     - Taken and demapped under the reset format.
-
-
-20 Review table
+10 Review table
 ===============
 
 Each finding of the Rigaudon-SDM design review (DR-1 to DR-8) and each finding
@@ -1464,7 +882,8 @@ states the fix, the test or run that shows it, and its state. The failing case
 and the severity of each finding are given in the Rigaudon-SDM design review
 record. A state stays open until a named run shows the fix. "Shown" means
 that the named tests pass on the RTL. "Closed" means that sign-off or a
-layout run at the frozen RTL shows it as well.
+layout run at the frozen RTL shows it as well. A section marked *interface*
+is one of the Rigaudon-SDM interface, and the others are of this document.
 
 .. list-table:: Review table
    :header-rows: 1
@@ -1478,7 +897,7 @@ layout run at the frozen RTL shows it as well.
    * - DR-1 LLRs split across SRAMs
      - Slices on LLR boundaries (10, 10, 9, 9, 9, 9 LLRs); ``llr_out`` in the
        same LLR order.
-     - 4.3, 16.2
+     - 4.3, interface 7.2
      - Top bench runs ``workload``, ``apply``, ``frames``, ``reset`` (every
        LLR of 279 full frames, slice by slice in read order); model tests
        ``BufferOrder``.
@@ -1513,7 +932,7 @@ layout run at the frozen RTL shows it as well.
    * - DR-6 AHB-Lite ERROR decided from write data
      - APPLY has its own address; every response comes from the registered
        address phase and state.
-     - 14
+     - interface 5
      - Top bench runs ``ahb``, ``apply``, ``reset``; ``h*`` port budgets met
        at SS and FF.
      - Closed (top sign-off runs 2 and 3)
@@ -1531,7 +950,7 @@ layout run at the frozen RTL shows it as well.
    * - R-1 Valid cycles outside a frame undefined
      - Only a valid cycle with ``sym_sof`` starts a frame; other valid cycles
        outside a frame are not stored and set no error.
-     - 4.3, 16.1
+     - interface 7.1
      - Top bench run ``frames``; model test ``test_stream_joined_mid_frame``.
      - Shown
    * - R-2 Bit-slice placement left out the T3 minima
