@@ -320,7 +320,11 @@ sdm_top   shift  FF      830.64     830.64     4.73      4.73      25,313  0.000
 ========  =====  ======  =========  =========  ========  ========  ======  ==========
 
 The ``sdm_top`` rows are estimates. These slacks are on the router's
-extraction, and sign-off's figures on its own (section 1.3, item 3).
+extraction, and sign-off's figures on its own (section 1.3, item 3). The
+top layout with trimmed tile clock pins (commit ``1f08281``) was checked in
+the same way on 2026-12-23 at 08:12 UTC: all 12 cases equal, largest
+difference 0.0020 ps (run record 018, section 3.4). The reference rows of
+section 2.1 and the ``sdm_top`` rows above are those of the earlier run.
 
 3.3 Wrong views
 ---------------

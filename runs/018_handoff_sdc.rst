@@ -151,6 +151,23 @@ failed with exit 1: a missing report, a report without its
 without a single port row. A hand-off session on a missing SDC failed with
 exit 1 and left only ``check.rpt.failed``.
 
+3.4 On the top's trimmed clock tree
+-----------------------------------
+
+After main's top clock tree with trimmed tile clock pins was merged (commit
+``1f08281``), ``make handoff`` ran again from 08:05:40 to 08:12:25 UTC
+(6 min 45 s). The tile was laid out again from its floorplan and gave the
+same netlist and SPEF byte for byte, so no tile SDC was rewritten. The top
+was laid out again (netlist SHA-256 beginning ``5229ae6dd8d999fb``), its six
+SDC files were rewritten, and all 12 cases compared equal, with a largest
+difference of 0.0020 ps. The top's ``clk_core`` reference moved to
+``u_lane3.u_feed.cfg_addr[5]$_DFF_P_`` at SS (late 353.0967 ps) and
+``u_lane0.u_feed.cfg_wdata[3]$_DFF_P_`` at FF (late 217.8624 ps). The top's
+worst setup and hold slacks became 116.28 and 14.99 ps at SS, 207.04 and
+11.48 ps at TT, and 254.51 and 4.73 ps at FF in ``func``, the same for the
+source constraints and the hand-off files. The wrong views were refused as
+before.
+
 4 Not checked
 =============
 
