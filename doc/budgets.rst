@@ -89,7 +89,11 @@ libraries at SS and FF, timed in OpenSTA 3.1.0 (``sta``) with a clock slew of
 tiles' internal insertion, which the top reads from the tile's timing views
 (Rigaudon-SDM architecture, section 6.5). The residual skew between a channel
 register and the tile's mean register arrival is taken as 30 ps either way,
-the spread that sign-off allows the registers on ASAP7 port paths.
+the spread that sign-off allows the registers on ASAP7 port paths. The top
+holds it by trimming each tile's clock leaf on the routed layout and by
+moving or delaying early boundary registers (sdm_top floorplan, section 8).
+The clock report fails beyond 30 ps; run 019 measured at most 23.61 ps at
+SS, 19.43 ps at TT and 17.12 ps at FF, flat on sign-off's parasitics.
 
 3. Tile path figures
 ====================

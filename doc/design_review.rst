@@ -9,7 +9,8 @@ Rigaudon-SDM design review
 This record holds the faults found in the plan, each with its failing
 case, its severity, the fix and the test or run that shows the fix holds.
 Rows DR-1 to DR-8 are the findings of the Rigaudon-SDM design review. Rows R-1
-and R-2 were found later by reading the plan. Section numbers refer to the
+and R-2 were found later by reading the plan, and row R-3 by the flat clock
+report of the layout. Section numbers refer to the
 Rigaudon-SDM specification (spec), whose section 10 repeats each row's fix,
 test and state as the review table, and to the Rigaudon-SDM interface
 (interface). A state stays open until a named run shows the fix.
@@ -154,3 +155,18 @@ test and state as the review table, and to the Rigaudon-SDM interface
      - Bit-slice report after routing, at least 1,368 of 1,440 registers
        within 2 um of their sites.
      - Closed. At ``METRIC_W`` = 12, 1,728 of 1,728 registers (480 of them T3) within 2 um after routing (``make sdm_tile-check-bitslice``, tile run 010).
+   * - R-3 Boundary registers clocked over 30 ps from their tile's mean
+     - The tile's output budget (110 ps, -45 ps) counts from the tile's mean
+       register arrival and assumes the capturing top register within 30 ps
+       of it. On top layout run 015, flat at SS, ``u_lane6.u_return.r11_valid``
+       captured ``u_tile6``'s decision valid 36.65 ps before that tile's mean,
+       so the tile's budgets no longer bounded that path; two more registers
+       lay beyond 30 ps. The paths still passed with 479.67 ps of setup.
+     - Medium
+     - The tiles' leaf buffers are trimmed on the routed layout to the middle
+       of their boundary registers, and a boundary register over 15 ps from
+       its tile's mean moves to a nearer leaf or gets a delay buffer (spec 7).
+     - Clock report at SS, TT and FF on both parasitics sets, which fails
+       beyond 30 ps; flat timing of the whole block.
+     - Closed. At most 23.61 ps (SS), 19.43 ps (TT), 17.12 ps (FF), flat on
+       sign-off's parasitics (run 019).

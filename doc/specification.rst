@@ -729,7 +729,13 @@ pins to the tiles' M6 pins and a tile at most 0.6% from its pins to its cells,
 registers against the tiles' own insertion delay, taken from the tiles' timing
 views, and each tile's clock pin is at its north centre. The SRAM clock pins,
 through the two gates in each ``sdm_llr_ram``, hang on the register tree, not
-on a tree of their own. The SRAM timing view is typical only, so it carries a
+on a tree of their own. After routing, each tile's leaf buffer is trimmed so
+that the tile's mean register arrival lies at the middle of the top
+registers that meet its pins, and a boundary register more than 15 ps from
+that mean is moved to a nearer leaf or delayed by a buffer of its own
+(sdm_top floorplan, section 8). Every top register that meets a tile pin is
+clocked within 30 ps of that tile's mean register arrival at SS, TT and FF,
+as section 8 requires. The SRAM timing view is typical only, so it carries a
 10% derate at every corner. ``clk_fab`` enters beside ``clk_core`` and stays in
 the south band. Flops and clock buffers are LVT. The planned skew bound is
 30 ps at each level.
@@ -877,7 +883,7 @@ other figure is planned.
 ===============
 
 Each finding of the Rigaudon-SDM design review (DR-1 to DR-8) and each finding
-of this project's own (R-1, R-2) has a row below: its fix, the section that
+of this project's own (R-1 to R-3) has a row below: its fix, the section that
 states the fix, the test or run that shows it, and its state. The failing case
 and the severity of each finding are given in the Rigaudon-SDM design review
 record. A state stays open until a named run shows the fix. "Shown" means
@@ -960,3 +966,13 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
      - Bit-slice report after routing: at least 95% of the T2, T3 and T4
        registers within 2 um of their sites.
      - Closed (1,728 of 1,728, 480 of them T3, tile layout run 010)
+   * - R-3 Boundary registers clocked over 30 ps from their tile's mean
+     - After routing, each tile's leaf buffer is trimmed to the middle of its
+       boundary registers; a boundary register over 15 ps from the tile's
+       mean moves to a nearer leaf or gets a delay buffer of its own.
+     - 7, 8
+     - Clock report (``make clock-report``) at SS, TT and FF on the flow's
+       and sign-off's parasitics, which fails beyond 30 ps; flat timing of
+       the whole block.
+     - Closed (at most 23.61 ps at SS, 19.43 ps at TT, 17.12 ps at FF, flat on
+       sign-off's parasitics, run 019)

@@ -33,6 +33,7 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 016 flat timing      both    timed      +36.0       0     +4.2        n/a       n/a  n/a      n/a
 017 release          both    signed     +36.0 (s)   0     +4.2 (s)    0         0    n/a      n/a
 018 hand-off SDC     both    timed      +29.5       0     +4.7        n/a       n/a  n/a      n/a
+019 clock boundary   top     routed     +120.2      0     +5.1        0         0    17,285   n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -61,6 +62,10 @@ R1     tile    9f313dc          SIGNOFF PASS, 27 checks, ``--release``  ``excerp
 R1     top     9f313dc          SIGNOFF PASS, 29 checks, ``--release``  ``excerpts/sdm_top_signoff_release1.txt``
 R2     tile    3e4140f          SIGNOFF PASS, 28 checks, ``--release``  ``excerpts/sdm_tile_signoff_release2.txt``
 R2     top     3e4140f          SIGNOFF PASS, 30 checks, ``--release``  ``excerpts/sdm_top_signoff_release2.txt``
+4      tile    f0f6282          SIGNOFF PASS, 28 checks                 ``excerpts/sdm_tile_signoff_run4.txt``
+4      top     39609d4          FAIL: levels, record                    ``excerpts/sdm_top_signoff_run4.txt``
+5      tile    09b0865          SIGNOFF PASS, 28 checks                 ``excerpts/sdm_tile_signoff_run5.txt``
+5      top     09b0865          SIGNOFF PASS, 30 checks                 ``excerpts/sdm_top_signoff_run5.txt``
 =====  ======  ===============  ======================================  =====================
 
 Run 1 failed ``structure`` on two drivers of each ``scan_out`` net (the RTL's
@@ -84,3 +89,12 @@ release bars, with every recorded figure equal to that of runs 3. Its
 ``lock`` check was N/A, since no locked limits lay beside the clone. Release
 run R2 repeated it at commit ``3e4140f`` beside the locked limits, where
 ``lock`` passed at both levels, with the same figures.
+
+Runs 4 and 5 read the outline goals on ``die_area_um2`` that the locked
+limits gained at RTL freeze (at most 5,716 um² for the tile, 78,124 um² for
+the top); ``goals`` passed at both levels with 5,715.9 and 78,123 um². Top
+run 4 judged the layout of run 019 and failed ``levels``, since the tile's
+GDS had been rewritten with new time stamps after tile run 4, and ``record``
+on power, since the tiles' power is not counted without their own run. The
+GDS is now written without time stamps; tile run 5 and top run 5 then
+passed on the same layout (run record 019).
