@@ -48,13 +48,14 @@ ci-early: sdm_tile-place synth-top
 # Sign-off
 # -----------------------------------------------------------------------------
 # Every level from a clean checkout to GDS and views, tile first, then the
-# whole sign-off run of each level and the project's own checks.
-# SIGNOFF_FLAGS is empty for a working run; 'make release' sets the release
-# bars, under which nothing may be open.
+# whole sign-off run of each level, the project's own checks and the
+# hand-off folder. SIGNOFF_FLAGS is empty for a working run; 'make release'
+# sets the release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-tile signoff-top release
 signoff: signoff-tile signoff-top
+	$(MAKE) handoff
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
