@@ -12,14 +12,17 @@ alone. The top sees each tile through its Liberty view, so the paths inside
 a tile and the real meeting of the top's clock tree with the tiles' trees
 are not judged there. This document gives the flat timing of the whole
 block, its comparison with the hierarchical figures, and the clock
-insertion and skew of each level and of the whole block. Every figure
-below is from run 016 (run record 016, flat timing and clocks).
+insertion and skew of each level and of the whole block. Every table and
+figure below is from run 019 (run record 019, section 3), on the top's
+layout with the clock tree trimmed on the routed layout. A figure of run 016
+(top layout run 015) is named as such where it is given for comparison.
 
 The flat timing passes in both modes at SS and FF: no setup or hold slack
-is negative. The flat worst slack equals the hierarchical worst within
-0.01 ps in every mode, corner and check but one. Functional setup at FF is
-6.9 ps lower flat, because the port budgets' reference moves into the
-tiles (section 2.3, item 3).
+is negative. The flat worst slack lies within 0.12 ps of the hierarchical
+worst in every mode, corner and check. Functional setup is 0.12 ps lower
+flat at SS, in a path inside ``u_tile4`` (section 2.3, item 1), and 0.05 ps
+lower at FF, in an input port path (section 2.3, item 3). Hold in both
+modes and setup in shift mode are equal flat and hierarchical.
 
 1 Method
 ========
@@ -27,13 +30,18 @@ tiles (section 2.3, item 3).
 1.1 Inputs
 ----------
 
-Both levels are timed as routed and signed off: the top of whole sign-off
-run 2 (the top rebuilt with port buffers, ``build/sdm_top/final`` of
-2026-12-23 01:57 UTC) and the tile of whole sign-off run 2 (00:14 UTC).
-Sign-off runs 3 of both levels read the same layouts and gave the same
-timing figures. Two
-sets of netlists and parasitics of these layouts are timed in the same way,
-as the following table gives.
+Both levels are timed as routed and signed off. The top is the layout of
+run 019 (commit ``39609d4``), as sign-off run 4 of the top exported it on
+2026-12-23 at 07:27 UTC. Sign-off run 5 of the top wrote the same netlist
+and parasitics but for the SPEF files' date line, and passed. The tile is
+unchanged since run 016: both its netlists, its router's SPEF and its three
+timing views have the same SHA-256 as in run 016. The timing sessions read
+the tile's sign-off files of tile sign-off run 4, and the clock sessions
+those of run 5, which ran in between. The two sign-off netlists have one
+hash. The two sign-off SPEF files differ in hash, and the tile alone gives
+one mean clock arrival on both (177.91 ps at SS). The sessions ran from
+07:39 to 08:18 UTC on 2026-12-23. Two sets of netlists and parasitics of
+these layouts are timed in the same way, as the following table gives.
 
 =========  =======================================  ===========================================
 Set        Netlists                                 Parasitics
@@ -51,7 +59,9 @@ alone), the kit's NLDM Liberty at the corner for the LVT and SLVT cells (the
 netlists hold no RVT cell), the SRAM's typical view, and for the top alone
 the tile's views ``sdm_tile_{ss,tt,ff}.lib``. The make targets copy every
 input into ``build/flat/inputs`` with its file time, so that all sessions of
-one run read one layout while a level is rebuilt or signed off again.
+one run read one layout while a level is rebuilt or signed off again. The
+flat netlist links 182,419 leaf instances, five more than in run 016, which
+are the top's clock edits of run 019.
 
 1.2 Scopes
 ----------
@@ -105,15 +115,19 @@ A session fails (exit 1) in each of the following cases.
 1. An input file is missing, a SPEF names another design in its
    ``*DESIGN`` line, or reading a SPEF or the SDC gives any warning.
 2. A driver with a load has no parasitics, or has them on part of its net.
-   Drivers whose net has no other pin (688 unused adder carries in the
-   tiles, 48 unused SRAM data bits, 23 unread inputs of the top) carry no
-   wire and are counted apart.
+   Drivers whose net has no other pin carry no wire and are counted apart:
+   759 on the sign-off set (688 unused adder carries in the tiles, 48
+   unused SRAM data bits and 23 unread inputs of the top), and 736 on the
+   flow set, whose top counts 23 fewer.
 3. A register clock pin has no clock, or an endpoint is unconstrained.
 4. Any setup or hold slack is negative.
 
-The summary step fails when a session's report is missing, failed or lacks
+The flat summary fails when a session's report is missing, failed or lacks
 a section, or when a sign-off report is older than the netlist beside it.
-Section 4 of run record 016 shows each case failing once on a bad input.
+The clock summary fails in the same cases, and when a boundary register
+lies over 30 ps from its tile's mean register arrival (section 3.3).
+Section 4 of run record 016 shows each case but the last failing once on a
+bad input, and section 4 of run record 019 shows the last.
 
 2 Slack
 =======
@@ -123,16 +137,17 @@ Section 4 of run record 016 shows each case failing once on a bad input.
 
 The worst slack of each mode, corner and check is given in the following
 table, in ps. The sign-off columns are sign-off's figures of each level
-(``setup_slack_MODE_CORNER_ns`` and ``hold_slack_*``), and the hierarchical
-worst is the lower of the two. The flat columns are sessions of run 016.
+(``setup_slack_MODE_CORNER_ns`` and ``hold_slack_*``) from the reports of
+sign-off runs 4, which runs 5 repeated, and the hierarchical worst is the
+lower of the two. The flat columns are sessions of run 019.
 
 =====  ======  =====  ========  ========  ============  ========  ==========
 Mode   Corner  Check  Sign-off  Sign-off  Hierarchical  Flat      Flat, flow
                       tile      top       worst                   set
 =====  ======  =====  ========  ========  ============  ========  ==========
-func   SS      setup  35.95     119.90    35.95         35.96     29.48
+func   SS      setup  35.95     118.50    35.95         35.83     29.36
 func   SS      hold   21.87     15.48     15.48         15.48     14.99
-func   FF      setup  417.89    256.69    256.69        249.82    246.22
+func   FF      setup  417.89    257.12    257.12        257.07    253.63
 func   FF      hold   6.92      4.18      4.18          4.18      4.73
 shift  SS      setup  7,740.87  743.99    743.99        743.99    739.05
 shift  SS      hold   21.87     15.48     15.48         15.48     14.99
@@ -141,9 +156,10 @@ shift  FF      hold   6.92      4.18      4.18          4.18      4.73
 =====  ======  =====  ========  ========  ============  ========  ==========
 
 The level scopes on the sign-off set give sign-off's figures within
-0.01 ps, but for the top's functional setup: 120.40 against 119.90 ps at SS
-and 256.26 against 256.69 ps at FF (section 4, item 4). Flat, 64,868
-endpoints are timed for setup and 64,493 for hold, and none fails.
+0.01 ps, but for the top's functional setup: 120.12 against 118.50 ps at SS
+and 257.18 against 257.12 ps at FF (section 4, item 4). Flat, 64,868
+endpoints are timed for setup and 64,493 for hold in functional mode, and
+none fails.
 
 2.2 Path classes
 ----------------
@@ -160,14 +176,14 @@ Class                   SS setup            FF setup            SS hold         
 ----------------------  ------------------  ------------------  ------------------  ------------------
 \                       Level     Flat      Level     Flat      Level     Flat      Level     Flat
 ======================  ========  ========  ========  ========  ========  ========  ========  ========
-inside a tile           35.95     35.96     417.89    417.88    21.87     21.86     6.92      6.92
-inside the top          194.29    194.29    507.88    507.88    18.11     18.11     4.18      4.18
-top to tile             535.81    537.24    703.40    704.14    84.51     85.17     31.81     31.36
-tile to top             475.35    479.67    677.76    679.59    102.16    100.93    44.98     44.69
-input port to top       120.40    106.22    256.26    249.82    15.48     15.48     4.83      4.83
-top to output port      203.22    217.40    305.62    312.06    55.48     45.93     29.98     23.54
-input port to tile      295.78    282.95    481.68    475.76    41.40     50.66     15.53     21.02
-tile to output port     332.64    347.82    518.96    525.80    134.67    124.23    68.42     61.70
+inside a tile           35.95     35.83     417.89    417.88    21.87     21.86     6.92      6.92
+inside the top          194.14    194.00    507.95    508.08    18.11     18.11     4.18      4.18
+top to tile             524.97    526.86    701.21    701.92    100.07    100.33    41.01     41.11
+tile to top             490.73    495.27    687.67    689.66    96.43     95.47     43.24     42.84
+input port to top       120.12    119.65    257.18    257.07    15.48     15.48     4.83      4.83
+top to output port      203.27    203.73    304.91    305.01    55.58     57.00     29.05     29.80
+input port to tile      297.18    297.92    483.68    483.99    55.60     54.89     24.11     22.13
+tile to output port     346.64    347.89    524.78    525.12    119.77    120.62    58.89     59.52
 ======================  ========  ========  ========  ========  ========  ========  ========  ========
 
 Ports into and out of a tile are the top pins of the tiles' scan chains.
@@ -175,47 +191,74 @@ Ports into and out of a tile are the top pins of the tiles' scan chains.
 2.3 Differences and their causes
 --------------------------------
 
-1. Paths inside a tile. Flat and alone differ by at most 0.02 ps in every
-   mode and corner, on both sets. The tile's worst path
-   (``u_format.active_pair`` to ``u_combiner.class_sum_cy``, the same alone
-   and flat) launches and captures through the tile's own tree. The top's tree up to the tile's root clock buffer is common to both
-   ends, so its derated part is given back as reconvergence pessimism, and
-   the slew at the tile's entry (10 to 20 ps flat, 24 ps from the tile SDC's
-   driving cell alone) reaches both ends alike.
+1. Paths inside a tile. Flat and alone differ by at most 0.12 ps in every
+   mode and corner, on both sets (0.02 ps in run 016). The tile's worst
+   path (``u_format.active_pair`` to ``u_combiner.class_sum_cy``, the same
+   alone and flat) is worst flat in ``u_tile4``. The top's tree up to the
+   tile's root clock buffer is common to both ends, so its derated part is
+   given back as reconvergence pessimism. The slew at the tile's entry,
+   though, reaches the two branches below the root buffer under different
+   derates. Since run 019 the pin of ``u_tile4`` hangs on the output of
+   ``clkbuf_4_5__f_clk_core`` and is entered with 45.27 ps of slew at SS,
+   against 23.35 ps from the tile SDC's driving cell alone. The stages below
+   the tile's root buffer then take 0.20 ps more on the launch branch (late
+   derate) and 0.08 ps more on the capture branch (early derate), and the
+   slack falls from 35.95 to 35.83 ps.
 2. Data paths between the top and the tiles. They differ from the views'
-   figures by 0.7 to 4.3 ps for setup and by 0.3 to 1.2 ps for hold, in
+   figures by 0.71 to 4.54 ps for setup and by 0.10 to 0.96 ps for hold, in
    both directions, so the views model each tile's pin timing closely. The
-   largest change is tile to top at SS setup (+4.3 ps), into the R11 clock
-   gate of ``u_lane6``. The view gives the pin ``dec_vld`` one
-   clock-to-output table; flat, the launching register inside ``u_tile6``
-   is timed with its own clock arrival.
+   largest change is tile to top at SS setup (+4.54 ps), into the R11 clock
+   gate of ``u_lane1``. The view gives the pin ``dec_vld`` one
+   clock-to-output table (394.39 ps from the pin's clock); flat, the
+   launching register ``stage_valid[7]`` inside ``u_tile1`` is timed with
+   its own clock arrival, and its data reaches the gate 4.54 ps earlier.
 3. Port paths. Port budgets count from the register nearest the mean clock
    arrival of ``clk_core``. Flat, the mean takes in the tiles' 27,776
-   registers, which are clocked 12.9 ps (SS) and 7.0 ps (FF) after the
-   top's own (section 3.2). The mean moves from 329.52 to 341.38 ps at SS
-   and from 205.35 to 211.79 ps at FF, and the reference moves from a top
-   register into a tile. The input delays count from that register's late
-   arrival, 354.29 ps in the top alone and 368.47 ps flat at SS (220.59 and
-   227.03 ps at FF). The setup slack of inputs therefore falls by 14.2 ps
-   (SS) and 6.4 ps (FF), that of outputs rises by as much, and hold moves
-   the other way. This is the only cause that moves a worst figure: flat
-   setup at FF is 249.82 ps, from ``tx_in[172]`` to stage A, 6.9 ps below
-   the hierarchical worst. At SS the same path keeps 106.22 ps, above the
-   tile's 35.96 ps. ``clk_fab`` has no tile register, so its budgets do
-   not move, and the worst hold paths (``hwdata[1]`` to the AHB registers
-   at SS, two neighbours on the scan chain of pass-through stage B at FF)
-   are the same flat.
+   registers, which are clocked 1.09 ps (SS) and 0.69 ps (FF) before the
+   top's own (section 3.2). The mean moves from 330.66 to 330.11 ps at SS
+   and from 206.04 to 205.67 ps at FF, and the reference moves from a top
+   register into a tile (``u_tile5`` at SS, ``u_tile2`` at FF). The input
+   delays count from that register's late arrival, 355.61 ps in the top
+   alone and 356.07 ps flat at SS (220.67 and 220.77 ps at FF). The setup
+   slack of inputs therefore falls by 0.47 ps (SS) and 0.11 ps (FF), and
+   that of outputs rises by 0.46 and 0.10 ps. Output hold counts from the
+   reference's early arrival, 305.71 ps alone and 304.16 ps flat at SS
+   (191.41 and 190.56 ps at FF), and rises by 1.42 and 0.75 ps. The worst
+   setup at FF is the input path from ``tx_in[172]`` to stage A: 257.07 ps
+   flat, against 257.18 ps for the top alone and sign-off's 257.12 ps. At
+   SS the same path keeps 119.65 ps, above the tile's 35.83 ps. The scan
+   port classes move by up to 1.98 ps (input port to tile, hold at FF),
+   where the reference's move adds to the view's difference at the tile's
+   pin. ``clk_fab`` has no tile register, so its budgets do not move, and
+   the worst hold paths (``hwdata[1]`` to the AHB registers at SS, two
+   neighbours on the scan chain of pass-through stage B at FF) are the
+   same flat.
+
+   In run 016 the tiles' registers came 12.86 ps after the top's own at SS,
+   so the reference's late arrival moved 14.18 ps later flat and the same
+   input path lost 14.2 ps (SS) and 6.4 ps (FF), 6.9 ps below the
+   hierarchical worst at FF (run record 016, section 3). The clock trims of
+   run 019 put the tiles' mean within 1.09 ps of the top's, so the
+   reference now moves by less than 0.5 ps.
 4. Extraction. The flow set times the same layouts with the router's
-   extraction. Its tile has 6.5 ps less setup slack at SS (29.46 against
-   35.95 ps alone), and its flat figure follows that tile (29.48 ps). Its
-   top's worst hold is 14.99 ps at SS and 4.73 ps at FF, both from
-   ``hwdata[1]``, against 15.48 and 4.18 ps. Flat and alone agree on the flow
-   set as they do on the sign-off set, with functional setup at FF 8.0 ps
-   lower flat (246.22 against 254.20 ps) for the cause of item 3.
+   extraction. Its tile has 6.49 ps less setup slack at SS (29.46 against
+   35.95 ps alone), and its flat figure follows that tile (29.36 ps, again
+   in ``u_tile4``). Its top's worst hold is 14.99 ps at SS and 4.73 ps at
+   FF, both from ``hwdata[1]``, against 15.48 and 4.18 ps. Flat and alone
+   agree on the flow set as they do on the sign-off set, with functional
+   setup at FF 0.88 ps lower flat (253.63 against 254.51 ps) for the cause
+   of item 3.
 5. Shift mode. Hold is the same as in functional mode, since the periods
-   do not enter hold. The top's worst setup path in shift mode is the
-   reset's 2 ns bound, which counts from no clock, so it does not move
-   flat.
+   do not enter hold. The worst setup in shift mode, at the top and flat,
+   is the format snapshot's crossing from ``clk_fab`` to ``clk_core``
+   (``alpha_x_word`` to ``snapshot_alpha_x``), held to a maximum delay of
+   925.93 ps on its data path alone. No clock arrival enters it, so it does
+   not move flat (743.99 ps at SS, 832.90 ps at FF).
+6. Paths inside the top. They differ by at most 0.14 ps (194.14 against
+   194.00 ps at SS setup), where run 016 showed none. The capture clock of
+   that path passes ``clkbuf_4_2__f_clk_core``, which since run 019 also
+   drives the pin of ``u_tile3``, and that buffer is 0.12 ps faster flat
+   (section 3.1).
 
 3 Clock insertion and skew
 ==========================
@@ -227,31 +270,45 @@ Arrivals are taken at every register clock pin on the rising edge, as the
 midpoint of the early and the late arrival with the SDC's derates, the
 figure that the port budgets count from. Skew is the spread of those
 arrivals, latest less earliest. On the sign-off set the level scopes give
-sign-off's ``clock_arrival`` means and its ``clock_skew_ns`` (tile 177.91
-and 18.57 ps, top 329.96 and 42.82 ps at SS). The figures of the sign-off
-set are given in the following table, in ps.
+sign-off's ``clock_arrival`` means and, in sign-off runs 5, its
+``clock_skew_ns`` (tile 177.91 and 18.57 ps, top 331.14 and 52.49 ps at SS).
+The figures of the sign-off set are given in the following table, in ps.
+The top's rows are the top alone.
 
 =============================  ======  ===============  ===============  ===============
 Sinks                          Count   SS mean/spread   TT mean/spread   FF mean/spread
 =============================  ======  ===============  ===============  ===============
 Tile alone, registers          3,472   177.91 / 18.57   130.22 / 14.60   102.98 / 12.74
-Top, ``clk_core`` registers    3,460   329.96 / 42.82   250.27 / 29.74   205.62 / 22.94
-Top, SRAM clock pins           12      280.63 / 5.09    211.56 / 4.56    173.11 / 4.55
-Flat, tiles' registers         27,776  342.82 / 34.97   259.78 / 27.28   212.57 / 23.25
-Flat, all ``clk_core`` regs    31,236  spread 52.21     spread 37.55     spread 29.11
+Top, ``clk_core`` registers    3,460   331.14 / 52.49   251.12 / 39.04   206.33 / 31.94
+Top, SRAM clock pins           12      281.73 / 5.08    212.35 / 4.56    173.81 / 4.55
+Flat, tiles' registers         27,776  330.00 / 37.78   250.63 / 30.08   205.60 / 26.42
+Flat, all ``clk_core`` regs    31,236  spread 52.49     spread 41.00     spread 35.67
 ``clk_fab`` registers          385     186.44 / 20.95   136.18 / 19.28   107.71 / 18.13
 =============================  ======  ===============  ===============  ===============
 
-The top's own registers and its SRAM pins arrive flat exactly as in the
-top alone, since the tiles load the top's tree only through their clock
-pins, which the views model. Flat, the skew of ``clk_core`` over all its
-registers is 52.21 ps at SS, against 42.82 ps over the top's and 18.57 ps
-over one tile's. The eight tiles are entered between 168.2 and 182.5 ps.
-The SRAM clock pins arrive 49.3 ps before the top registers' mean at SS.
+The SRAM pins and the ``clk_fab`` registers arrive flat exactly as in the
+top alone. The top's ``clk_core`` registers arrive up to 0.12 ps earlier
+flat (mean 331.09 against 331.14 ps at SS, earliest 193.94 against
+194.06 ps at FF), where run 016 showed no difference. The trims of run 019
+hand four tiles' pins the input net of their leaf, so that ``u_tile0``,
+``u_tile3``, ``u_tile6`` and ``u_tile4`` now hang on
+``clkbuf_4_1__f_clk_core``, ``clkbuf_4_2__f_clk_core``,
+``clkbuf_4_4__f_clk_core`` and ``clkbuf_4_5__f_clk_core``, which also
+drive other branches of the top's tree. Flat, the tile's own entry wire
+and root buffer load those nets in place of the view's pin.
 
-On the flow set the means lie within 2.8 ps of these, and the spreads
-within 4.4 ps: tile alone 179.18 / 19.28 ps, top 327.26 / 47.21 ps, flat
-tiles' registers 341.33 / 32.66 ps and all ``clk_core`` registers 54.68 ps
+Flat, the skew of ``clk_core`` over all its registers is 52.49 ps at SS,
+the top's own spread, since the tiles' registers (308.49 to 346.27 ps) lie
+inside the top's (307.50 to 359.99 ps). The latest top register is a
+launching register of ``u_lane1`` that the trims delayed (section 3.3). In
+run 016 the top's own spread was 42.82 ps and that of all registers
+52.21 ps at SS (run record 016, section 3). The eight tiles are entered
+between 143.57 ps (``u_tile4``) and 172.71 ps (``u_tile7``) at SS. The SRAM
+clock pins arrive 49.41 ps before the top registers' mean at SS.
+
+On the flow set the means lie within 2.73 ps of these, and the spreads
+within 4.30 ps: tile alone 179.18 / 19.28 ps, top 328.44 / 52.56 ps, flat
+tiles' registers 328.50 / 37.43 ps and all ``clk_core`` registers 52.56 ps
 of spread at SS.
 
 3.2 Tiles against the top
@@ -259,70 +316,86 @@ of spread at SS.
 
 Each tile's registers are set against the top's own in the following table
 (sign-off set, SS, in ps). The entry is the arrival at the tile's root clock
-buffer (in the top alone, at the tile's pin). Flat, the insertion is
-measured from the entry to the tile's registers; in the top alone it is the
-view's ``min_clock_tree_path`` and ``max_clock_tree_path`` at the pin's
-slew, and the register mean is the entry plus their average.
+buffer, with its slew. Flat, the insertion is measured from the entry to
+the tile's registers; in the top alone it is the view's
+``min_clock_tree_path`` and ``max_clock_tree_path`` at the pin's slew, and
+the register mean is the pin's arrival plus their average.
 
-===========  =======  =============  =============  =============  =============
-Tile         Entry    Register mean  Register mean  Insertion      Insertion
-             (flat)   (view)         (flat)         early/late     early/late
-                                                    (view)         (flat)
-===========  =======  =============  =============  =============  =============
-``u_tile0``  176.92   342.60         341.97         151.2 / 181.5  142.2 / 188.2
-``u_tile1``  168.22   334.29         333.63         151.6 / 181.9  142.6 / 188.6
-``u_tile2``  175.63   344.30         343.34         154.0 / 184.3  144.7 / 191.1
-``u_tile3``  176.64   342.31         341.66         151.2 / 181.5  142.2 / 188.2
-``u_tile4``  173.65   340.88         340.14         152.7 / 183.1  143.6 / 189.7
-``u_tile5``  180.01   348.94         347.98         154.3 / 184.6  144.9 / 191.3
-``u_tile6``  178.65   344.47         343.82         151.4 / 181.7  142.3 / 188.3
-``u_tile7``  182.48   351.00         350.03         153.9 / 184.2  144.5 / 190.9
-===========  =======  =============  =============  =============  =============
+===========  =======  =======  =============  =============  ===============  ===============
+Tile         Entry    Entry    Register mean  Register mean  Insertion        Insertion
+             (flat)   slew     (view)         (flat)         early/late       early/late
+                      (flat)                                 (view)           (flat)
+===========  =======  =======  =============  =============  ===============  ===============
+``u_tile0``  161.11   11.81    327.28         326.64         151.70 / 182.02  142.65 / 188.70
+``u_tile1``  170.90   11.62    337.20         336.38         151.70 / 182.02  142.62 / 188.65
+``u_tile2``  166.05   11.17    332.04         331.39         151.52 / 181.84  142.48 / 188.50
+``u_tile3``  158.70   18.31    326.80         326.06         153.64 / 183.96  144.30 / 190.72
+``u_tile4``  143.57   45.27    319.15         318.51         161.00 / 191.29  151.47 / 198.76
+``u_tile5``  168.61   12.15    334.90         334.24         151.83 / 182.15  142.77 / 188.81
+``u_tile6``  158.49   29.31    329.80         329.07         156.68 / 186.98  147.30 / 194.18
+``u_tile7``  172.71   10.09    338.37         337.74         151.17 / 181.49  142.20 / 188.17
+===========  =======  =======  =============  =============  ===============  ===============
 
-The views place each tile's register mean within 1.0 ps of the flat
-figure. Their tables span 30.3 ps from least to most insertion, while each
-flat tile spans 46.0 to 46.4 ps from its earliest early to its latest late
-arrival, so the views understate the tile's internal spread by about 9 ps
-at the early end and 7 ps at the late end. The top's tree takes the tiles
-as sinks at the views' insertion, so it balances their mean.
+The views place each tile's register mean within 0.82 ps of the flat
+figure, always a little later. Their tables span 30.29 to 30.32 ps from
+least to most insertion, while each flat tile spans 45.97 to 47.29 ps from
+its earliest early to its latest late arrival, so the views understate the
+tile's internal spread by 8.97 to 9.53 ps at the early end and 6.63 to
+7.47 ps at the late end. The top's tree takes the tiles as sinks at the
+views' insertion. The trims of run 019 then set each tile's leaf so that
+the tile's mean lies at the middle of its boundary registers (sdm_top
+floorplan, section 8). The bypassed pins of ``u_tile4`` and ``u_tile6``
+see the largest slews, 45.27 and 29.31 ps.
 
-The tiles' registers lie after the top's own by the amounts in the
-following table, in ps.
+The tiles' register mean less the top's is given in the following table,
+in ps. A negative figure means that the tiles come first.
 
 =========  =========  ==========  ===========  ==========
 Set        Scope      SS          TT           FF
 =========  =========  ==========  ===========  ==========
-sign-off   top alone  13.64       9.98         7.19
-sign-off   flat       12.86       9.51         6.95
-flow       top alone  13.90       10.39        7.65
-flow       flat       14.08       10.47        7.74
+sign-off   top alone  -0.45       -0.11        -0.56
+sign-off   flat       -1.09       -0.45        -0.69
+flow       top alone  -0.16       0.31         -0.09
+flow       flat       0.07        0.46         0.08
 =========  =========  ==========  ===========  ==========
+
+In run 016 the tiles came 6.95 to 14.08 ps after the top's own in every
+row (run record 019, section 3).
 
 3.3 Boundary registers
 ----------------------
 
 The tile's port budgets assume that each top register that launches into a
 tile's data inputs, or captures its data outputs, is clocked within 30 ps of
-that tile's mean register arrival (Port budgets, section 2.4). Clock and scan
-pins aside, each tile has 44 launching and 51 capturing registers. The
-largest offset is given in the following table, in ps.
+that tile's mean register arrival (Port budgets, section 2.4), and the
+specification obliges the top to hold it (Rigaudon-SDM specification,
+section 8). Clock and scan pins aside, each tile has 44 launching and 51
+capturing registers. The largest offset in each set, scope and corner is
+given in the following table, in ps, for run 016 and run 019.
 
-=========  =========  =========  =========  =========
-Set        Scope      SS         TT         FF
-=========  =========  =========  =========  =========
-sign-off   top alone  37.30      26.30      19.25
-sign-off   flat       36.65      25.93      19.09
-flow       top alone  38.83      27.88      20.63
-flow       flat       39.06      28.00      20.77
-=========  =========  =========  =========  =========
+=========  =========  =======  =======  =======  =======  =======  =======
+Set        Scope      SS                TT                FF
+---------  ---------  ----------------  ----------------  ----------------
+\                     Run 016  Run 019  Run 016  Run 019  Run 016  Run 019
+=========  =========  =======  =======  =======  =======  =======  =======
+sign-off   top alone  37.30    22.79    26.30    18.91    19.25    16.85
+sign-off   flat       36.65    23.61    25.93    19.43    19.09    17.12
+flow       top alone  38.83    18.79    27.88    14.77    20.63    12.92
+flow       flat       39.06    18.60    28.00    14.69    20.77    12.80
+=========  =========  =======  =======  =======  =======  =======  =======
 
-The top does not hold the assumption at SS. Flat, a capturing register of
-``u_tile6`` lies 36.65 ps before that tile's mean, and registers of
-``u_tile5`` (capture, 31.79 ps) and ``u_tile0`` (launch, 31.34 ps) also lie
-beyond 30 ps; every offset is early. The boundary paths still pass with
-margin (flat at SS, top to tile 537.24 ps and tile to top 479.67 ps of
-setup, 85.17 and 100.93 ps of hold), and that flat slack, not the 30 ps
-assumption, is what judges the budgets.
+The top now holds the 30 ps obligation at every corner, in both sets and
+both scopes, with at most 23.61 ps. The clock report's summary checks it
+and fails on any offset beyond 30 ps. On run 016's reports it failed in the
+four rows at SS (run record 019, section 4); on run 019's it reads
+``PASS clock report``. In run 016 a capturing register of ``u_tile6`` lay
+36.65 ps before that tile's mean flat at SS, and two more lay beyond 30 ps,
+all early. In run 019 the offsets lie between -12.66 and +23.61 ps flat at
+SS. The largest is late: ``u_lane1.u_feed.cfg_apply``, a launching register
+of ``u_tile1`` that the trims delayed (run record 019, section 3). The
+boundary paths pass flat at SS with 526.86 ps (top to tile) and 495.27 ps
+(tile to top) of setup and 100.33 and 95.47 ps of hold (537.24, 479.67,
+85.17 and 100.93 ps in run 016).
 
 4 Limits
 ========
@@ -335,10 +408,15 @@ assumption, is what judges the budgets.
    modelled.
 4. In OpenSTA the reference mean of the port budgets takes in the SRAM
    clock pins and, in the top alone, the tiles' view pins, which sign-off's
-   session leaves out as macros. The top's mean is 329.52 ps in OpenSTA
-   against sign-off's 329.96 ps at SS (205.35 against 205.62 ps at FF).
-   The two top figures of section 2.1 that differ from sign-off's are input
-   port paths, which count from that mean.
+   session leaves out as macros. The top's mean is 330.66 ps in OpenSTA
+   against sign-off's 331.14 ps at SS (206.04 against 206.33 ps at FF); in
+   run 016 it was 329.52 against 329.96 ps at SS (run record 016,
+   section 3). The two top figures of section 2.1 that differ from
+   sign-off's are, in OpenSTA, the input path from ``tx_in[172]``, which
+   counts from the register nearest that mean. The difference is 1.62 ps
+   at SS, against 0.50 ps in run 016. Sign-off's reference register and
+   its late arrival are not in the reports, so how much of the difference
+   the mean explains is not measured.
 5. Recovery, removal, pulse width and the electrical limits are not
    reported; sign-off judges them at each level.
 6. The clocks are measured in functional mode only; the trees and their

@@ -12,8 +12,9 @@ in both modes, repeats each level alone with the same timer for comparison,
 and measures clock insertion and skew per level and flat at SS, TT and FF.
 The scripts are ``scripts/flat_timing.tcl`` and ``scripts/clock_report.tcl``
 (OpenSTA 3.1.0, four threads), driven by ``make flat-timing`` and
-``make clock-report`` (``flow/flat.mk``). The results are written up in the
-timing document (Rigaudon-SDM timing across the levels).
+``make clock-report`` (``flow/flat.mk``). The results were written up in the
+timing document (Rigaudon-SDM timing across the levels), which now gives
+those of run 019.
 
 1 What was run
 ==============
