@@ -56,7 +56,9 @@ Session reports, logs and run-time library copies go to
 
 The folder holds the files in the following table. "Target" is the make
 target that builds the file; ``make handoff`` builds them all and copies
-them in.
+them in. Every file of the hand-off of release 1.0 was made by release run
+R3 (Rigaudon-SDM runs, run record 020) at commit ``027b0b9``, from tile
+layout run 010 and top layout run 019, as its manifest states.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +166,7 @@ largest displacement of 0.000 um, against the requirement of at least 95%.
 3. ASAP7 has one set of extraction rules, so one SPEF per level serves every
    corner. Sign-off extracts each level again, one SPEF per corner; those
    files are not handed over. On the router's extraction the tile's worst
-   setup slack at SS is 29.46 ps, against 35.96 ps on sign-off's
+   setup slack at SS is 29.46 ps, against 35.95 ps on sign-off's
    (Rigaudon-SDM timing across the levels, section 2.3, item 4).
 4. The SRAM has a typical view only, so every ``sdm_top`` timing view and
    figure is an estimate. The constraints derate the SRAM cells by 10% at
@@ -185,7 +187,7 @@ give the same budgets as numbers and need nothing but the netlist, the SPEF
 and the Liberty views.
 
 The reference arrival moves with the corner: at the top, ``clk_core``'s
-reference pin has a late arrival of 352.59 ps at SS and 217.12 ps at FF. A
+reference pin has a late arrival of 353.10 ps at SS and 217.86 ps at FF. A
 budget written as one number therefore cannot be exact at both corners.
 Each level and mode has one file per corner, SS, TT and FF, as multi-corner
 timing takes one constraint set per scenario. Each scenario of the chip's
@@ -201,11 +203,11 @@ Level       Corner  Clock     Register                                          
 sdm_tile    SS      clk_core  ``u_trees.llr_difference[6][2]$_DFF_P_``                         164.6458   193.7231
 sdm_tile    TT      clk_core  ``u_combiner.class_sum_cy[1][1][1][5]$_SDFF_PP1_``               120.6393   141.3106
 sdm_tile    FF      clk_core  ``u_format.active_alpha_y[7][6]$_SDFF_PP0_``                     95.4688    111.4380
-sdm_top     SS      clk_core  ``u_tx_stage_b.sample_stage[291]$_DFF_P_``                       301.0467   352.5888
+sdm_top     SS      clk_core  ``u_lane3.u_feed.cfg_addr[5]$_DFF_P_``                           302.8431   353.0967
 sdm_top     SS      clk_fab   ``u_format.u_ahb_regs.g_alpha[2].alpha_x_word[9]$_SDFF_PP0_``    170.1775   199.0414
-sdm_top     TT      clk_core  ``u_format.u_format_sync.snapshot_alpha_x[64]$_DFF_P_``          228.9868   265.3905
+sdm_top     TT      clk_core  ``u_tx_stage_b.sample_stage[306]$_DFF_P_``                       229.1557   266.9196
 sdm_top     TT      clk_fab   ``u_format.u_ahb_regs.g_alpha[5].alpha_x_word[4]$_SDFF_PP0_``    124.8459   144.5875
-sdm_top     FF      clk_core  ``u_lane0.u_feed.cfg_addr[3]$_DFF_P_``                           188.1306   217.1194
+sdm_top     FF      clk_core  ``u_lane0.u_feed.cfg_wdata[3]$_DFF_P_``                          188.8413   217.8624
 sdm_top     FF      clk_fab   ``u_format.u_ahb_regs.hreadyout$_SDFF_PP1_``                     98.6687    114.2577
 ==========  ======  ========  ===============================================================  =========  =========
 
@@ -294,12 +296,13 @@ endpoint and port tables are what see a wrong budget (section 3.3).
 3.2 Result
 ----------
 
-The check was run with ``make handoff`` on 2026-12-23 from 07:45:23 to
-07:54:46 UTC, from an empty ``build/handoff/``, at commit ``23966c7``. The
-layouts are tile layout run 010 and top layout run 015 (netlists
-``sdm_tile.v`` and ``sdm_top.v`` with SHA-256 beginning ``e0565e81b5512b20``
-and ``ef520399d13c377a``). The results are given in the following table, in
-ps. "Rows" counts the endpoint and port slacks compared. All 12 cases are
+The table below is from release run R3 (Rigaudon-SDM runs, run record 020):
+``make release`` at commit ``027b0b9`` in a clean clone, whose ``make
+handoff`` wrote the folder at 09:45 UTC on 2026-12-23. The layouts are tile
+layout run 010 and top layout run 019 (netlists ``sdm_tile.v`` and
+``sdm_top.v`` with SHA-256 beginning ``e0565e81b5512b20`` and
+``5229ae6dd8d999fb``). The results are given in the following table, in ps.
+"Rows" counts the endpoint and port slacks compared. All 12 cases are
 equal, with no unconstrained endpoint in either session.
 
 ========  =====  ======  =========  =========  ========  ========  ======  ==========
@@ -311,20 +314,17 @@ sdm_tile  func   FF      413.24     413.24     7.12      7.12      14,454  0.000
 sdm_tile  shift  SS      7,736.64   7,736.64   22.18     22.18     14,454  0.0001
 sdm_tile  shift  TT      7,813.40   7,813.40   13.07     13.07     14,454  0.0010
 sdm_tile  shift  FF      7,856.05   7,856.05   7.12      7.12      14,454  0.0001
-sdm_top   func   SS      115.75     115.75     14.99     14.99     25,315  0.0003
-sdm_top   func   TT      207.51     207.51     10.54     10.54     25,315  0.0003
-sdm_top   func   FF      254.20     254.20     4.73      4.73      25,315  0.0002
+sdm_top   func   SS      116.28     116.28     14.99     14.99     25,315  0.0003
+sdm_top   func   TT      207.04     207.04     11.48     11.48     25,315  0.0003
+sdm_top   func   FF      254.51     254.51     4.73      4.73      25,315  0.0002
 sdm_top   shift  SS      739.05     739.05     14.99     14.99     25,313  0.0001
-sdm_top   shift  TT      798.21     798.21     10.54     10.54     25,313  0.0001
-sdm_top   shift  FF      830.64     830.64     4.73      4.73      25,313  0.0001
+sdm_top   shift  TT      798.21     798.21     11.48     11.48     25,313  0.0001
+sdm_top   shift  FF      830.64     830.64     4.73      4.73      25,313  0.0020
 ========  =====  ======  =========  =========  ========  ========  ======  ==========
 
 The ``sdm_top`` rows are estimates. These slacks are on the router's
 extraction, and sign-off's figures on its own (section 1.3, item 3). The
-top layout with trimmed tile clock pins (commit ``1f08281``) was checked in
-the same way on 2026-12-23 at 08:12 UTC: all 12 cases equal, largest
-difference 0.0020 ps (run record 018, section 3.4). The reference rows of
-section 2.1 and the ``sdm_top`` rows above are those of the earlier run.
+first runs of the check, on top layout run 015, are in run record 018.
 
 3.3 Wrong views
 ---------------
@@ -341,7 +341,7 @@ Case                                Level     Result    Differences
 SS file                             sdm_tile  accepted  largest 0.0002 ps
 FF file at SS                       sdm_tile  refused   hold worst -39.97 against 22.18 ps; all 104 ports differ
 SS file, one input budget +10 ps    sdm_tile  refused   114 endpoints and 44 ports, 10.0 ps; worst slacks equal
-FF file at SS                       sdm_top   refused   setup worst 65.06 against 115.75 ps, hold -79.26 against
+FF file at SS                       sdm_top   refused   setup worst 64.55 against 116.28 ps, hold -79.48 against
                                                         14.99 ps; 1,640 of 1,654 ports differ (estimate)
 ==================================  ========  ========  =======================================================
 

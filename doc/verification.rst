@@ -420,6 +420,13 @@ fails. The runner takes a failure as expected only with exit code 1 and the
 expected line, so a crash does not pass. With the check replaced by a command
 that always fails, the runner failed on the good case.
 
+The clock report's bound of 30 ps on boundary registers failed on the
+session reports of run 016, whose largest offset was 36.65 ps (run record
+019, section 4). The hand-off SDC check refuses the FF file in an SS session
+of each level and a tile file with one input budget moved by 10 ps, and
+accepts the right file; ``make handoff`` runs these cases every time (run
+records 018 and 020).
+
 
 6 Not run
 =========

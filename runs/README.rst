@@ -34,6 +34,7 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 017 release          both    signed     +36.0 (s)   0     +4.2 (s)    0         0    n/a      n/a
 018 hand-off SDC     both    timed      +29.5       0     +4.7        n/a       n/a  n/a      n/a
 019 clock boundary   top     routed     +120.2      0     +5.1        0         0    17,285   n/a
+020 release 1.0      both    signed     +36.0 (s)   0     +4.2 (s)    0         0    n/a      n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -66,6 +67,8 @@ R2     top     3e4140f          SIGNOFF PASS, 30 checks, ``--release``  ``excerp
 4      top     39609d4          FAIL: levels, record                    ``excerpts/sdm_top_signoff_run4.txt``
 5      tile    09b0865          SIGNOFF PASS, 28 checks                 ``excerpts/sdm_tile_signoff_run5.txt``
 5      top     09b0865          SIGNOFF PASS, 30 checks                 ``excerpts/sdm_top_signoff_run5.txt``
+R3     tile    027b0b9          SIGNOFF PASS, 28 checks, ``--release``  ``excerpts/sdm_tile_signoff_release3.txt``
+R3     top     027b0b9          SIGNOFF PASS, 30 checks, ``--release``  ``excerpts/sdm_top_signoff_release3.txt``
 =====  ======  ===============  ======================================  =====================
 
 Run 1 failed ``structure`` on two drivers of each ``scan_out`` net (the RTL's
@@ -98,3 +101,8 @@ GDS had been rewritten with new time stamps after tile run 4, and ``record``
 on power, since the tiles' power is not counted without their own run. The
 GDS is now written without time stamps; tile run 5 and top run 5 then
 passed on the same layout (run record 019).
+
+Release run R3 is release 1.0 (run record 020): ``make release`` in a clean
+clone of commit ``027b0b9`` beside the locked limits passed at both levels
+under the release bars, with the figures of runs 5, and built the hand-off
+folder. Every rebuilt file equals the working build's byte for byte.

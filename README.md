@@ -12,55 +12,64 @@ pass-through bus.
 
 <img src="doc/images/sdm_top_final.png" width="480" alt="Routed sdm_top: eight tiles, the LLR slot with six SRAMs, bands and channels">
 
+## Release 1.0
+
+Release 1.0 is commit `027b0b9`. From a clean clone of that commit beside
+the locked limits, with `build/` empty, `make release` rebuilt every result
+from the committed files in 67 minutes. Both whole sign-off runs ended in
+SIGNOFF PASS under `--release`: the tile with 28 checks and the top with 30,
+`lock`, `levels` and `goals` included. The flat timing of the whole block
+and the clock report passed, and the hand-off folder was built, with its 12
+written SDCs giving the flow's worst slacks within 0.01 ps (release run R3,
+run record 020). Later commits change documents only.
+
 ## Status
 
-Both levels are signed off, and the release bars are met. From a clean clone
-of commit `3e4140f` beside the locked limits, `make release` rebuilt every
-result from the committed files and both whole sign-off runs ended in
-SIGNOFF PASS under `--release`: the tile with 28 checks, the top with 30,
-`lock` included (release run 2, run record 017). Release run 1, from a clone
-of commit `9f313dc`, took 68 minutes and gave the same figures. Every rebuilt
-netlist, DEF, SPEF and timing view equals the working build's byte for byte,
-and the GDS geometry is identical. The layouts are those of tile layout run
-010 (commit `a09d30e`) and top layout run 015 (commit `20a303e`), which whole
-sign-off runs 2 and 3 of each level also passed.
+Both levels are signed off at the requirements' targets, and the release
+bars are met. The layouts are tile layout run 010 and top layout run 019,
+which whole sign-off runs 5 of both levels also passed. RTL is frozen at
+commit `a09d30e`. At RTL freeze the tile's cell area of 3,141.5 um² gives,
+at 58% utilization, a core of 104.004 x 52.380 um and a die of 106.92 x
+53.46 um, and the locked limits hold both outlines as goals.
 
 The project's own checks pass: cells and SLVT share, floorplan and scan
 targets, channels, pass-through, bit-slice placement, scan flush at both
-levels, four-state reset check, and flat timing of the whole block. Each was
-seen to fail once on a bad input (Rigaudon-SDM verification, section 5).
+levels, four-state reset check, flat timing of the whole block, the clock
+report with its 30 ps bound on boundary registers, and the hand-off SDC
+check. Each was seen to fail once on a bad input (Rigaudon-SDM verification,
+section 5; run records 016, 018 and 019).
 
-RTL is frozen at commit `a09d30e`: the tile's final cell area is
-3,141.5 um², which at 58% utilization gives a core of 104.004 x 52.380 um
-and a die of 106.92 x 53.46 um.
+The table below gives each target against what release run R3 measured.
+Timing is at SS, 0.63 V, 100 C for setup and at FF for hold, with 5%
+derates, from sign-off on extracted parasitics, unless the row names the
+flat timing or another check.
 
-The table below gives each target of the requirements against what was
-measured, with the run that measured it. Timing is at SS, 0.63 V, 100 C
-for setup and at FF for hold, with 5% derates, from sign-off on extracted
-parasitics, unless the run named is the flat timing.
-
-| Target | Limit | `sdm_tile` | `sdm_top` | Run |
+| Target | Limit | `sdm_tile` | `sdm_top` | Check |
 |---|---|---|---|---|
-| Clock `clk_core` | 925.926 ps | setup +36.0 ps, hold +6.9 ps | setup +119.9 ps, hold +4.2 ps | sign-off tile 2, top 2 |
-| Whole block, flat | same | setup +36.0 ps, hold +4.2 ps, both modes, on sign-off's parasitics | | run 016, `make flat-timing` |
-| Uncertainty | 28 ps setup, 8 ps hold | in the SDC, sdc check pass | in the SDC, sdc check pass | sign-off tile 2, top 2 |
-| Port budgets | `sym_*` 420, `dec_*` 460, `llr_*` 370, `tx_*` 500, `h*` 1,250 ps | derived tile budgets met | met (slack and clocks checks pass) | sign-off top 2 |
-| Decision latency | at most 14 cycles | 8 cycles in the tile | 12 cycles | top bench, workload |
-| Throughput | 8 symbols, 56 LLRs a cycle | 1 and 7 | 8.0 and 56.0 | benches, workload |
+| Clock `clk_core` | 925.926 ps | setup +36.0 ps, hold +6.9 ps | setup +118.5 ps, hold +4.2 ps | sign-off `slack` |
+| Whole block, flat | same | setup +35.8 ps, hold +4.2 ps, both modes, on sign-off's parasitics | | `make flat-timing` |
+| Uncertainty | 28 ps setup, 8 ps hold | in the SDC | in the SDC | sign-off `sdc` |
+| Port budgets | `sym_*` 420, `dec_*` 460, `llr_*` 370, `tx_*` 500, `h*` 1,250 ps | derived tile budgets met | met | sign-off `slack`, `clocks` |
+| Boundary registers within 30 ps of their tile's mean | 30 ps | | 23.61 ps SS, 19.43 ps TT, 17.12 ps FF, flat | `make clock-report` |
+| Decision latency | at most 14 cycles | 8 cycles in the tile | 12 cycles | top bench `workload`, sign-off `goals` |
+| Throughput | 8 symbols, 56 LLRs a cycle | 1 and 7 | 8 and 56 | benches `workload`, sign-off `goals` |
 | SLVT share | at most 28% of cells | 2.1% | 4.0% | `scripts/check_cells.py` |
-| Tile utilization, outline | 58%, 2:1, M1 to M6 | 58.08%, 106.92 x 53.46 um | | sign-off tile 2 |
-| Top outline | 2:1 wide N/S, M1 to M7, channels at most 12 um | | 395.28 x 197.64 um, channels 10.26 and 10.58 um | `make sdm_top-check-channels`, top run 015 |
-| Static IR drop | 3% per rail (0.6% tile, 2.4% top) | 0.157% | 1.07% | sign-off tile 2, top 2 |
-| Bit-slice registers within 2 um after routing | at least 95% | 1,728 of 1,728 | | `make sdm_tile-check-bitslice`, tile run 010 |
-| Cells | estimates 27,000 and 14,000 | 20,641 placed | 17,280 placed | `scripts/check_cells.py` |
-| Whole sign-off | SIGNOFF PASS | PASS | PASS | sign-off tile 2, top 2 |
-| Release bars | SIGNOFF PASS with `--release` | PASS, 28 checks | PASS, 30 checks | release run 2 (run 017) |
+| Tile utilization, outline | 58%, 2:1, M1 to M6 | 58.08%, 106.92 x 53.46 um | | tile layout run 010, `make sdm_tile-check-floorplan` |
+| Outline goals at RTL freeze | 5,716 um² tile, 78,124 um² top | 5,715.9 um² | 78,123 um² | sign-off `goals` |
+| Top outline | 2:1 wide N/S, M1 to M7, channels at most 12 um | | 395.28 x 197.64 um, channels 10.26 and 10.58 um | `make sdm_top-check-channels` |
+| Static IR drop | 3% per rail (0.6% tile, 2.4% top) | 0.157% | 1.073% | sign-off `ir` |
+| Bit-slice registers within 2 um after routing | at least 95% | 1,728 of 1,728 | | `make sdm_tile-check-bitslice` |
+| Cells | estimates 27,000 and 14,000 | 20,641 placed | 17,285 placed | `scripts/check_cells.py` |
+| Hand-off SDC | the flow's worst slacks | 6 cases equal | 6 cases equal | `make handoff` |
+| Release bars | SIGNOFF PASS with `--release` | PASS, 28 checks | PASS, 30 checks | release run R3 |
 
-Sign-off runs 2 and 3 and release runs 1 and 2 gave the same figures to the
-last digit. The SRAM has a typical-only timing view, so every figure of a path through
+The SRAM has a typical-only timing view, so every figure of a path through
 it is an estimate, derated 10%. The IR drop of each level is fed at its own
 supply pins (the tile's M6 pins, the top's M7 straps), as the chip's grid
-above feeds them; the two shares add to 1.23%.
+above feeds them; the two shares add to 1.23%. The top's clock spread over
+its own registers is 52.49 ps at SS in sign-off (42.82 ps before run 019),
+since the delayed boundary registers now close the tree's late end; the
+port-register skew that sign-off limits is 23.6 ps against 46.3 ps.
 
 ## Sizing
 
@@ -127,25 +136,50 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 
 ## Open items
 
-1. The tile's 20,641 placed cells are 76% of the plan's estimate of 27,000,
-   with `METRIC_W` at 12, the widest accepted; the top's own 17,280 are 123%
-   of 14,000. No unit was cut or padded; the estimates are not limits.
+No target or check misses, so `signoff/pending` is empty. The following
+weaknesses stay open, each with its figure and the run that gave it.
+
+1. Cells against the plan's estimates: the tile's 20,641 placed cells are
+   76% of 27,000, with `METRIC_W` at 12, the widest accepted; the top's
+   17,285 are 123% of 14,000 (release run R3, `scripts/check_cells.py`).
+   No unit was cut or padded; the estimates are not limits.
 2. The top's input ports keep about 1,470 hold cells. They come from the
    specification's port budgets, counted from the mean clock arrival with
    opposite derates on the two clock paths (run record 015, section 2).
 3. Mutants: the top's draw catches 28 of 30 (93%) and 20 of 20 in control
-   logic. Survivors 8 and 17, and mutants 5 and 29 that sign-off set aside,
-   have no port-level test; the reasoning for each is in Rigaudon-SDM
-   verification, section 2.4. No tool proved them equivalent.
+   logic (top sign-off run 5). Survivors 8 and 17, and mutants 5 and 29 that
+   sign-off set aside, have no port-level test; the reasoning for each is in
+   Rigaudon-SDM verification, section 2.4. No tool proved them equivalent.
 4. DRC: sign-off checks a drawn fifth of the top's 800 windows of 10 um and
-   36 of the tile's 66. Five further draws at the top and seven at the tile
-   (`--seed`) found no marker beyond the stock rules, and raised the checked
-   windows to 393 of 800 at the top and 59 of 66 at the tile (run record
-   017, section 3). The other windows were not checked; 261 of the top's 407
-   lie wholly inside a tile, and the tile's 7 lie on its west and east edges.
-5. The tile's port budgets assume that the top's channel registers are
-   clocked within 30 ps of each tile's mean register arrival. Flat at SS,
-   the largest offset is 36.65 ps (a capturing register of `u_tile6`), and
-   two more lie beyond 30 ps, all early. The boundary paths pass flat with
-   at least 479.67 ps of setup and 85.17 ps of hold at SS (Rigaudon-SDM
-   timing across the levels, section 3.3).
+   36 of the tile's 66. With five further seeded draws each, the checked
+   windows are 392 of 800 at the top (release run R3 and seeds 1 to 5 on
+   top layout run 019, run record 020) and 59 of 66 at the tile (run record
+   017). No draw found a marker beyond the rules that stock blocks break.
+   The other windows were not checked: 262 of the top's 408 lie wholly
+   inside a tile, and the tile's 7 lie on its west and east edges.
+5. The hand-off SDCs are checked against OpenSTA's reading of the source
+   constraints. Sign-off's own session leaves the macros' clock pins out of
+   the mean arrival, which moved the top's mean by 0.44 ps at SS in run 016;
+   the hand-off files were not timed in sign-off's session (Rigaudon-SDM
+   integration notes, section 3.4).
+
+## Checks not run
+
+1. LVS at device level: the kit has no LVS deck, so sign-off traces the
+   GDS's metal and vias to the cells' pins and extracts no device. At the
+   top each tile is traced to its pins and checked inside at its own level.
+2. Antenna rules: the kit has none; sign-off reports `antenna` as N/A.
+3. SRAM layout and timing: the kit's `fakeregfile_128x64` has a LEF and a
+   typical-only Liberty view and no GDS. The top's GDS holds the six SRAMs
+   as empty cells, LVS takes them as black boxes, and their paths are
+   estimates at every corner.
+4. DRC outside the drawn windows (open item 4).
+5. Crosstalk and glitch power: no limit asks for them; timing uses flat
+   derates, and power takes its activity from a simulation without delays.
+6. Sign-off's `frozen`, `rebuilt` and `faults` are N/A: the design has no
+   ECO, no rebuilt view is listed, and no project fault is planted. The
+   tile has no macro, so its `macros` is N/A.
+7. The clock report measures functional mode only; the trees are the same
+   in shift mode.
+8. The 52 RTL runs from random start states are not a make target
+   (Rigaudon-SDM verification, section 6).
