@@ -353,23 +353,27 @@ built balanced, without skew spent on timing, from ``BUFx4``, ``BUFx8`` and
 
 ``flow/sdm_top/clocks.tcl`` measures the arrival at each sink, rising edge,
 the latest at any corner, with a tile's insertion added at the slew that
-reaches its pin. Run 015 gave the following on extracted wires
+reaches its pin. Run 019 gave the following on extracted wires
 (``reports/finish_clock_arrivals.rpt``).
 
 =============================  =======  ========  ========  ========  ========
 Sinks                          Count    Least     Mean      Most      Spread
 =============================  =======  ========  ========  ========  ========
-``clk_core`` registers         3,460    324.0 ps  352.8 ps  377.0 ps  52.9 ps
-``clk_core`` port registers    1,497    324.0 ps  347.1 ps  371.0 ps  47.0 ps
-Tiles, insertion included      8        361.5 ps  369.3 ps  375.6 ps  14.0 ps
-SRAM clock pins                12       298.8 ps  301.3 ps  304.9 ps  6.2 ps
+``clk_core`` registers         3,460    325.4 ps  354.1 ps  381.3 ps  55.8 ps
+``clk_core`` port registers    1,497    325.4 ps  348.3 ps  372.3 ps  46.8 ps
+Tiles, latest insertion added  8        344.5 ps  355.6 ps  364.6 ps  20.1 ps
+SRAM clock pins                12       300.1 ps  302.6 ps  306.2 ps  6.2 ps
 ``clk_fab`` registers          385      188.4 ps  199.6 ps  209.9 ps  21.5 ps
 =============================  =======  ========  ========  ========  ========
 
-The port registers of ``clk_core`` lie within 28.8 ps of the registers' mean
+The port registers of ``clk_core`` lie within 28.7 ps of the registers' mean
 arrival, and those of ``clk_fab`` within 11.3 ps; sign-off's own reading is
-23.6 ps at SS against its limit of 46.3 ps. The tiles' mean lies 16.5 ps
-after the registers' mean, and the SRAMs are clocked 51.5 ps before it.
+23.6 ps at SS against its limit of 46.3 ps. The tiles' pins with the view's
+latest insertion lie 1.5 ps after the registers' mean (16.5 ps in run 015);
+counted at the tiles' mean insertion, as the boundary obligation counts,
+the tiles' registers lie within 1.1 ps of the top's own at every corner
+(Rigaudon-SDM timing across the levels). The SRAMs are clocked 51.5 ps
+before the registers' mean.
 
 9 Scan
 ======

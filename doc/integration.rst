@@ -451,7 +451,7 @@ section 8.
    applies to every lane from one symbol on, with no symbol seeing a mix.
 3. The equalizer marks the first valid cycle of each 64-cycle frame with
    ``sym_sof``. The LLR stream of a frame leaves on ``llr_out`` in 64
-   consecutive cycles, ``llr_sof`` on the first, 16 cycles after the frame's
-   last symbol.
+   consecutive cycles, ``llr_sof`` on the first, 16 cycles (planned) after
+   the frame's last symbol.
 4. The pass-through bus ``tx_in`` to ``tx_out`` has exactly two ``clk_core``
    flop stages and no reset.

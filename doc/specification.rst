@@ -599,6 +599,10 @@ Chains                Domain        Length (planned)
 1 top fabric chain    ``clk_fab``   about 400 flops
 ====================  ============  ======================
 
+The routed layouts have 868 flops in each tile chain, 494 in each top core
+chain and 383 in the fabric chain (Rigaudon-SDM integration notes, section
+4).
+
 The tile's chains are stitched in the tile's layout and reach top pins
 directly. In the RTL the tile's ``scan_out`` and the top's own ``scan_out``
 bits are tied to 0.
