@@ -357,12 +357,18 @@ check of worst slacks alone would have passed it.
    FF in run 016 (Rigaudon-SDM timing across the levels, section 4, item 4). The
    ``sdm_top`` files follow the OpenSTA reading, so the top's port paths in
    them may differ from sign-off's by about that much. This was not
-   measured, since no sign-off run was made for this hand-off.
+   measured: sign-off times the source constraints, not the hand-off files.
 2. Only OpenSTA timed the files. The synthesis tool's SDC reader read
    ``sdm_tile_func_ss.sdc``, ``sdm_top_func_ff.sdc`` and
    ``sdm_top_shift_ff.sdc`` with their netlists without a warning, in a
    probe outside the target; its timing was not compared.
 3. The check runs at SS, TT and FF. Sign-off judges SS and FF only.
+4. Both sessions of the check read a run-time copy of the kit's sequential
+   library without the clock gates' conditional falling arc, as the flat
+   timing does (Rigaudon-SDM timing across the levels, section 1.3). The
+   files were not timed against the stock library.
+5. The writer's branch for a delay line with neither ``-min`` nor ``-max``
+   is not exercised by the present constraints, so no check has seen it.
 
 4 Clocks and modes
 ==================
