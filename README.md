@@ -89,8 +89,8 @@ unit was cut or padded to move a count.
 The build folder `build/` is made by the flow; on a workstation it is best a
 link to a fast local disk. One command rebuilds every result from the
 committed files: `make signoff` (both levels to GDS and views, each level's
-whole sign-off run, and the project's own checks), or `make release` for the
-same with sign-off's release bars. Each stage is redone only when the content
+whole sign-off run, the project's own checks and the hand-off folder), or
+`make release` for the same with sign-off's release bars. Each stage is redone only when the content
 of its inputs changes. A release run starts from an empty `build/`.
 
 `make handoff` builds every view of both levels into `build/handoff/`: GDS,
