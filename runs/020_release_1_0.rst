@@ -73,8 +73,8 @@ one of the working build's ``make handoff`` byte for byte.
 
 ``.ci/run`` passed in a clean clone of commit ``f7d99d4`` (later than the
 release commit by the timing document only) with an empty ``HOME``, in
-6 min 46 s. The clone lay outside the locked limits' parent, so ``lock``
-was N/A there.
+6 min 46 s, and again at commit ``3a65ade`` in 6 min 38 s. The clones lay
+outside the locked limits' parent, so ``lock`` was N/A there.
 
 4 DRC on further windows
 ========================
