@@ -5,6 +5,19 @@
 # Tool commands and thread counts
 include tools/tools.mk
 
+# Sign-off install
+# The constraints source its sdc.tcl through SIGNOFF_HOME. The folder is
+# the one above the bin/ of the signoff command on the path, and may be
+# given on make's command line instead.
+SIGNOFF      ?= signoff
+SIGNOFF_HOME ?= $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v $(SIGNOFF) 2>/dev/null))))
+export SIGNOFF_HOME
+
+.PHONY: check-signoff-home
+check-signoff-home:
+	@test -n "$(SIGNOFF_HOME)" || { echo "make: SIGNOFF_HOME is empty and no $(SIGNOFF) command is on the path; set SIGNOFF_HOME to the sign-off install folder"; exit 1; }
+	@test -f "$(SIGNOFF_HOME)/sdc.tcl" || { echo "make: SIGNOFF_HOME=$(SIGNOFF_HOME) holds no sdc.tcl"; exit 1; }
+
 # Reference model and benches
 -include model/model.mk
 -include tb/bench.mk
@@ -26,7 +39,6 @@ all: test
 # flow through global placement with its proof and floorplan checks, and
 # the early constraint checks of both levels. Runs one after the other, so
 # that a sign-off run never shares the machine with another.
-SIGNOFF ?= signoff
 PYTHON  ?= python3
 
 .PHONY: ci ci-function ci-flow ci-early

@@ -66,7 +66,15 @@ set_timing_derate -late  1.05 -net_delay
 # Counted from the mean clock arrival at the tile's registers. The
 # functional budgets follow from the top floorplan (R2 and R11 registers in
 # the channels beside the tile), as "Port budgets", section 4, derives.
-source /opt/signoff/sdc.tcl
+# The sign-off install comes from make (SIGNOFF_HOME), so that no
+# absolute path stands here.
+if {![info exists ::env(SIGNOFF_HOME)] || $::env(SIGNOFF_HOME) eq ""} {
+  error "sdm_tile.sdc: SIGNOFF_HOME is not set; run through make, or set it to the sign-off install folder"
+}
+if {![file exists $::env(SIGNOFF_HOME)/sdc.tcl]} {
+  error "sdm_tile.sdc: no sdc.tcl in SIGNOFF_HOME ($::env(SIGNOFF_HOME))"
+}
+source $::env(SIGNOFF_HOME)/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
 # Budgets

@@ -80,7 +80,15 @@ set_timing_derate -late  1.10 -cell_delay $sram
 # Port budgets
 # -----------------------------------------------------------------------------
 # Counted from the mean clock arrival at the registers of each clock.
-source /opt/signoff/sdc.tcl
+# The sign-off install comes from make (SIGNOFF_HOME), so that no
+# absolute path stands here.
+if {![info exists ::env(SIGNOFF_HOME)] || $::env(SIGNOFF_HOME) eq ""} {
+  error "sdm_top.sdc: SIGNOFF_HOME is not set; run through make, or set it to the sign-off install folder"
+}
+if {![file exists $::env(SIGNOFF_HOME)/sdc.tcl]} {
+  error "sdm_top.sdc: no sdc.tcl in SIGNOFF_HOME ($::env(SIGNOFF_HOME))"
+}
+source $::env(SIGNOFF_HOME)/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set fab_outside  [at_mean_arrival clk_fab]
 

@@ -60,7 +60,7 @@ SYNTH_COMMON_ENV = SYNTH_THREADS='$(THREADS)' SYNTH_LIBS='$(SS_LIBS)' \
                    SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_RC='$(SYNTH_RC)' \
                    SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_TIE_HIGH='$(SYNTH_TIE_HIGH)' \
                    SYNTH_TIE_LOW='$(SYNTH_TIE_LOW)' SYNTH_PORT_BUFFER='$(SYNTH_PORT_BUFFER)' \
-                   SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_SDC_DIR=/opt/signoff \
+                   SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
                    SYNTH_RESETS=rst_n
 
 # -----------------------------------------------------------------------------
@@ -68,7 +68,7 @@ SYNTH_COMMON_ENV = SYNTH_THREADS='$(THREADS)' SYNTH_LIBS='$(SS_LIBS)' \
 # -----------------------------------------------------------------------------
 # Each stamp changes only when its inputs' content does, so a stage reruns
 # on an edit and not on a new date.
-synth-check-inputs:
+synth-check-inputs: check-signoff-home
 
 $(TILE_SYNTH)/inputs.stamp: synth-check-inputs
 	@test -n "$(TILE_FILES)" || { echo "synth: no file list in $(TILE_DESIGN)"; exit 1; }

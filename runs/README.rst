@@ -35,6 +35,7 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 018 hand-off SDC     both    timed      +29.5       0     +4.7        n/a       n/a  n/a      n/a
 019 clock boundary   top     routed     +120.2      0     +5.1        0         0    17,285   n/a
 020 release 1.0      both    signed     +36.0 (s)   0     +4.2 (s)    0         0    n/a      n/a
+021 portability      both    routed     +36.0 (s)   0     +4.2 (s)    0         0    n/a      n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has

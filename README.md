@@ -109,6 +109,11 @@ check on its cases, the function checks of both levels (`signoff run ...
 placement with the equivalence proof of that netlist and the floorplan and
 scan checks, and the early constraint checks of both levels.
 
+The constraints source the sign-off install's `sdc.tcl` through
+`SIGNOFF_HOME`, which make finds from the `signoff` command on the path and
+exports; give `make SIGNOFF_HOME=...` where the install lies elsewhere, and
+set it in the environment for a sign-off run started by hand.
+
 The project needs these installed tools: `signoff` (the sign-off command),
 the synthesis, place-and-route, simulation and equivalence tools named in
 `tools/README.rst`, Verilator, OpenROAD (`openroad`, `sta`), KLayout, Python
