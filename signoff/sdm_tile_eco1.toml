@@ -1,0 +1,10 @@
+# -----------------------------------------------------------------------------
+# sdm_tile_eco1.toml : sign-off configuration of the tile, ECO 1
+# -----------------------------------------------------------------------------
+include = ["signoff/sdm_tile_eco1.limits.toml", "signoff/sdm_tile.common.toml"]
+design  = "designs/sdm_tile_eco1.json"
+
+[files]
+synth = "build/sdm_tile_eco1/synth/sdm_tile.v"
+def   = "build/sdm_tile_eco1/final/sdm_tile.def"
+gds   = "build/sdm_tile_eco1/final/sdm_tile.gds"
