@@ -29,6 +29,9 @@ check-signoff-home:
 -include flow/flat.mk
 -include flow/handoff.mk
 
+# ECO 1 on the release 1.0 layouts
+-include flow/eco1.mk
+
 .PHONY: all
 all: test
 
@@ -61,13 +64,15 @@ ci-early: sdm_tile-place synth-top
 # -----------------------------------------------------------------------------
 # Every level from a clean checkout to GDS and views, tile first, then the
 # whole sign-off run of each level, the project's own checks and the
-# hand-off folder. SIGNOFF_FLAGS is empty for a working run; 'make release'
-# sets the release bars, under which nothing may be open.
+# hand-off folder; release 1.0's levels first, then ECO 1's. SIGNOFF_FLAGS
+# is empty for a working run; 'make release' sets the release bars, under
+# which nothing may be open.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-tile signoff-top release
-signoff: signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1 release
+signoff: signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1
 	$(MAKE) handoff
+	$(MAKE) eco1-handoff
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -78,6 +83,16 @@ signoff-tile: sdm_tile-handoff check-cells-tile
 signoff-top: signoff-tile sdm_top-handoff check-cells-top
 	$(SIGNOFF) run signoff/sdm_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) flat-timing clock-report
+
+# ECO 1: the patched RTL's netlist, the tile's ECO stage and views, then
+# the top's, each with the project's checks
+signoff-tile-eco1: signoff-top synth-tile-eco1 build/sdm_tile_eco1/final/sdm_tile.gds \
+    sdm_tile_eco1-views sdm_tile_eco1-check-bitslice sdm_tile_eco1-check-scan check-cells-tile-eco1
+	$(SIGNOFF) run signoff/sdm_tile_eco1.toml $(SIGNOFF_FLAGS)
+
+signoff-top-eco1: signoff-tile-eco1 eco1-layout eco1-checks
+	$(SIGNOFF) run signoff/sdm_top_eco1.toml $(SIGNOFF_FLAGS)
+	$(MAKE) eco1-flat-timing eco1-clock-report
 
 # The cell and SLVT check on small cases: one passes, two must fail
 .PHONY: test-checks

@@ -22,14 +22,21 @@ CLOCK_CORNERS   := SS TT FF
 # Both sets are copied once with their file times, so that every session
 # reads the same layout while a level is rebuilt or signed off again.
 
+# The layouts and sign-off runs come from release 1.0's folders unless a
+# revision names its own (flow/eco1.mk).
+FLAT_TILE_BUILD   ?= build/sdm_tile
+FLAT_TOP_BUILD    ?= build/sdm_top
+FLAT_SIGNOFF_TILE ?= sdm_tile
+FLAT_SIGNOFF_TOP  ?= sdm_top
+
 FLAT_INPUTS := $(FLAT_DIR)/inputs
-FLAT_COPIES := sdm_top.v:build/sdm_top/final/sdm_top.v \
-               sdm_top.spef:build/sdm_top/final/sdm_top.spef \
-               sdm_tile.v:build/sdm_tile/final/sdm_tile.v \
-               sdm_tile.spef:build/sdm_tile/final/sdm_tile.spef \
-               sdm_tile_ss.lib:build/sdm_tile/views/sdm_tile_ss.lib \
-               sdm_tile_tt.lib:build/sdm_tile/views/sdm_tile_tt.lib \
-               sdm_tile_ff.lib:build/sdm_tile/views/sdm_tile_ff.lib
+FLAT_COPIES := sdm_top.v:$(FLAT_TOP_BUILD)/final/sdm_top.v \
+               sdm_top.spef:$(FLAT_TOP_BUILD)/final/sdm_top.spef \
+               sdm_tile.v:$(FLAT_TILE_BUILD)/final/sdm_tile.v \
+               sdm_tile.spef:$(FLAT_TILE_BUILD)/final/sdm_tile.spef \
+               sdm_tile_ss.lib:$(FLAT_TILE_BUILD)/views/sdm_tile_ss.lib \
+               sdm_tile_tt.lib:$(FLAT_TILE_BUILD)/views/sdm_tile_tt.lib \
+               sdm_tile_ff.lib:$(FLAT_TILE_BUILD)/views/sdm_tile_ff.lib
 
 define flat_copy
 $(FLAT_INPUTS)/$(1): $(2)
@@ -43,7 +50,11 @@ FLAT_SIGNOFF   := $(FLAT_INPUTS)/signoff
 SIGNOFF_COPIES := $(foreach level,sdm_top sdm_tile,$(level)/layout/final.v $(level)/report.json \
                   $(foreach corner,SS TT FF,$(level)/parasitics/$(corner).spef))
 
-$(FLAT_SIGNOFF)/%: build/signoff/%
+$(FLAT_SIGNOFF)/sdm_top/%: build/signoff/$(FLAT_SIGNOFF_TOP)/%
+	@mkdir -p $(dir $@)
+	cp -p $< $@
+
+$(FLAT_SIGNOFF)/sdm_tile/%: build/signoff/$(FLAT_SIGNOFF_TILE)/%
 	@mkdir -p $(dir $@)
 	cp -p $< $@
 

@@ -27,23 +27,28 @@ handoff_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 # changes, so that the SDCs and checks downstream are not redone when the
 # views targets rewrite equal files.
 
+# The layouts come from release 1.0's folders unless a revision names its
+# own (flow/eco1.mk).
+HANDOFF_TILE_BUILD ?= build/sdm_tile
+HANDOFF_TOP_BUILD  ?= build/sdm_top
+
 HANDOFF_COPIES := \
-  sdm_tile.gds:build/sdm_tile/final/sdm_tile.gds \
-  sdm_tile.lef:build/sdm_tile/views/sdm_tile.lef \
-  sdm_tile_ss.lib:build/sdm_tile/views/sdm_tile_ss.lib \
-  sdm_tile_tt.lib:build/sdm_tile/views/sdm_tile_tt.lib \
-  sdm_tile_ff.lib:build/sdm_tile/views/sdm_tile_ff.lib \
-  sdm_tile.v:build/sdm_tile/final/sdm_tile.v \
-  sdm_tile.spef:build/sdm_tile/final/sdm_tile.spef \
-  sdm_tile_scan_chains.txt:build/sdm_tile/final/scan_chains.txt \
-  sdm_top.gds:build/sdm_top/final/sdm_top.gds \
-  sdm_top.lef:build/sdm_top/views/sdm_top.lef \
-  sdm_top_ss.lib:build/sdm_top/views/sdm_top_ss.lib \
-  sdm_top_tt.lib:build/sdm_top/views/sdm_top_tt.lib \
-  sdm_top_ff.lib:build/sdm_top/views/sdm_top_ff.lib \
-  sdm_top.v:build/sdm_top/final/sdm_top.v \
-  sdm_top.spef:build/sdm_top/final/sdm_top.spef \
-  sdm_top_scan_chains.txt:build/sdm_top/final/scan_chains.txt
+  sdm_tile.gds:$(HANDOFF_TILE_BUILD)/final/sdm_tile.gds \
+  sdm_tile.lef:$(HANDOFF_TILE_BUILD)/views/sdm_tile.lef \
+  sdm_tile_ss.lib:$(HANDOFF_TILE_BUILD)/views/sdm_tile_ss.lib \
+  sdm_tile_tt.lib:$(HANDOFF_TILE_BUILD)/views/sdm_tile_tt.lib \
+  sdm_tile_ff.lib:$(HANDOFF_TILE_BUILD)/views/sdm_tile_ff.lib \
+  sdm_tile.v:$(HANDOFF_TILE_BUILD)/final/sdm_tile.v \
+  sdm_tile.spef:$(HANDOFF_TILE_BUILD)/final/sdm_tile.spef \
+  sdm_tile_scan_chains.txt:$(HANDOFF_TILE_BUILD)/final/scan_chains.txt \
+  sdm_top.gds:$(HANDOFF_TOP_BUILD)/final/sdm_top.gds \
+  sdm_top.lef:$(HANDOFF_TOP_BUILD)/views/sdm_top.lef \
+  sdm_top_ss.lib:$(HANDOFF_TOP_BUILD)/views/sdm_top_ss.lib \
+  sdm_top_tt.lib:$(HANDOFF_TOP_BUILD)/views/sdm_top_tt.lib \
+  sdm_top_ff.lib:$(HANDOFF_TOP_BUILD)/views/sdm_top_ff.lib \
+  sdm_top.v:$(HANDOFF_TOP_BUILD)/final/sdm_top.v \
+  sdm_top.spef:$(HANDOFF_TOP_BUILD)/final/sdm_top.spef \
+  sdm_top_scan_chains.txt:$(HANDOFF_TOP_BUILD)/final/scan_chains.txt
 
 # Bit-slice placement: the stage script, its procedures and settings, the
 # sites that it fixed, and the reports of the bands and of the routed check
@@ -51,9 +56,9 @@ HANDOFF_COPIES += \
   sdm_tile_bitslice.tcl:flow/sdm_tile/bitslice.tcl \
   sdm_tile_bitslice_procs.tcl:flow/common/bitslice.tcl \
   sdm_tile_settings.tcl:flow/sdm_tile/settings.tcl \
-  sdm_tile_bitslice_sites.txt:build/sdm_tile/bitslice_sites.txt \
-  sdm_tile_bitslice_bands.rpt:build/sdm_tile/reports/bitslice_bands.rpt \
-  sdm_tile_bitslice_check.rpt:build/sdm_tile/reports/check_bitslice_finish.rpt
+  sdm_tile_bitslice_sites.txt:$(HANDOFF_TILE_BUILD)/bitslice_sites.txt \
+  sdm_tile_bitslice_bands.rpt:$(HANDOFF_TILE_BUILD)/reports/bitslice_bands.rpt \
+  sdm_tile_bitslice_check.rpt:$(HANDOFF_TILE_BUILD)/reports/check_bitslice_finish.rpt
 
 define handoff_copy
 $(HANDOFF_DIR)/$(1): $(2)
