@@ -90,7 +90,7 @@ signoff-tile-eco1: signoff-top synth-tile-eco1 build/sdm_tile_eco1/final/sdm_til
     sdm_tile_eco1-views sdm_tile_eco1-check-bitslice sdm_tile_eco1-check-scan check-cells-tile-eco1
 	$(SIGNOFF) run signoff/sdm_tile_eco1.toml $(SIGNOFF_FLAGS)
 
-signoff-top-eco1: signoff-tile-eco1 eco1-layout eco1-checks
+signoff-top-eco1: signoff-tile-eco1 eco1-layout eco1-checks sdm_top_eco1-start
 	$(SIGNOFF) run signoff/sdm_top_eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) eco1-flat-timing eco1-clock-report
 

@@ -189,7 +189,7 @@ eco1-xcheck: eco1-source
 	sh tb/xcheck_verdict.sh $(BENCH_BUILD)/xcheck_eco1/run.log
 
 eco1-checks: sdm_tile_eco1-check-bitslice sdm_tile_eco1-check-scan sdm_top_eco1-check-scan \
-             check-cells-tile-eco1 check-cells-top-eco1 eco1-xcheck
+             check-cells-tile-eco1 check-cells-top-eco1 eco1-xcheck sdm_top_eco1-check-gds
 
 # -----------------------------------------------------------------------------
 # Flat timing, clock report and hand-off of the ECO pair
@@ -211,3 +211,22 @@ eco1-clock-report:
 eco1-handoff: eco1-layout eco1-checks
 	@$(MAKE) --no-print-directory handoff-folder $(ECO1_HANDOFF_VARS)
 	@$(MAKE) --no-print-directory handoff-check-bad-views $(ECO1_HANDOFF_VARS)
+
+# -----------------------------------------------------------------------------
+# Start of the top's frozen check
+# -----------------------------------------------------------------------------
+# The released top DEF in OpenROAD's database (flow/sdm_top_eco1/start_db.tcl)
+$(ECO1_TOP)/start/sdm_top.odb: build/sdm_top/final/sdm_top.def build/sdm_tile/views/sdm_tile.lef \
+    flow/sdm_top_eco1/start_db.tcl
+	@mkdir -p $(dir $@) $(ECO1_TOP)/logs
+	START_DEF=build/sdm_top/final/sdm_top.def START_TILE_LEF=build/sdm_tile/views/sdm_tile.lef \
+	  START_DB=$@ openroad -threads $(PNR_THREADS) -no_splash -exit flow/sdm_top_eco1/start_db.tcl \
+	  > $(ECO1_TOP)/logs/start_db.log 2>&1 || { tail -10 $(ECO1_TOP)/logs/start_db.log; exit 1; }
+
+.PHONY: sdm_top_eco1-start
+sdm_top_eco1-start: $(ECO1_TOP)/start/sdm_top.odb
+
+# The top's GDS may differ from release 1.0's only inside the tile cell
+.PHONY: sdm_top_eco1-check-gds
+sdm_top_eco1-check-gds: $(ECO1_TOP)/final/sdm_top.gds build/sdm_top/final/sdm_top.gds
+	$(PYTHON_EXE) scripts/gds_cell_diff.py build/sdm_top/final/sdm_top.gds $(ECO1_TOP)/final/sdm_top.gds sdm_tile
