@@ -22,6 +22,9 @@ check-signoff-home:
 -include model/model.mk
 -include tb/bench.mk
 
+# ECO 1 sources, a patched copy of the frozen ones
+-include eco/eco.mk
+
 # Synthesis, equivalence, layout stages and hand-off
 -include flow/synth.mk
 -include flow/equiv.mk
