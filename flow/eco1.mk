@@ -19,7 +19,7 @@ ECO1_TILE_FILES   = $(if $(wildcard $(ECO1_TILE_DESIGN)),$(shell jq -r '.files[]
 # -----------------------------------------------------------------------------
 # The netlist that equivalence compares the ECO layout with. Same settings
 # and script as the base tile.
-$(ECO1_TILE)/synth/inputs.stamp: synth-check-inputs eco1-source
+$(ECO1_TILE)/synth/inputs.stamp: synth-check-inputs eco1-src
 	@test -n "$(ECO1_TILE_FILES)" || { echo "eco1: no file list in $(ECO1_TILE_DESIGN)"; exit 1; }
 	@scripts/stamp.sh $@ --text "$(SYNTH_SETTINGS) | $(ECO1_TILE_FILES)" $(ECO1_TILE_FILES) \
 	  constraints/sdm_tile.sdc $(SYNTH_SCRIPT)
@@ -180,7 +180,7 @@ check-cells-top-eco1: $(ECO1_TOP)/finish.odb
 # Four-state reset check on the patched RTL and benches
 ECO1_XCHECK_FILES = $(if $(wildcard $(ECO1_TOP_DESIGN)),$(shell jq -r '.files[], .bench.files[]' $(ECO1_TOP_DESIGN)))
 
-eco1-xcheck: eco1-source
+eco1-xcheck: eco1-src
 	mkdir -p $(BENCH_BUILD)/xcheck_eco1
 	printf '%s\n' $(filter-out %/tb/models/%,$(ECO1_XCHECK_FILES)) $(BENCH_MODELS) \
 	  > $(BENCH_BUILD)/xcheck_eco1/files.f
