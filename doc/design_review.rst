@@ -10,10 +10,10 @@ This record holds the faults found in the plan, each with its failing
 case, its severity, the fix and the test or run that shows the fix holds.
 Rows DR-1 to DR-8 are the findings of the Rigaudon-SDM design review. Rows R-1
 and R-2 were found later by reading the plan, and row R-3 by the flat clock
-report of the layout. Section numbers refer to the
-Rigaudon-SDM specification (spec), whose section 10 repeats each row's fix,
-test and state as the review table, and to the Rigaudon-SDM interface
-(interface). A state stays open until a named run shows the fix.
+report of the layout. Row E-1 is the change made as ECO 1. Section numbers
+refer to the Rigaudon-SDM specification (spec), whose section 10 repeats each
+row's fix, test and state as the review table, and to the Rigaudon-SDM
+interface (interface). A state stays open until a named run shows the fix.
 
 .. list-table:: Design review findings
    :header-rows: 1
@@ -170,3 +170,21 @@ test and state as the review table, and to the Rigaudon-SDM interface
        beyond 30 ps; flat timing of the whole block.
      - Closed. At most 23.61 ps (SS), 19.43 ps (TT), 17.12 ps (FF), flat on
        sign-off's parasitics (run 019).
+   * - E-1 LLR of -32 on ``llr_out``
+     - Release 1.0 clamps the negative LLRs at -32. At LLR_SHIFT 0 the
+       worked example's bit 4 (D1 - D0 = -32) leaves the tile as -32
+       (100000), which has no 6-bit sign-and-magnitude code.
+     - Medium
+     - The symmetric saturation of ECO 1 in ``sdm_tile_llr_round``, in each
+       of the seven LLRs (spec 2.6, interface 2.1). The top carries the
+       LLRs unchanged.
+     - ECO 1 tile testbench run ``llr_bound``: the worked example at
+       LLR_SHIFT 0, and a format that drives all seven LLRs to -31 at
+       LLR_SHIFT 0 to 5 and the three class LLRs at 6 and 7, 36 results
+       with hand-derived ``llr_out``. Every run of both ECO 1 testbenches
+       fails on 100000 in ``llr_out``. The ECO 1 tile fault
+       ``eco1_fault_bound`` puts the bound back at -32 and must fail
+       ``llr_bound``. Model tests ``SymmetricBound``.
+     - Shown 2026-12-23 by the ECO 1 function runs of both levels
+       (bench, coverage, mutants), the tile's faults check and ``make
+       eco1-test-model``

@@ -137,6 +137,10 @@ Port              Dir   Width  Edge    Description
 ``llr_vld``       out   1      south   ``llr_out`` valid, equal to ``dec_vld``
 ================  ====  =====  ======  ====================================================
 
+Each LLR is a 6-bit two's complement value. Its range is -32 to +31 in
+release 1.0 and -31 to +31 in ECO 1, where the code 100000 never appears on
+``llr_out`` of either level. The top carries the tiles' LLRs unchanged.
+
 2.2 Format words
 ----------------
 

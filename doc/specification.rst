@@ -165,10 +165,13 @@ The difference of label bit k is D1 - D0, in the range -(2^W - 1) to
 
     LLR = sat6(D1 - D0)  for S = 0
 
-sat6 clamps to -32 to 31. The division is floor division, so the rounding is
-half up (toward plus infinity) for both signs, and equals an arithmetic right
-shift by S after adding 2^(S-1). A positive LLR favours bit value 0. Typical
-values are listed below.
+sat6 clamps to -32 to +31 in release 1.0 and to -31 to +31 in ECO 1. The
+symmetric range of ECO 1 gives every LLR a 6-bit sign-and-magnitude code, and
+the code 100000 never appears on ``llr_out``. Below the bound the rounding is
+the same in both. The division is floor division, so the rounding is half up
+(toward plus infinity) for both signs, and equals an arithmetic right shift by
+S after adding 2^(S-1). A positive LLR favours bit value 0. Typical values are
+listed below, for ECO 1.
 
 ============  ====  ======  ================================
 D1 - D0       S     LLR     Reason
@@ -180,7 +183,8 @@ D1 - D0       S     LLR     Reason
 1023          7     8       7.99 rounds to 8
 -1023         7     -8      -7.99 rounds to -8
 44            0     31      clamped
--992          4     -32     clamped
+-992          4     -31     clamped
+-64           1     -31     -31.5 rounds to -32, clamped
 ============  ====  ======  ================================
 
 2.7 Hard decision
@@ -886,11 +890,11 @@ other figure is planned.
 10 Review table
 ===============
 
-Each finding of the Rigaudon-SDM design review (DR-1 to DR-8) and each finding
-of this project's own (R-1 to R-3) has a row below: its fix, the section that
-states the fix, the test or run that shows it, and its state. The failing case
-and the severity of each finding are given in the Rigaudon-SDM design review
-record. A state stays open until a named run shows the fix. "Shown" means
+Each finding of the Rigaudon-SDM design review (DR-1 to DR-8), each finding
+of this project's own (R-1 to R-3) and each change made as an ECO (E-1) has a
+row below: its fix, the section that states the fix, the test or run that
+shows it, and its state. The failing case and the severity of each finding
+are given in the Rigaudon-SDM design review record. A state stays open until a named run shows the fix. "Shown" means
 that the named tests pass on the RTL. "Closed" means that sign-off or a
 layout run at the frozen RTL shows it as well. A section marked *interface*
 is one of the Rigaudon-SDM interface, and the others are of this document.
@@ -980,3 +984,13 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
        the whole block.
      - Closed (at most 23.61 ps at SS, 19.43 ps at TT, 17.12 ps at FF, flat on
        sign-off's parasitics, run 019)
+   * - E-1 LLR of -32 on ``llr_out``
+     - Symmetric saturation of ECO 1 in ``sdm_tile_llr_round``, in each of
+       the seven LLRs. The top carries the LLRs unchanged.
+     - 2.6, interface 2.1
+     - ECO 1 tile bench run ``llr_bound`` (every LLR at -31, and some LLR
+       at every LLR_SHIFT, with hand-derived results) and the check for
+       100000 on ``llr_out`` in every run of both ECO 1 benches. The ECO 1
+       tile fault ``eco1_fault_bound``, which puts the bound back at -32,
+       fails ``llr_bound``. Model tests ``SymmetricBound``.
+     - Shown (ECO 1 function runs of both levels)
