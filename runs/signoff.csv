@@ -13,6 +13,20 @@ sdm_tile,setup_slack_ns,0.035954
 sdm_tile,synth_cells,18961
 sdm_tile,timed_endpoints,14038
 sdm_tile,wire_length_um,104985
+sdm_tile_eco1,bench_llrs_per_cycle,7
+sdm_tile_eco1,bench_symbols_per_cycle,1
+sdm_tile_eco1,cell_area_um2,3144.57
+sdm_tile_eco1,core_area_um2,5447.73
+sdm_tile_eco1,die_area_um2,5715.94
+sdm_tile_eco1,excepted_endpoints,0
+sdm_tile_eco1,exceptions,2
+sdm_tile_eco1,hold_slack_ns,0.006919
+sdm_tile_eco1,period_ns,0.925926
+sdm_tile_eco1,power_mw,14.4975
+sdm_tile_eco1,setup_slack_ns,0.035954
+sdm_tile_eco1,synth_cells,19146
+sdm_tile_eco1,timed_endpoints,14038
+sdm_tile_eco1,wire_length_um,105080
 sdm_top,bench_decision_latency_cycles,12
 sdm_top,bench_llrs_per_cycle,56
 sdm_top,bench_symbols_per_cycle,8
@@ -29,3 +43,19 @@ sdm_top,setup_slack_ns,0.119896
 sdm_top,synth_cells,8274
 sdm_top,timed_endpoints,19066
 sdm_top,wire_length_um,339509
+sdm_top_eco1,bench_decision_latency_cycles,12
+sdm_top_eco1,bench_llrs_per_cycle,56
+sdm_top_eco1,bench_symbols_per_cycle,8
+sdm_top_eco1,cell_area_um2,2669.16
+sdm_top_eco1,core_area_um2,78123.1
+sdm_top_eco1,die_area_um2,78123.1
+sdm_top_eco1,excepted_endpoints,2332
+sdm_top_eco1,exceptions,10
+sdm_top_eco1,hold_slack_ns,0.004182
+sdm_top_eco1,max_delays_ns,2.92593
+sdm_top_eco1,period_ns,0.925926
+sdm_top_eco1,power_mw,183.524
+sdm_top_eco1,setup_slack_ns,0.118498
+sdm_top_eco1,synth_cells,8274
+sdm_top_eco1,timed_endpoints,19066
+sdm_top_eco1,wire_length_um,339531
