@@ -428,7 +428,50 @@ accepts the right file; ``make handoff`` runs these cases every time (run
 records 018 and 020).
 
 
-6 Not run
+6 ECO 1
+=======
+
+ECO 1 (review row E-1) changes the RTL, the reference model, both benches'
+reference package and the tile bench as one patch, ``eco/eco1.patch``,
+which make applies to a copy in ``build/eco1/src`` (``make eco1-src``). The
+release 1.0 files stay as they are. The copy's vectors are written again by
+the unchanged generator through the patched model. They differ from release
+1.0's only where a field was 100000, now 100001: 537 fields in file a and
+2,645 in file b; files c and d are equal.
+
+1. Model. ``make eco1-test-model`` runs the patched model's 66 tests, with
+   the hand-derived class ``SymmetricBound``. All pass; the same tests fail
+   12 of 66 on the release 1.0 model.
+2. Benches. Every run of both ECO 1 benches fails on the code 100000 on
+   ``llr_out``. The tile bench has an eighth run, ``llr_bound`` (seed 7): the
+   worked example at ``LLR_SHIFT`` 0 and a format that drives all seven LLRs
+   to -31 at ``LLR_SHIFT`` 0 to 5 and the three class LLRs at 6 and 7, 36
+   results derived by hand at ``METRIC_W`` = 12 and checked against the
+   reference. Without the fault it passes with 196 LLRs at -31. The ECO 1 top
+   bench on the release 1.0 RTL fails 4 of its 6 runs (``ahb`` and
+   ``passthrough`` carry no LLR).
+3. Fault. ``eco/eco1_fault_bound.patch`` puts the bound of the patched copy
+   back at -32. Sign-off's ``faults`` check of ``sdm_tile_eco1`` plants it and
+   sees ``llr_bound`` fail (670 errors).
+4. Coverage and mutants, on the patched RTL with the same draw as release
+   1.0: tile 263 of 263 lines, 48 of 48 branches, 30 of 30 mutants (one
+   proved equivalent), 20 of 20 in control logic; top 544 of 544 lines, 146
+   of 146 branches, 28 of 30 mutants with survivors 8 and 17 and mutants 5
+   and 29 set aside as in section 2.4, 20 of 20 in control logic.
+5. Two further draws of the ECO tile (``--seed 1`` and ``--seed 2``) each
+   left one control mutant alive in logic that ECO 1 does not touch:
+   ``stage_token`` and ``stage_valid`` of ``sdm_tile.sv`` not cleared in
+   reset. Either shows only after a reset shorter than the specified minimum
+   of 44 cycles. No test was added; the weakness stays listed.
+6. The four-state reset check runs on the copy too (``make eco1-xcheck``),
+   and the scan flush runs on the ECO 1 netlists of both levels (run record
+   022).
+
+The ECO 1 function checks of both levels run in CI. The fault is planted
+only for the tile; the top carries the LLRs unchanged and has no fault of
+its own.
+
+7 Not run
 =========
 
 The 52 runs from random start states are not a make target. Sign-off's

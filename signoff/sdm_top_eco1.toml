@@ -7,6 +7,8 @@ design  = "designs/sdm_top_eco1.json"
 [vars]
 tile_views = "build/sdm_tile_eco1/views"
 
+# The top's own RTL is release 1.0's, so its synthesized netlist is the
+# resynthesis that equivalence compares with; the tile is a black box there.
 [files]
 synth = "build/sdm_top/synth/sdm_top.v"
 def   = "build/sdm_top_eco1/final/sdm_top.def"
