@@ -230,3 +230,19 @@ sdm_top_eco1-start: $(ECO1_TOP)/start/sdm_top.odb
 .PHONY: sdm_top_eco1-check-gds
 sdm_top_eco1-check-gds: $(ECO1_TOP)/final/sdm_top.gds build/sdm_top/final/sdm_top.gds
 	$(PYTHON_EXE) scripts/gds_cell_diff.py build/sdm_top/final/sdm_top.gds $(ECO1_TOP)/final/sdm_top.gds sdm_tile
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+# The routed ECO tile with its 21 new cells highlighted, from the stage's
+# edit record.
+.PHONY: sdm_tile_eco1-picture
+sdm_tile_eco1-picture: $(ECO1_TILE)/finish.odb
+	@mkdir -p $(PICTURE_DIR)
+	awk '/^u_round\.eco1_/ { print $$1 }' $(ECO1_TILE)/reports/eco_edits.rpt > $(ECO1_TILE)/reports/eco_cells.txt
+	@test -s $(ECO1_TILE)/reports/eco_cells.txt || { echo "eco1: no new cell in the edit record"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_TILE)/final/sdm_tile.def \
+	  PICTURE_PNG=$(PICTURE_DIR)/sdm_tile_eco1_final.png PICTURE_MODE=placement \
+	  PICTURE_MARK=$(ECO1_TILE)/reports/eco_cells.txt \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/common/picture.tcl \
+	  > $(ECO1_TILE)/logs/picture.log 2>&1 || { tail -10 $(ECO1_TILE)/logs/picture.log; exit 1; }
