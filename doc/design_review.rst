@@ -185,6 +185,6 @@ interface (interface). A state stays open until a named run shows the fix.
        fails on 100000 in ``llr_out``. The ECO 1 tile fault
        ``eco1_fault_bound`` puts the bound back at -32 and must fail
        ``llr_bound``. Model tests ``SymmetricBound``.
-     - Shown 2026-12-23 by the ECO 1 function runs of both levels
-       (bench, coverage, mutants), the tile's faults check and ``make
-       eco1-test-model``
+     - Closed. ECO 1 sign-off runs 1 and release run R4 passed at both
+       levels, the tile's fault caught by ``llr_bound`` (runs 022 and 023);
+       ``make eco1-test-model`` passed

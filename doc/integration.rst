@@ -26,8 +26,9 @@ every corner) and is an estimate. Such entries are marked "estimate".
 1.1 Target
 ----------
 
-``make handoff`` builds every view of both levels into ``build/handoff/``
-in the following order.
+``make handoff`` builds every view of both levels of release 1.0 into
+``build/handoff/`` in the following order. ECO 1's folder is described in
+section 1.4.
 
 1. ``sdm_tile-handoff`` and ``sdm_top-handoff``: each level's layout to GDS,
    its abstract and timing views, and the level's checks (floorplan,
@@ -171,6 +172,35 @@ largest displacement of 0.000 um, against the requirement of at least 95%.
 4. The SRAM has a typical view only, so every ``sdm_top`` timing view and
    figure is an estimate. The constraints derate the SRAM cells by 10% at
    every corner.
+
+1.4 ECO 1 folder
+----------------
+
+ECO 1 (symmetric LLR saturation, -31 to +31) has a hand-off folder of its
+own, ``build/handoff_eco1/``, beside release 1.0's. ``make eco1-handoff``
+builds it the same way from the ECO layouts (``build/sdm_tile_eco1``,
+``build/sdm_top_eco1``), and ``make signoff`` and ``make release`` run it
+after ``make handoff``. Its session reports go to
+``build/handoff_eco1_work/``. The folder holds the files of section 1.2
+under the same names, with the differences below.
+
+1. ``sdm_tile.gds``, ``sdm_tile.v``, ``sdm_tile.spef``, the tile's Liberty
+   views and ``sdm_tile_bitslice_check.rpt`` come from the ECO tile (target
+   ``eco1-layout``, the bit-slice check ``sdm_tile_eco1-check-bitslice``).
+   The tile's LEF and scan chain record equal release 1.0's.
+2. ``sdm_top.gds`` is release 1.0's top with the ECO tile merged; only the
+   ``sdm_tile`` cell differs (``make sdm_top_eco1-check-gds``). The top's
+   netlist, SPEF, LEF and scan chain record equal release 1.0's. The top's
+   Liberty views are written again with the ECO tile's views (estimate).
+3. The bit-slice script, procedures, settings, sites and band report are
+   release 1.0's, since the ECO moves no register.
+4. The 12 SDC files are written and checked on the ECO folder's netlists,
+   SPEF and tile views; ``handoff_check.rpt`` gives their result.
+
+Every file of the ECO 1 folder was made by release run R4 (Rigaudon-SDM
+runs, run record 023) at commit ``06f67f5``, as its manifest states. The
+LLR range of each revision is given in the Rigaudon-SDM interface, section
+2.1.
 
 2 Constraints
 =============

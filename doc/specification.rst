@@ -993,4 +993,5 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
        100000 on ``llr_out`` in every run of both ECO 1 benches. The ECO 1
        tile fault ``eco1_fault_bound``, which puts the bound back at -32,
        fails ``llr_bound``. Model tests ``SymmetricBound``.
-     - Shown (ECO 1 function runs of both levels)
+     - Closed (ECO 1 sign-off runs 1 and release run R4 of both levels, runs
+       022 and 023)

@@ -12,7 +12,8 @@ RTL, model and bench changes are ``eco/eco1.patch``, which make applies to a
 copy in ``build/eco1/src``. The tile's ECO is one stage script on release
 1.0's routed tile, ``flow/sdm_tile_eco1/eco.tcl``. The top's ECO,
 ``flow/sdm_top_eco1/eco.tcl``, takes release 1.0's routed top with the ECO
-tile's views. Both levels were then signed off whole with their own
+tile's views. The picture ``doc/images/sdm_tile_eco1_final.png`` shows the
+routed ECO tile with the new cells highlighted along its south edge. Both levels were then signed off whole with their own
 configurations (``sdm_tile_eco1``, ``sdm_top_eco1``), each with a
 ``[frozen]`` table and goals.
 

@@ -36,6 +36,8 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 019 clock boundary   top     routed     +120.2      0     +5.1        0         0    17,285   n/a
 020 release 1.0      both    signed     +36.0 (s)   0     +4.2 (s)    0         0    n/a      n/a
 021 portability      both    routed     +36.0 (s)   0     +4.2 (s)    0         0    n/a      n/a
+022 ECO 1            both    signed     +36.0 (s)   0     +4.2 (s)    0         0    20,662   58.14%
+023 release 1.1      both    signed     +36.0 (s)   0     +4.2 (s)    0         0    n/a      n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -49,7 +51,8 @@ Sign-off runs
 =============
 
 The whole sign-off runs of each level are listed below, with the commit
-whose files they read.
+whose files they read. "tile 1" and "top 1" are ECO 1's configurations,
+``sdm_tile_eco1`` and ``sdm_top_eco1``.
 
 =====  ======  ===============  ======================================  =====================
 Run    Level   Commit           Verdict                                 Excerpt
@@ -70,6 +73,12 @@ R2     top     3e4140f          SIGNOFF PASS, 30 checks, ``--release``  ``excerp
 5      top     09b0865          SIGNOFF PASS, 30 checks                 ``excerpts/sdm_top_signoff_run5.txt``
 R3     tile    027b0b9          SIGNOFF PASS, 28 checks, ``--release``  ``excerpts/sdm_tile_signoff_release3.txt``
 R3     top     027b0b9          SIGNOFF PASS, 30 checks, ``--release``  ``excerpts/sdm_top_signoff_release3.txt``
+1      tile 1  0a2c279          SIGNOFF PASS, 29 checks, ``--record``   ``excerpts/sdm_tile_eco1_signoff_run1.txt``
+1      top 1   0a2c279          SIGNOFF PASS, 30 checks, ``--record``   ``excerpts/sdm_top_eco1_signoff_run1.txt``
+R4     tile    06f67f5          SIGNOFF PASS, 28 checks, ``--release``  ``excerpts/sdm_tile_signoff_release4.txt``
+R4     top     06f67f5          SIGNOFF PASS, 30 checks, ``--release``  ``excerpts/sdm_top_signoff_release4.txt``
+R4     tile 1  06f67f5          SIGNOFF PASS, 30 checks, ``--release``  ``excerpts/sdm_tile_eco1_signoff_release4.txt``
+R4     top 1   06f67f5          SIGNOFF PASS, 31 checks, ``--release``  ``excerpts/sdm_top_eco1_signoff_release4.txt``
 =====  ======  ===============  ======================================  =====================
 
 Run 1 failed ``structure`` on two drivers of each ``scan_out`` net (the RTL's
@@ -107,3 +116,10 @@ Release run R3 is release 1.0 (run record 020): ``make release`` in a clean
 clone of commit ``027b0b9`` beside the locked limits passed at both levels
 under the release bars, with the figures of runs 5, and built the hand-off
 folder. Every rebuilt file equals the working build's byte for byte.
+
+ECO 1's runs 1 of both levels (run record 022) wrote their figures with
+``--record``, so ``record`` was N/A; the tile's run counted 29 checks and
+the top's 30. Release run R4 is release 1.1 (run record 023): ``make
+release`` in a clean clone of commit ``06f67f5`` beside the locked limits
+passed all four configurations under the release bars, with ``record``
+compared, and built both hand-off folders.

@@ -12,56 +12,80 @@ pass-through bus.
 
 <img src="doc/images/sdm_top_final.png" width="480" alt="Routed sdm_top: eight tiles, the LLR slot with six SRAMs, bands and channels">
 
+## Release 1.1 (ECO 1)
+
+Release 1.1 is commit `06f67f5`. It adds ECO 1 to release 1.0: every LLR
+saturates symmetrically, to -31 to +31 in place of -32 to +31, so the code
+100000 never appears on `llr_out` (review row E-1). Release 1.0's RTL and
+scripts are unchanged and still rebuild its databases byte for byte. The
+ECO's RTL, model and bench changes are one patch in `eco/`, applied to a
+copy in the build folder. The tile's ECO is one stage script on release
+1.0's routed tile (`flow/sdm_tile_eco1/eco.tcl`): three cells per LLR beside
+its bit 0 register, 21 cells added and 63 nets rerouted, no start cell moved.
+The tile's abstract is unchanged, so the top keeps its released layout and
+its GDS differs only inside the tile cell.
+
+From a clean clone of that commit beside the locked limits, with `build/`
+empty, `make release` rebuilt every result in 2 hours 5 minutes. All four
+configurations ended in SIGNOFF PASS under `--release`: release 1.0's tile
+(28 checks) and top (30), and ECO 1's tile (29, with `frozen`, `goals` and
+its fault) and top (30, with `frozen`, `goals` and `levels` on the ECO
+tile's run). The flat timing and the clock report passed on both pairs, and
+both hand-off folders were built (`build/handoff/` and
+`build/handoff_eco1/`), each with its 12 written SDCs equal to the flow's
+worst slacks (release run R4, run record 023).
+
 ## Release 1.0
 
-Release 1.0 is commit `027b0b9`. From a clean clone of that commit beside
-the locked limits, with `build/` empty, `make release` rebuilt every result
-from the committed files in 67 minutes. Both whole sign-off runs ended in
-SIGNOFF PASS under `--release`: the tile with 28 checks and the top with 30,
-`lock`, `levels` and `goals` included. The flat timing of the whole block
-and the clock report passed, and the hand-off folder was built, with its 12
-written SDCs giving the flow's worst slacks within 0.01 ps (release run R3,
-run record 020). Later commits change documents only.
+Release 1.0 is commit `027b0b9`, built and signed off by `make release` from
+a clean clone in 67 minutes (release run R3, run record 020). Release run R4
+rebuilt it unchanged: the GDS files keep their SHA-256 (tile `f05e82e7...`,
+top `4808911c...`, run record 021).
 
 ## Status
 
-Both levels are signed off at the requirements' targets, and the release
-bars are met. The layouts are tile layout run 010 and top layout run 019,
-which whole sign-off runs 5 of both levels also passed. RTL is frozen at
-commit `a09d30e`. At RTL freeze the tile's cell area of 3,141.5 um² gives,
-at 58% utilization, a core of 104.004 x 52.380 um and a die of 106.92 x
-53.46 um, and the locked limits hold both outlines as goals.
+All four configurations are signed off at the requirements' targets, and
+the release bars are met. Release 1.0's layouts are tile layout run 010 and
+top layout run 019; ECO 1's are the ECO stages of run 022 on them. RTL is
+frozen at commit `a09d30e`; ECO 1's RTL is that RTL with `eco/eco1.patch`.
+At RTL freeze the tile's cell area of 3,141.5 um² gives, at 58% utilization,
+a core of 104.004 x 52.380 um and a die of 106.92 x 53.46 um, and the locked
+limits hold both outlines as goals for both revisions.
 
-The project's own checks pass: cells and SLVT share, floorplan and scan
-targets, channels, pass-through, bit-slice placement, scan flush at both
-levels, four-state reset check, flat timing of the whole block, the clock
-report with its 30 ps bound on boundary registers, and the hand-off SDC
-check. Each was seen to fail once on a bad input (Rigaudon-SDM verification,
-section 5; run records 016, 018 and 019).
+The project's own checks pass on both pairs: cells and SLVT share,
+floorplan and scan targets, channels, pass-through, bit-slice placement,
+scan flush at both levels, four-state reset check, flat timing of the whole
+block, the clock report with its 30 ps bound on boundary registers, the
+hand-off SDC check, and for ECO 1 the comparison of the top's GDS with
+release 1.0's. Each was seen to fail once on a bad input (Rigaudon-SDM
+verification, section 5; run records 016, 018, 019 and 022).
 
-The table below gives each target against what release run R3 measured.
-Timing is at SS, 0.63 V, 100 C for setup and at FF for hold, with 5%
-derates, from sign-off on extracted parasitics, unless the row names the
-flat timing or another check.
+The table below gives each target against what release run R4 measured, for
+release 1.0 and ECO 1. Timing is at SS, 0.63 V, 100 C for setup and at FF
+for hold, with 5% derates, from sign-off on extracted parasitics, unless the
+row names the flat timing or another check.
 
-| Target | Limit | `sdm_tile` | `sdm_top` | Check |
-|---|---|---|---|---|
-| Clock `clk_core` | 925.926 ps | setup +36.0 ps, hold +6.9 ps | setup +118.5 ps, hold +4.2 ps | sign-off `slack` |
-| Whole block, flat | same | setup +35.8 ps, hold +4.2 ps, both modes, on sign-off's parasitics | | `make flat-timing` |
-| Uncertainty | 28 ps setup, 8 ps hold | in the SDC | in the SDC | sign-off `sdc` |
-| Port budgets | `sym_*` 420, `dec_*` 460, `llr_*` 370, `tx_*` 500, `h*` 1,250 ps | derived tile budgets met | met | sign-off `slack`, `clocks` |
-| Boundary registers within 30 ps of their tile's mean | 30 ps | | 23.61 ps SS, 19.43 ps TT, 17.12 ps FF, flat | `make clock-report` |
-| Decision latency | at most 14 cycles | 8 cycles in the tile | 12 cycles | top bench `workload`, sign-off `goals` |
-| Throughput | 8 symbols, 56 LLRs a cycle | 1 and 7 | 8 and 56 | benches `workload`, sign-off `goals` |
-| SLVT share | at most 28% of cells | 2.1% | 4.0% | `scripts/check_cells.py` |
-| Tile utilization, outline | 58%, 2:1, M1 to M6 | 58.08%, 106.92 x 53.46 um | | tile layout run 010, `make sdm_tile-check-floorplan` |
-| Outline goals at RTL freeze | 5,716 um² tile, 78,124 um² top | 5,715.9 um² | 78,123 um² | sign-off `goals` |
-| Top outline | 2:1 wide N/S, M1 to M7, channels at most 12 um | | 395.28 x 197.64 um, channels 10.26 and 10.58 um | `make sdm_top-check-channels` |
-| Static IR drop | 3% per rail (0.6% tile, 2.4% top) | 0.157% | 1.073% | sign-off `ir` |
-| Bit-slice registers within 2 um after routing | at least 95% | 1,728 of 1,728 | | `make sdm_tile-check-bitslice` |
-| Cells | estimates 27,000 and 14,000 | 20,641 placed | 17,285 placed | `scripts/check_cells.py` |
-| Hand-off SDC | the flow's worst slacks | 6 cases equal | 6 cases equal | `make handoff` |
-| Release bars | SIGNOFF PASS with `--release` | PASS, 28 checks | PASS, 30 checks | release run R3 |
+| Target | Limit | Tile 1.0 | Tile ECO 1 | Top 1.0 | Top ECO 1 | Check |
+|---|---|---|---|---|---|---|
+| Clock `clk_core` | 925.926 ps | setup +36.0 ps, hold +6.9 ps | setup +36.0 ps, hold +6.9 ps | setup +118.5 ps, hold +4.2 ps | setup +118.5 ps, hold +4.2 ps | sign-off `slack` |
+| Whole block, flat, both modes | same | setup +35.8 ps, hold +4.2 ps | setup +35.8 ps, hold +4.2 ps | | | `make flat-timing`, `make eco1-flat-timing` |
+| Uncertainty | 28 ps setup, 8 ps hold | in the SDC | same SDC | in the SDC | same SDC | sign-off `sdc` |
+| Port budgets | `sym_*` 420, `dec_*` 460, `llr_*` 370, `tx_*` 500, `h*` 1,250 ps | derived budgets met | met | met | met | sign-off `slack`, `clocks` |
+| Boundary registers within 30 ps of their tile's mean | 30 ps | | | 23.61 / 19.43 / 17.12 ps (SS/TT/FF), flat | 23.61 / 19.43 / 17.12 ps (SS/TT/FF), flat | `make clock-report`, `make eco1-clock-report` |
+| Decision latency | at most 14 cycles | 8 cycles | 8 cycles | 12 cycles | 12 cycles | top bench `workload`, sign-off `goals` |
+| Throughput | 8 symbols, 56 LLRs a cycle | 1 and 7 | 1 and 7 | 8 and 56 | 8 and 56 | benches `workload`, sign-off `goals` |
+| LLR range on `llr_out` | -32 to +31 (1.0), -31 to +31 (ECO 1) | met | met, no 100000 | met | met, no 100000 | benches, ECO fault |
+| SLVT share | at most 28% of cells | 2.1% | 2.1% | 4.0% | 4.0% | `scripts/check_cells.py` |
+| Tile utilization, outline | 58%, 2:1, M1 to M6 | 58.08%, 106.92 x 53.46 um | 58.14%, same outline | | | tile layout run 010, run 022 |
+| Outline goals at RTL freeze | 5,716 um² tile, 78,124 um² top | 5,715.9 um² | 5,715.9 um² | 78,123 um² | 78,123 um² | sign-off `goals` |
+| Top outline | 2:1 wide N/S, M1 to M7, channels at most 12 um | | | 395.28 x 197.64 um, channels 10.26 and 10.58 um | unchanged | `make sdm_top-check-channels`, frozen `outline` |
+| Static IR drop | 3% per rail (0.6% tile, 2.4% top) | 0.157% | 0.157% | 1.073% | 1.074% | sign-off `ir` |
+| Bit-slice registers within 2 um after routing | at least 95% | 1,728 of 1,728 | 1,728 of 1,728 | | | `make sdm_tile-check-bitslice`, `make sdm_tile_eco1-check-bitslice` |
+| ECO cells added, nets rerouted | at most 21 and 63 (tile), 0 and 0 (top) | | 21, 63 | | 0, 0 | sign-off `frozen`, `goals` |
+| Cells | estimates 27,000 and 14,000 | 20,641 placed | 20,662 placed | 17,285 placed | 17,285 placed | `scripts/check_cells.py` |
+| Power, each level's workload run | none | 14.48 mW | 14.50 mW | 183.42 mW | 183.52 mW | sign-off `power` |
+| Hand-off SDC | the flow's worst slacks | 6 cases equal | 6 cases equal | 6 cases equal | 6 cases equal | `make handoff`, `make eco1-handoff` |
+| Release bars | SIGNOFF PASS with `--release` | PASS, 28 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | release run R4 |
 
 The SRAM has a typical-only timing view, so every figure of a path through
 it is an estimate, derated 10%. The IR drop of each level is fed at its own
@@ -88,24 +112,33 @@ unit was cut or padded to move a count.
 
 The build folder `build/` is made by the flow; on a workstation it is best a
 link to a fast local disk. One command rebuilds every result from the
-committed files: `make signoff` (both levels to GDS and views, each level's
-whole sign-off run, the project's own checks and the hand-off folder), or
-`make release` for the same with sign-off's release bars. Each stage is redone only when the content
-of its inputs changes. A release run starts from an empty `build/`.
+committed files: `make signoff` (release 1.0's levels to GDS and views, each
+level's whole sign-off run and the project's own checks, then ECO 1's, then
+both hand-off folders), or `make release` for the same with sign-off's
+release bars. Each stage is redone only when the content of its inputs
+changes. A release run starts from an empty `build/`.
 
-`make handoff` builds every view of both levels into `build/handoff/`: GDS,
-abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, plain SDC for each
-mode and corner with the port budgets as numbers, the bit-slice placement
-files and a manifest. It times every SDC against the source constraints and
-fails on any difference (Rigaudon-SDM integration notes, sections 1 to 3).
+ECO 1 has its own targets: `make eco1-src` (the patched copy of the RTL,
+model and benches in `build/eco1/src`), `make eco1-layout` (both ECO stages,
+GDS and views), `make eco1-checks`, `make eco1-flat-timing`,
+`make eco1-clock-report` and `make eco1-handoff`.
+
+`make handoff` builds every view of both levels of release 1.0 into
+`build/handoff/`, and `make eco1-handoff` those of ECO 1 into
+`build/handoff_eco1/`: GDS, abstract LEF, Liberty at SS, TT and FF,
+netlists, SPEF, plain SDC for each mode and corner with the port budgets as
+numbers, the bit-slice placement files and a manifest. Each times every SDC
+against the source constraints and fails on any difference (Rigaudon-SDM
+integration notes, sections 1 to 3).
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the four-state reset check, the cell
-check on its cases, the function checks of both levels (`signoff run ...
---only lock,design,bench,coverage,mutants`), the tile's flow through global
+It runs the reference model's tests for release 1.0 and ECO 1, the
+four-state reset check of both, the cell check on its cases, the function
+checks of all four configurations (`signoff run ... --only
+lock,design,bench,coverage,mutants`), the tile's flow through global
 placement with the equivalence proof of that netlist and the floorplan and
 scan checks, and the early constraint checks of both levels.
 
@@ -129,8 +162,9 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 | `tests/cases/` | vector files written by the model, DEF cases of the cell and SLVT check |
 | `tests/run_checks.sh` | runner of the cell and SLVT check on its cases |
 | `tests/run_handoff_check.sh` | the hand-off SDC check on the right view and on wrong ones |
+| `eco/` | ECO 1's patch of the RTL, model and benches, its fault, and the make rules of the patched copy |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | layout stages of each level (one Tcl script a stage) and their make rules |
+| `flow/` | layout stages of each level (one Tcl script a stage), the ECO 1 stages of both levels, and their make rules |
 | `tools/` | the synthesis, router, simulator and equivalence tools' own scripts and settings |
 | `scripts/` | the project's own checks, the budget derivation and the hand-off SDC writer |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
@@ -141,32 +175,48 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 
 ## Open items
 
-No target or check misses, so `signoff/pending` is empty. The following
-weaknesses stay open, each with its figure and the run that gave it.
+No target or check misses in any of the four configurations, so
+`signoff/pending` is empty. The following weaknesses stay open, each with
+its figure and the run that gave it.
 
 1. Cells against the plan's estimates: the tile's 20,641 placed cells are
-   76% of 27,000, with `METRIC_W` at 12, the widest accepted; the top's
-   17,285 are 123% of 14,000 (release run R3, `scripts/check_cells.py`).
-   No unit was cut or padded; the estimates are not limits.
+   76% of 27,000 (20,662 with ECO 1), with `METRIC_W` at 12, the widest
+   accepted; the top's 17,285 are 123% of 14,000 (release run R4,
+   `scripts/check_cells.py`). No unit was cut or padded; the estimates are
+   not limits.
 2. The top's input ports keep about 1,470 hold cells. They come from the
    specification's port budgets, counted from the mean clock arrival with
    opposite derates on the two clock paths (run record 015, section 2).
 3. Mutants: the top's draw catches 28 of 30 (93%) and 20 of 20 in control
-   logic (top sign-off run 5). Survivors 8 and 17, and mutants 5 and 29 that
-   sign-off set aside, have no port-level test; the reasoning for each is in
-   Rigaudon-SDM verification, section 2.4. No tool proved them equivalent.
+   logic, for release 1.0 and ECO 1 alike (release run R4). Survivors 8 and
+   17, and mutants 5 and 29 that sign-off set aside, have no port-level
+   test; the reasoning for each is in Rigaudon-SDM verification, section
+   2.4. No tool proved them equivalent. Two further draws of the ECO tile
+   (seeds 1 and 2) each left one control mutant alive, `stage_token` or
+   `stage_valid` not cleared in reset, which shows only after a reset
+   shorter than the specified 44 cycles; no test was added (verification,
+   section 6).
 4. DRC: sign-off checks a drawn fifth of the top's 800 windows of 10 um and
    36 of the tile's 66. With five further seeded draws each, the checked
    windows are 392 of 800 at the top (release run R3 and seeds 1 to 5 on
-   top layout run 019, run record 020) and 59 of 66 at the tile (run record
-   017). No draw found a marker beyond the rules that stock blocks break.
-   The other windows were not checked: 262 of the top's 408 lie wholly
-   inside a tile, and the tile's 7 lie on its west and east edges.
+   top layout run 019, run record 020), 59 of 66 at the release 1.0 tile
+   (run record 017) and 58 of 66 at the ECO 1 tile, whose every new cell
+   lies in a checked window (run record 023). No draw found a marker beyond
+   the rules that stock blocks break. The other windows were not checked:
+   262 of the top's 408 lie wholly inside a tile, and the tiles' lie on
+   their west and east edges. The ECO top's layout is release 1.0's, so its
+   draws stand.
 5. The hand-off SDCs are checked against OpenSTA's reading of the source
    constraints. Sign-off's own session leaves the macros' clock pins out of
    the mean arrival, which moved the top's mean by 0.44 ps at SS in run 016;
    the hand-off files were not timed in sign-off's session (Rigaudon-SDM
    integration notes, section 3.4).
+6. The ECO top's frozen check starts from release 1.0's DEF read into
+   OpenROAD's database, since sign-off refuses a start file equal to the
+   final layout's and the ECO top's DEF is release 1.0's byte for byte (run
+   record 022, section 4).
+7. After ECO 1, bit 0 of LLR 1 has 36.78 ps of setup slack at SS, within
+   0.83 ps of the tile's worst path (run record 022, section 3).
 
 ## Checks not run
 
@@ -181,10 +231,11 @@ weaknesses stay open, each with its figure and the run that gave it.
 4. DRC outside the drawn windows (open item 4).
 5. Crosstalk and glitch power: no limit asks for them; timing uses flat
    derates, and power takes its activity from a simulation without delays.
-6. Sign-off's `frozen`, `rebuilt` and `faults` are N/A: the design has no
-   ECO, no rebuilt view is listed, and no project fault is planted. The
-   tile has no macro, so its `macros` is N/A.
+6. Release 1.0's configurations freeze nothing and plant no fault, so their
+   `frozen` and `faults` are N/A; ECO 1's top plants no fault either, since
+   its own logic is unchanged. No rebuilt view is listed, so `rebuilt` is
+   N/A everywhere. The tile has no macro, so its `macros` is N/A.
 7. The clock report measures functional mode only; the trees are the same
    in shift mode.
 8. The 52 RTL runs from random start states are not a make target
-   (Rigaudon-SDM verification, section 6).
+   (Rigaudon-SDM verification, section 7).
