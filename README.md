@@ -33,7 +33,9 @@ its fault) and top (30, with `frozen`, `goals` and `levels` on the ECO
 tile's run). The flat timing and the clock report passed on both pairs, and
 both hand-off folders were built (`build/handoff/` and
 `build/handoff_eco1/`), each with its 12 written SDCs equal to the flow's
-worst slacks (release run R4, run record 023).
+worst slacks (release run R4, run record 023). Later commits add documents,
+a comment in `signoff/sdm_top_eco1.toml` and the picture target
+`sdm_tile_eco1-picture`, none of which the release run reads.
 
 ## Release 1.0
 
