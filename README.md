@@ -28,14 +28,14 @@ its GDS differs only inside the tile cell.
 From a clean clone of that commit beside the locked limits, with `build/`
 empty, `make release` rebuilt every result in 2 hours 5 minutes. All four
 configurations ended in SIGNOFF PASS under `--release`: release 1.0's tile
-(28 checks) and top (30), and ECO 1's tile (29, with `frozen`, `goals` and
-its fault) and top (30, with `frozen`, `goals` and `levels` on the ECO
+(28 checks) and top (30), and ECO 1's tile (30, with `frozen`, `goals` and
+its fault) and top (31, with `frozen`, `goals` and `levels` on the ECO
 tile's run). The flat timing and the clock report passed on both pairs, and
 both hand-off folders were built (`build/handoff/` and
 `build/handoff_eco1/`), each with its 12 written SDCs equal to the flow's
 worst slacks (release run R4, run record 023). Later commits add documents,
-a comment in `signoff/sdm_top_eco1.toml` and the picture target
-`sdm_tile_eco1-picture`, none of which the release run reads.
+a comment in `signoff/sdm_top_eco1.toml`, which changes no setting, and the
+picture target `sdm_tile_eco1-picture`, which the release does not run.
 
 ## Release 1.0
 
@@ -87,7 +87,7 @@ row names the flat timing or another check.
 | Cells | estimates 27,000 and 14,000 | 20,641 placed | 20,662 placed | 17,285 placed | 17,285 placed | `scripts/check_cells.py` |
 | Power, each level's workload run | none | 14.48 mW | 14.50 mW | 183.42 mW | 183.52 mW | sign-off `power` |
 | Hand-off SDC | the flow's worst slacks | 6 cases equal | 6 cases equal | 6 cases equal | 6 cases equal | `make handoff`, `make eco1-handoff` |
-| Release bars | SIGNOFF PASS with `--release` | PASS, 28 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | release run R4 |
+| Release bars | SIGNOFF PASS with `--release` | PASS, 28 checks | PASS, 30 checks | PASS, 30 checks | PASS, 31 checks | release run R4 |
 
 The SRAM has a typical-only timing view, so every figure of a path through
 it is an estimate, derated 10%. The IR drop of each level is fed at its own
