@@ -111,7 +111,10 @@ The final run gave the figures below (``build/sdm_tile_eco1/reports``).
    eco        wns     20.5 tns        0.0 hold     7.14 util 0.5814 cells  20662
 
 Sign-off's frozen check (tile run 1) counted 21 cells added, 0 removed, 0
-resized, 0 moved and 63 nets rerouted. The stage takes 4 s.
+resized, 0 moved and 63 nets rerouted. The tile's ``[frozen]`` table keeps
+ports, placement, pins, pin order, outline and clock tree. It lists no
+``except``: added cells are no change of any kind kept, and an ``except``
+on the new cells (``u_round.eco1_*``) failed the check as matching nothing. The stage takes 4 s.
 
 3 Result against the plan
 =========================
