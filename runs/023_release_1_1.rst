@@ -91,7 +91,8 @@ unchecked windows are (0, 0), (0, 1), (0, 2), (0, 5), (9, 2), (10, 1),
 ``.ci/run`` passed in a clean clone of commit ``8963234`` with an empty
 HOME in 720 s, while release run R4 went on beside it. It runs
 the function checks of all four configurations; ``lock`` is N/A there,
-since no locked limits lie beside that clone.
+since no locked limits lie beside that clone. It passed again at commit
+``57f55bb``, whose later changes are documents, in 815 s (13 min 35 s).
 
 6 Failed or unchecked
 =====================
