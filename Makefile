@@ -35,6 +35,9 @@ check-signoff-home:
 # ECO 1 on the release 1.0 layouts
 -include flow/eco1.mk
 
+# The 1.2 GHz speed grade, a new implementation of release 1.1's function
+-include flow/sg12.mk
+
 .PHONY: all
 all: test
 

@@ -10,7 +10,7 @@ ifndef PNR
 include tools/pnr/pnr.mk
 endif
 
-LAYOUT_LEVELS ?= sdm_tile sdm_top
+LAYOUT_LEVELS ?= sdm_tile sdm_top sdm_tile_sg12 sdm_top_sg12
 -include $(foreach level,$(LAYOUT_LEVELS),flow/$(level)/stages.mk)
 
 KIT_DIR     := $(FLOW_HOME)/platforms/asap7
@@ -26,13 +26,18 @@ PICTURE_DIR := doc/images
 .PHONY: FORCE
 FORCE:
 
+# A level's files carry its design's name, which is the level's own unless
+# its stages.mk sets LEVEL_DESIGN (the speed grade builds sdm_tile in
+# build/sdm_tile_sg12, say).
+layout_design = $(or $($(1)_DESIGN),$(1))
+
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 
 define layout_stage
 # The level's netlist is made first, so that its stamp reads the new content.
-build/$(1)/stamps/$(2).stamp: FORCE build/$(1)/synth/$(1).v
+build/$(1)/stamps/$(2).stamp: FORCE build/$(1)/synth/$(call layout_design,$(1)).v
 	@scripts/stamp.sh $$@ --text "$$(PNR) $(if $(filter $(2),$($(1)_STRICT_STAGES)),$$(PNR_STRICT))" \
 	  flow/$(1)/$(2).tcl $$($(1)_SOURCES) $$($(1)_$(2)_SOURCES) $$($(1)_INPUTS)
 
@@ -61,32 +66,32 @@ define layout_level
 $(call layout_chain,$(1),$($(1)_STAGES),)
 
 .PHONY: $(1)-layout $(1)-handoff
-$(1)-layout: build/$(1)/final/$(1).gds
+$(1)-layout: build/$(1)/final/$(call layout_design,$(1)).gds
 
 # Everything that the level hands over, and the checks its stages.mk lists
 $(1)-handoff: $(1)-layout $(1)-views $$(addprefix $(1)-,$$($(1)_HANDOFF_CHECKS))
 
 # GDS
 # The kit's KLayout merge, as the stock flow runs it: cells stay instances.
-build/$(1)/final/$(1).gds: build/$(1)/finish.odb
+build/$(1)/final/$(call layout_design,$(1)).gds: build/$(1)/finish.odb
 	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $$(KIT_DIR)/KLayout/asap7.lyt \
 	  --output build/$(1)/final/klayout.lyt \
 	  --lef-files $$(KIT_LEFS) $$($(1)_MACRO_LEFS) \
 	  --reference-dir build/$(1)/final
 	klayout -zz \
-	  -rd design_name=$(1) \
-	  -rd in_def=build/$(1)/final/$(1).def \
+	  -rd design_name=$(call layout_design,$(1)) \
+	  -rd in_def=build/$(1)/final/$(call layout_design,$(1)).def \
 	  -rd in_files="$$(KIT_GDS) $$($(1)_MACRO_GDS)" \
 	  -rd seal_file= \
 	  -rd layer_map= \
-	  -rd out_file=build/$(1)/final/$(1).stamped.gds \
+	  -rd out_file=build/$(1)/final/$(call layout_design,$(1)).stamped.gds \
 	  -rd tech_file=build/$(1)/final/klayout.lyt \
 	  -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 \
 	  || { tail -20 build/$(1)/logs/gds.log; exit 1; }
-	$$(PYTHON_EXE) scripts/gds_clear_times.py build/$(1)/final/$(1).stamped.gds $$@ >> build/$(1)/logs/gds.log 2>&1 \
+	$$(PYTHON_EXE) scripts/gds_clear_times.py build/$(1)/final/$(call layout_design,$(1)).stamped.gds $$@ >> build/$(1)/logs/gds.log 2>&1 \
 	  || { tail -5 build/$(1)/logs/gds.log; exit 1; }
-	rm -f build/$(1)/final/$(1).stamped.gds
+	rm -f build/$(1)/final/$(call layout_design,$(1)).stamped.gds
 
 # Views
 # Early: the LEF from the power grid, the timing models from placement.
@@ -130,7 +135,7 @@ $(1)-check-bitslice: build/$(1)/finish.odb
 $(1)-check-scan: build/$(1)/finish.odb
 	@mkdir -p build/$(1)/scan
 	$$(CELL_MODELS) build/$(1)/scan/cells.v > build/$(1)/logs/cell_models.log 2>&1
-	tb/scan/run_flush.sh $(1) build/$(1)/final/$(1).v build/$(1)/final/scan_chains.txt \
+	tb/scan/run_flush.sh $(call layout_design,$(1)) build/$(1)/final/$(call layout_design,$(1)).v build/$(1)/final/scan_chains.txt \
 	  build/$(1)/scan/cells.v build/$(1)/scan
 
 # Pictures

@@ -1,0 +1,32 @@
+# -----------------------------------------------------------------------------
+# stages.mk : sdm_tile_sg12 layout stages and their inputs
+# -----------------------------------------------------------------------------
+
+# The level builds the design sdm_tile, so its files keep that name.
+sdm_tile_sg12_DESIGN  := sdm_tile
+sdm_tile_sg12_STAGES  := floorplan scan_swap bitslice pdn place cts grt drt finish
+sdm_tile_sg12_INPUTS  := build/sdm_tile_sg12/synth/sdm_tile.v constraints/sdm_tile_sg12.sdc rtl/sdm_pkg.sv
+sdm_tile_sg12_SOURCES := flow/sdm_tile_sg12/settings.tcl flow/common/kit.tcl \
+                    flow/common/stage.tcl flow/common/reports.tcl
+
+# Stages run strict, as CI runs them: through global placement
+sdm_tile_sg12_STRICT_STAGES := floorplan scan_swap bitslice pdn place
+
+# Procedures that each stage script sources
+sdm_tile_sg12_floorplan_SOURCES := flow/common/pins.tcl
+sdm_tile_sg12_scan_swap_SOURCES := flow/common/scan.tcl
+sdm_tile_sg12_bitslice_SOURCES  := flow/common/bitslice.tcl
+sdm_tile_sg12_place_SOURCES     := flow/common/scan.tcl tools/pnr/repair_options.tcl tools/pnr/end_checks.tcl
+sdm_tile_sg12_cts_SOURCES       := tools/pnr/cts_options.tcl tools/pnr/repair_options.tcl
+sdm_tile_sg12_grt_SOURCES       := tools/pnr/repair_options.tcl tools/pnr/clock_routing.tcl
+sdm_tile_sg12_finish_SOURCES    := flow/common/scan.tcl
+
+# Views: the early ones come from these checkpoints
+sdm_tile_sg12_EARLY_LEF := pdn
+sdm_tile_sg12_EARLY_LIB := place
+
+# Checks run with the hand-off views
+sdm_tile_sg12_HANDOFF_CHECKS := check-floorplan check-bitslice check-scan
+
+# Pictures: checkpoints drawn into doc/images
+sdm_tile_sg12_PICTURE_STAGES := floorplan pdn:power place final/sdm_tile:routing
