@@ -25,16 +25,23 @@ SG12_TILE_VIEW_LIB ?= $(wildcard $(SG12_TILE)/views/sdm_tile_ss.lib)
 # Synthesis
 # -----------------------------------------------------------------------------
 # Same script and settings as release 1.0, with the speed grade's
-# constraints. The RTL is ECO 1's patched copy, so eco1-src comes first.
+# constraints, but for the effort. The RTL is ECO 1's patched copy, so
+# eco1-src comes first.
+# Effort high: on the tile at 833.333 ps it gave 2,703.3 um2 against
+# 2,741.1 um2 at medium (-1.4%), with an estimated slack of +19.0 ps against
+# +21.2 ps (build/sg12/synth_try). The pinned core leaves about 20 um2 over
+# release 1.1's cell area (DR-9), so area counts first.
+SG12_SYNTH_EFFORT := high
+SG12_SYNTH_ENV     = $(SYNTH_COMMON_ENV) SYNTH_EFFORT='$(SG12_SYNTH_EFFORT)'
 $(SG12_TILE)/synth/inputs.stamp: synth-check-inputs eco1-src
 	@test -n "$(SG12_TILE_FILES)" || { echo "sg12: no file list in $(SG12_TILE_DESIGN)"; exit 1; }
-	@scripts/stamp.sh $@ --text "$(SYNTH_SETTINGS) | $(SG12_TILE_FILES)" $(SG12_TILE_FILES) \
+	@scripts/stamp.sh $@ --text "$(SYNTH_SETTINGS) | effort $(SG12_SYNTH_EFFORT) | $(SG12_TILE_FILES)" $(SG12_TILE_FILES) \
 	  constraints/sdm_tile_sg12.sdc $(SYNTH_SCRIPT)
 
 $(SG12_TILE)/synth/sdm_tile.v: $(SG12_TILE)/synth/inputs.stamp
 	@rm -f $@
 	@rm -rf $(SG12_TILE)/synth/stages
-	$(SYNTH_COMMON_ENV) SYNTH_TOP=sdm_tile SYNTH_OUT=$(SG12_TILE)/synth \
+	$(SG12_SYNTH_ENV) SYNTH_TOP=sdm_tile SYNTH_OUT=$(SG12_TILE)/synth \
 	  SYNTH_FILES='$(SG12_TILE_FILES)' SYNTH_SDC=constraints/sdm_tile_sg12.sdc \
 	  $(SYNTH_RUN) > $(SG12_TILE)/synth/sdm_tile.log 2>&1 \
 	  || { tail -n 30 $(SG12_TILE)/synth/sdm_tile.log; exit 1; }
@@ -44,13 +51,13 @@ $(SG12_TILE)/synth/sdm_tile.v: $(SG12_TILE)/synth/inputs.stamp
 $(SG12_TOP)/synth/inputs.stamp: synth-check-inputs eco1-src
 	@test -n "$(SG12_TOP_FILES)" || { echo "sg12: no file list in $(SG12_TOP_DESIGN)"; exit 1; }
 	@test -n "$(SG12_TILE_VIEW_LIB)" || { echo "sg12: no sdm_tile_sg12 slow view; build sdm_tile_sg12-views first"; exit 1; }
-	@scripts/stamp.sh $@ --text "$(SYNTH_SETTINGS) | $(SG12_TOP_FILES) | $(SG12_TILE_VIEW_LIB)" \
+	@scripts/stamp.sh $@ --text "$(SYNTH_SETTINGS) | effort $(SG12_SYNTH_EFFORT) | $(SG12_TOP_FILES) | $(SG12_TILE_VIEW_LIB)" \
 	  $(SG12_TOP_FILES) $(SG12_TILE_VIEW_LIB) constraints/sdm_top_sg12.sdc $(SYNTH_SCRIPT)
 
 $(SG12_TOP)/synth/sdm_top.v: $(SG12_TOP)/synth/inputs.stamp
 	@rm -f $@
 	@rm -rf $(SG12_TOP)/synth/stages
-	$(SYNTH_COMMON_ENV) SYNTH_TOP=sdm_top SYNTH_OUT=$(SG12_TOP)/synth \
+	$(SG12_SYNTH_ENV) SYNTH_TOP=sdm_top SYNTH_OUT=$(SG12_TOP)/synth \
 	  SYNTH_FILES='$(SG12_TOP_FILES)' SYNTH_SDC=constraints/sdm_top_sg12.sdc \
 	  SYNTH_BLACKBOXES=sdm_tile SYNTH_MACRO_LIBS='$(SRAM_LIB) $(SG12_TILE_VIEW_LIB)' \
 	  $(SYNTH_RUN) > $(SG12_TOP)/synth/sdm_top.log 2>&1 \
