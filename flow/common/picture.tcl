@@ -3,8 +3,10 @@
 # -----------------------------------------------------------------------------
 # Run by openroad with QT_QPA_PLATFORM=offscreen and, in the environment,
 # PICTURE_DEF, PICTURE_PNG, optionally PICTURE_LEFS (macro views),
-# PICTURE_MARK (a bit-slice sites file whose registers are highlighted) and
-# PICTURE_MODE (placement, the default, power or routing).
+# PICTURE_MARK (a bit-slice sites file whose registers are highlighted),
+# PICTURE_MARK_SLVT (optional: every cell of an SLVT master is highlighted
+# in a second colour) and PICTURE_MODE (placement, the default, power or
+# routing).
 
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
@@ -50,6 +52,15 @@ proc draw_picture {} {
       gui::highlight_inst $name 2
     }
     close $file
+  }
+
+  # SLVT cells, in a colour of their own
+  if {[info exists ::env(PICTURE_MARK_SLVT)] && $::env(PICTURE_MARK_SLVT) ne ""} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        gui::highlight_inst [$inst getName] 5
+      }
+    }
   }
 
   save_image -width 1200 $::env(PICTURE_PNG)

@@ -30,3 +30,20 @@ sdm_tile_sg12_HANDOFF_CHECKS := check-floorplan check-bitslice check-scan
 
 # Pictures: checkpoints drawn into doc/images
 sdm_tile_sg12_PICTURE_STAGES := floorplan pdn:power place final/sdm_tile:routing
+
+# Picture of the routed tile: registers that end paths within 60 ps of
+# setup closure at SS (flow extraction) and every SLVT cell highlighted
+.PHONY: sdm_tile_sg12-picture
+sdm_tile_sg12-picture: build/sdm_tile_sg12/finish.odb
+	@mkdir -p $(PICTURE_DIR) build/sdm_tile_sg12/reports/critical
+	TILE_NETLIST=build/sdm_tile_sg12/final/sdm_tile.v TILE_SPEF=build/sdm_tile_sg12/final/sdm_tile.spef \
+	  TILE_SDC=constraints/sdm_tile_sg12.sdc CRITICAL_SLACK_PS=60 \
+	  CRITICAL_LIST=build/sdm_tile_sg12/reports/critical/registers.txt \
+	  sta -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/sg12/critical_registers.tcl \
+	  > build/sdm_tile_sg12/logs/critical_registers.log 2>&1 \
+	  || { tail -10 build/sdm_tile_sg12/logs/critical_registers.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/sdm_tile_sg12/final/sdm_tile.def \
+	  PICTURE_PNG=$(PICTURE_DIR)/sdm_tile_sg12_final.png PICTURE_MODE=placement \
+	  PICTURE_MARK=build/sdm_tile_sg12/reports/critical/registers.txt PICTURE_MARK_SLVT=1 \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/common/picture.tcl \
+	  > build/sdm_tile_sg12/logs/picture.log 2>&1 || { tail -10 build/sdm_tile_sg12/logs/picture.log; exit 1; }
