@@ -995,3 +995,82 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
        fails ``llr_bound``. Model tests ``SymmetricBound``.
      - Closed (ECO 1 sign-off runs 1 and release run R4 of both levels, runs
        022 and 023)
+
+
+11 Speed grade 1.2 GHz
+======================
+
+11.1 Scope
+----------
+
+The speed grade ``sg12`` is the same block with release 1.1's function (the
+frozen RTL with ECO 1, LLRs from -31 to +31), implemented anew at a faster
+``clk_core`` for a chip that runs eight blocks at 76.8 GBd. Its levels are
+``sdm_tile_sg12`` and ``sdm_top_sg12``. Their designs keep the names
+``sdm_tile`` and ``sdm_top``, and every port, port prefix, clock, mode and
+instance name of sections 1 to 5. Latency (12 cycles, at most 14),
+throughput (8 symbols and 56 LLRs a cycle) and ``METRIC_W`` (12) are
+unchanged.
+
+11.2 Clocks and budgets
+-----------------------
+
+=============================  =======================================================
+Item                           Value
+=============================  =======================================================
+``clk_core``                   833.333 ps (1.2 GHz, the symbol rate over 64)
+Uncertainty                    28 ps setup, 8 ps hold, as release 1.1
+``clk_fab``                    2,500 ps, unchanged
+Shift mode                     10 ns on both clocks, 2 ns on every port, unchanged
+Crossings                      ``set_max_delay -ignore_clock_latency`` of one core
+                               period, 833.333 ps, hold cut
+Top port budgets               ``sym_*`` in 420 ps, ``dec_*`` out 460 ps, ``llr_*``
+                               out 370 ps, ``tx_*`` in and out 500 ps, ``h*`` 1.25 ns,
+                               minimum 0; as section 8
+Tile port budgets              inputs 180 ps / -5 ps, outputs 110 ps / -45 ps, as
+                               section 8; scan ports a fifth of the period,
+                               166.667 ps
+=============================  =======================================================
+
+The top's port budgets are the requirements' and are not scaled with the
+period: jitter, margin and the neighbours' outside paths do not shrink with
+it (review row DR-10). The tile's budgets follow from the top floorplan as
+section 8 derives them; that derivation holds the channel registers'
+clock-to-output, the 120 um route, the derate and the 30 ps skew, and no
+term of the period, so the figures stay. Only the scan ports, which take a
+fifth of the period in the functional mode, change.
+
+11.3 Drop-in
+------------
+
+1. The tile's die is 106.92 x 53.46 um and its core 104.004 x 52.380 um,
+   194 rows of 1,926 sites, as release 1.1's. The floorplan takes both from
+   its settings and does not size them from the netlist.
+2. The top's die is 395.28 x 197.64 um, with release 1.1's 3 x 3 grid,
+   bands, channels of at most 12 um and the pass-through bus on M7.
+3. Pins, pin order and pin layers of both levels are release 1.1's, so that
+   the LEF abstracts are equal. A chip floorplan built on release 1.1 takes
+   the speed grade unchanged.
+4. Cells and taps of the routed tile stay within 57.5% to 58.5% of the
+   pinned core, at most 3,186.9 um2 (review row DR-9). Closure is
+   area-neutral first: SLVT swaps share footprints with LVT cells, and every
+   added cell, hold cells included, counts against that area.
+5. SLVT stays at most 28% of the cells at each level.
+
+11.4 Spare cells
+----------------
+
+The top carries spare cells for later metal-only ECOs, about 1% of its
+cells, in small groups over the bands and channels beside the AHB-Lite
+slave and format registers, the broadcaster, the feeders and the LLR
+buffer. Their inputs are tied and their outputs open. A script places them
+after global placement and marks them so that repair and fill keep them.
+The tile carries none: its 58% budget at the pinned core leaves no room,
+and a tile change stays an all-layer ECO, as ECO 1 was. The sdm_top
+floorplan lists their kinds, groups and sites.
+
+11.5 Power and IR drop
+----------------------
+
+Power rises about in proportion to the clock. The static drop stays within
+3% per rail: 2.4% in the top and 0.6% in a tile, as section 6.4.
