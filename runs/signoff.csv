@@ -27,6 +27,20 @@ sdm_tile_eco1,setup_slack_ns,0.035954
 sdm_tile_eco1,synth_cells,19146
 sdm_tile_eco1,timed_endpoints,14038
 sdm_tile_eco1,wire_length_um,105080
+sdm_tile_sg12,bench_llrs_per_cycle,7
+sdm_tile_sg12,bench_symbols_per_cycle,1
+sdm_tile_sg12,cell_area_um2,3141.86
+sdm_tile_sg12,core_area_um2,5447.73
+sdm_tile_sg12,die_area_um2,5715.94
+sdm_tile_sg12,excepted_endpoints,0
+sdm_tile_sg12,exceptions,2
+sdm_tile_sg12,hold_slack_ns,0.007131
+sdm_tile_sg12,period_ns,0.833333
+sdm_tile_sg12,power_mw,16.0455
+sdm_tile_sg12,setup_slack_ns,0.027164
+sdm_tile_sg12,synth_cells,19049
+sdm_tile_sg12,timed_endpoints,14038
+sdm_tile_sg12,wire_length_um,104175
 sdm_top,bench_decision_latency_cycles,12
 sdm_top,bench_llrs_per_cycle,56
 sdm_top,bench_symbols_per_cycle,8
