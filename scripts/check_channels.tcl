@@ -6,11 +6,16 @@
 # south, every plain channel between tiles at most 12 um wide, and every
 # port on its edge. Exits with an error if any item fails or cannot be judged.
 
+# CHECK_LEVEL names another build of the top (sdm_top_sg12, say), whose
+# flow folder gives the tile views.
 set level sdm_top
+if {[info exists ::env(CHECK_LEVEL)]} {
+  set level $::env(CHECK_LEVEL)
+}
 set stage check_channels
 set kit_corners {ss}
 source flow/common/stage.tcl
-source flow/sdm_top/macros.tcl
+source flow/$level/macros.tcl
 
 read_kit
 read_macro_views

@@ -7,13 +7,18 @@
 # each stage A to stage B wire on M7 for at least CHECK_M7_SHARE (0.95)
 # of its length. Exits with an error if any item fails or cannot be judged.
 
+# CHECK_LEVEL names another build of the top (sdm_top_sg12, say), whose
+# flow folder gives the tile views.
 set level sdm_top
+if {[info exists ::env(CHECK_LEVEL)]} {
+  set level $::env(CHECK_LEVEL)
+}
 set stage check_pass_through
 set kit_corners {ss}
 source flow/common/stage.tcl
-source flow/sdm_top/macros.tcl
-source flow/sdm_top/geometry.tcl
-source flow/sdm_top/netlist.tcl
+source flow/$level/macros.tcl
+source flow/$level/geometry.tcl
+source flow/$level/netlist.tcl
 
 read_kit
 read_macro_views
