@@ -471,3 +471,117 @@ a make target.
    35 on a copy with one scan input tied low (run 015).
 5. The early sign-off run on run 013's placed DEF passed its lock, placement
    (taps), constrained, exceptions and sdc checks.
+
+
+11 Spare cells of the speed grade
+=================================
+
+``sdm_top_sg12`` carries 180 spare gates for later metal-only ECOs, 1.02%
+of its 17,609 cells at the finish stage (the specification, section 11.4).
+The script ``flow/sdm_top_sg12/spares.tcl``, sourced by the place
+stage after the first global placement, writes the plan
+(``reports/spares_plan.txt``) and the cells; the finish stage lists them
+with their sites in ``reports/spares.txt``, which the hand-off folder
+carries.
+
+1. Each group holds ten gates: two ``NAND2x1``, two ``NOR2x1``, two
+   ``INVx2``, one ``AO22x1``, one ``OA22x2``, one ``BUFx2`` and one
+   ``XOR2x1``, all LVT. Their inputs are tied low by two ``TIELOx1`` cells a
+   group, and their outputs are left open.
+2. No spare flop is placed: a ``set_dont_touch`` flop stops the tree
+   builder, and every top flop lies on a scan chain. A metal-only ECO that
+   needs a register takes it from the logic.
+3. Each group is placed at the middle of its unit's cells inside a box of
+   12.096 x 4.320 um, which lies in the band or channel beside that unit.
+   The spares are marked ``set_dont_touch`` and fixed once legalized, so
+   repair, the tree and fill keep them; the finish stage stops if one has
+   lost the mark.
+4. ``make sdm_top_sg12-check-spares`` (``scripts/check_spares.tcl``) holds
+   the count to 0.8% to 1.5% of the top's cells, every planned spare present
+   with its master, every input tied, every output open, each spare inside
+   its group's box and each box inside its band or channel. Its failing
+   cases (``tests/run_spares_check.sh``) are a DEF with one spare removed,
+   one moved 20 um and one with an output joined to the tie net.
+
+The groups are listed below, from the plan of the routed layout of
+run 025 (boxes in um, lower left and upper right).
+
+.. list-table:: Spare-cell groups
+   :header-rows: 1
+
+   * - Group
+     - Beside
+     - Region
+     - Box
+   * - ``ahb_0``
+     - ``u_format.u_ahb_regs``
+     - south
+     - (132.624, 1.080) to (144.720, 5.400)
+   * - ``ahb_1``
+     - ``u_format.u_ahb_regs``
+     - south
+     - (229.392, 1.080) to (241.488, 5.400)
+   * - ``format_sync``
+     - ``u_format.u_format_sync``
+     - south
+     - (189.216, 1.890) to (201.312, 6.210)
+   * - ``broadcast_0``
+     - ``u_broadcast``
+     - south
+     - (158.976, 4.050) to (171.072, 8.370)
+   * - ``broadcast_1``
+     - ``u_broadcast``
+     - south
+     - (282.960, 3.510) to (295.056, 7.830)
+   * - ``west_0``
+     - ``u_west``
+     - west
+     - (3.024, 109.350) to (15.120, 113.670)
+   * - ``west_1``
+     - ``u_west``
+     - west
+     - (9.936, 113.400) to (22.032, 117.720)
+   * - ``feed_0``
+     - ``u_lane0.u_feed``
+     - above tile0
+     - (61.776, 192.240) to (73.872, 196.560)
+   * - ``feed_1``
+     - ``u_lane1.u_feed``
+     - above tile1
+     - (165.456, 192.240) to (177.552, 196.560)
+   * - ``feed_2``
+     - ``u_lane2.u_feed``
+     - above tile2
+     - (281.664, 192.240) to (293.760, 196.560)
+   * - ``feed_3``
+     - ``u_lane3.u_feed``
+     - above tile3
+     - (59.184, 128.520) to (71.280, 132.840)
+   * - ``feed_4``
+     - ``u_lane4.u_feed``
+     - above tile4
+     - (165.024, 128.520) to (177.120, 132.840)
+   * - ``feed_5``
+     - ``u_lane5.u_feed``
+     - above tile5
+     - (58.752, 64.800) to (70.848, 69.120)
+   * - ``feed_6``
+     - ``u_lane6.u_feed``
+     - above tile6
+     - (166.320, 64.800) to (178.416, 69.120)
+   * - ``feed_7``
+     - ``u_lane7.u_feed``
+     - above tile7
+     - (280.800, 64.800) to (292.896, 69.120)
+   * - ``llr_0``
+     - ``u_llr_buffer``
+     - llr top
+     - (277.776, 110.430) to (289.872, 114.750)
+   * - ``llr_1``
+     - ``u_llr_buffer``
+     - llr top
+     - (337.392, 110.430) to (349.488, 114.750)
+   * - ``llr_out``
+     - ``u_llr_out``
+     - east
+     - (381.888, 97.200) to (393.984, 101.520)
