@@ -73,3 +73,19 @@ sdm_top_eco1,setup_slack_ns,0.118498
 sdm_top_eco1,synth_cells,8274
 sdm_top_eco1,timed_endpoints,19066
 sdm_top_eco1,wire_length_um,339531
+sdm_top_sg12,bench_decision_latency_cycles,12
+sdm_top_sg12,bench_llrs_per_cycle,56
+sdm_top_sg12,bench_symbols_per_cycle,8
+sdm_top_sg12,cell_area_um2,2729.83
+sdm_top_sg12,core_area_um2,78123.1
+sdm_top_sg12,die_area_um2,78123.1
+sdm_top_sg12,excepted_endpoints,2332
+sdm_top_sg12,exceptions,10
+sdm_top_sg12,hold_slack_ns,0.006233
+sdm_top_sg12,max_delays_ns,2.83333
+sdm_top_sg12,period_ns,0.833333
+sdm_top_sg12,power_mw,201.512
+sdm_top_sg12,setup_slack_ns,0.044967
+sdm_top_sg12,synth_cells,8225
+sdm_top_sg12,timed_endpoints,19066
+sdm_top_sg12,wire_length_um,351109
