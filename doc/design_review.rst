@@ -10,7 +10,8 @@ This record holds the faults found in the plan, each with its failing
 case, its severity, the fix and the test or run that shows the fix holds.
 Rows DR-1 to DR-8 are the findings of the Rigaudon-SDM design review. Rows R-1
 and R-2 were found later by reading the plan, and row R-3 by the flat clock
-report of the layout. Row E-1 is the change made as ECO 1. Section numbers
+report of the layout. Row E-1 is the change made as ECO 1. Rows DR-9 and DR-10
+are findings of the review of the 1.2 GHz speed grade's plan. Section numbers
 refer to the Rigaudon-SDM specification (spec), whose section 10 repeats each
 row's fix, test and state as the review table, and to the Rigaudon-SDM
 interface (interface). A state stays open until a named run shows the fix.
@@ -188,3 +189,37 @@ interface (interface). A state stays open until a named run shows the fix.
      - Closed. ECO 1 sign-off runs 1 and release run R4 passed at both
        levels, the tile's fault caught by ``llr_bound`` (runs 022 and 023);
        ``make eco1-test-model`` passed
+   * - DR-9 Tile area at the drop-in outline
+     - The drop-in pins the tile core at 104.004 x 52.380 um (5,447.7 um2).
+       At the 58% utilization, cells and taps may total about 3,187 um2
+       after routing, about 20 um2 above release 1.1. Spare cells at 1% of
+       the tile's cells (about 207, 22.6 um2) would fill that room alone,
+       and a floorplan that sizes the core from the new netlist would grow
+       the tile and so the top.
+     - High
+     - The speed grade's floorplan takes release 1.1's die and core; the
+       tile carries no spare cells, the top does; closure is area-neutral
+       first and every added cell counts; the die-area goals of both levels
+       have a minimum as well as a maximum (spec 11.3, 11.4).
+     - The project's floorplan check on the routed sg12 tile
+       (``make sdm_tile_sg12-check-floorplan-finish``), which holds cells
+       and taps within 57.5% to 58.5% of the core; ``die_area_um2`` within
+       its goal at both levels; the LEF abstracts of both levels equal to
+       release 1.1's.
+     - Closed. Tile run 2 of run 024: 58.09% (run 1, synthesized at medium
+       effort, had 58.95% and failed); sg12 sign-off runs 1 passed
+       ``goals`` at both levels (5,715.9 and 78,123 um2); both LEF abstracts
+       equal release 1.1's byte for byte
+   * - DR-10 Port budgets scaled with the period
+     - Scaling sym in, dec out, llr out and tx in and out by 1.08/1.2 takes
+       42 to 50 ps from each neighbour's outside path, which does not shrink
+       with the period, and eases the requirements' figures.
+     - Medium
+     - The speed grade keeps 420, 460, 370 and 500 ps and 1.25 ns; only
+       ``clk_core`` and the crossing bound change (spec 11.2).
+     - Release 1.1's top retimed at 833.333 ps with those budgets (run 024,
+       section 1.2); sign-off timing of ``sdm_top_sg12`` in both modes, and
+       the flat timing of the pair.
+     - Closed. Release 1.1's top kept +27.52 ps at 833.333 ps (run 024);
+       ``sdm_top_sg12`` sign-off run 1 passed ``slack`` and ``sdc`` with the
+       requirements' budgets, setup +44.967 ps, hold +6.233 ps (run 025)

@@ -890,7 +890,7 @@ other figure is planned.
 10 Review table
 ===============
 
-Each finding of the Rigaudon-SDM design review (DR-1 to DR-8), each finding
+Each finding of the Rigaudon-SDM design review (DR-1 to DR-10), each finding
 of this project's own (R-1 to R-3) and each change made as an ECO (E-1) has a
 row below: its fix, the section that states the fix, the test or run that
 shows it, and its state. The failing case and the severity of each finding
@@ -995,6 +995,21 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
        fails ``llr_bound``. Model tests ``SymmetricBound``.
      - Closed (ECO 1 sign-off runs 1 and release run R4 of both levels, runs
        022 and 023)
+   * - DR-9 Tile area at the drop-in outline
+     - Die and core pinned at release 1.1's; no spare cells in the tile;
+       closure area-neutral first; die-area goals with a minimum.
+     - 11.3, 11.4
+     - Floorplan check of the routed sg12 tile (57.5% to 58.5% of the
+       core); ``die_area_um2`` goals; LEF abstracts equal to release 1.1's.
+     - Closed (58.09%, tile run 2 of run 024; sg12 sign-off runs 1)
+   * - DR-10 Port budgets scaled with the period
+     - The requirements' port budgets at 833.333 ps; only ``clk_core`` and
+       the crossing bound change.
+     - 11.2
+     - Release 1.1's top retimed at 833.333 ps; sign-off timing of
+       ``sdm_top_sg12``; flat timing of the pair.
+     - Closed (+27.52 ps retimed, run 024; +44.967 ps, ``sdm_top_sg12``
+       sign-off run 1, run 025)
 
 
 11 Speed grade 1.2 GHz
