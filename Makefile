@@ -37,6 +37,7 @@ check-signoff-home:
 
 # The 1.2 GHz speed grade, a new implementation of release 1.1's function
 -include flow/sg12.mk
+-include flow/sg12_checks.mk
 
 .PHONY: all
 all: test
@@ -58,6 +59,8 @@ ci-function: test-model eco1-src eco1-test-model xcheck eco1-xcheck test-checks
 	$(SIGNOFF) run signoff/sdm_top.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/sdm_tile_eco1.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/sdm_top_eco1.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/sdm_tile_sg12.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/sdm_top_sg12.toml --only lock,design,bench,coverage,mutants
 
 ci-flow: sdm_tile-place
 	$(MAKE) equiv-tile-placed
@@ -72,15 +75,17 @@ ci-early: sdm_tile-place synth-top
 # -----------------------------------------------------------------------------
 # Every level from a clean checkout to GDS and views, tile first, then the
 # whole sign-off run of each level, the project's own checks and the
-# hand-off folder; release 1.0's levels first, then ECO 1's. SIGNOFF_FLAGS
-# is empty for a working run; 'make release' sets the release bars, under
-# which nothing may be open.
+# hand-off folder; release 1.0's levels first, then ECO 1's, then the 1.2 GHz
+# speed grade's. SIGNOFF_FLAGS is empty for a working run; 'make release'
+# sets the release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1 release
-signoff: signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1
+.PHONY: signoff-tile-sg12 signoff-top-sg12
+signoff: signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1 signoff-tile-sg12 signoff-top-sg12
 	$(MAKE) handoff
 	$(MAKE) eco1-handoff
+	$(MAKE) sg12-handoff
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -102,9 +107,20 @@ signoff-top-eco1: signoff-tile-eco1 eco1-layout eco1-checks sdm_top_eco1-start
 	$(SIGNOFF) run signoff/sdm_top_eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) eco1-flat-timing eco1-clock-report
 
-# The cell and SLVT check on small cases: one passes, two must fail
+# The speed grade: each level's layout, views and checks (flow/sg12_checks.mk),
+# after ECO 1's, so that one sign-off run goes at a time
+signoff-tile-sg12: signoff-top-eco1 sdm_tile_sg12-handoff sdm_tile_sg12-check-floorplan-finish \
+    sdm_tile_sg12-check-abstract check-cells-tile-sg12
+	$(SIGNOFF) run signoff/sdm_tile_sg12.toml $(SIGNOFF_FLAGS)
+
+signoff-top-sg12: signoff-tile-sg12 sdm_top_sg12-handoff check-cells-top-sg12 sg12-xcheck
+	$(SIGNOFF) run signoff/sdm_top_sg12.toml $(SIGNOFF_FLAGS)
+	$(MAKE) sg12-flat-timing sg12-clock-report
+
+# The cell and SLVT check and the abstract check on small cases: the good
+# ones pass, the bad ones must fail
 .PHONY: test-checks
-test-checks:
+test-checks: test-abstract-check
 	PYTHON=$(PYTHON) tests/run_checks.sh
 
 # Cells per level against the plan's estimates, and the SLVT share (28% at most)

@@ -29,6 +29,13 @@ FLAT_TOP_BUILD    ?= build/sdm_top
 FLAT_SIGNOFF_TILE ?= sdm_tile
 FLAT_SIGNOFF_TOP  ?= sdm_top
 
+# The sessions read the release constraints unless a revision names its
+# own (flow/sg12_checks.mk); only a named file is passed to them.
+FLAT_TOP_SDC  ?=
+FLAT_TILE_SDC ?=
+flat_sdcs = $(or $(FLAT_TOP_SDC),constraints/sdm_top.sdc) $(or $(FLAT_TILE_SDC),constraints/sdm_tile.sdc)
+flat_sdc_env = $(if $(FLAT_TOP_SDC), TOP_SDC=$(FLAT_TOP_SDC))$(if $(FLAT_TILE_SDC), TILE_SDC=$(FLAT_TILE_SDC))
+
 FLAT_INPUTS := $(FLAT_DIR)/inputs
 FLAT_COPIES := sdm_top.v:$(FLAT_TOP_BUILD)/final/sdm_top.v \
                sdm_top.spef:$(FLAT_TOP_BUILD)/final/sdm_top.spef \
@@ -66,10 +73,10 @@ flat_env = TIMING_PARASITICS=$(1) TIMING_SCOPE=$(2) TIMING_CORNER=$(3) FLAT_DIR=
   TILE_NETLIST=$(FLAT_INPUTS)/sdm_tile.v TILE_SPEF=$(FLAT_INPUTS)/sdm_tile.spef, \
   TOP_NETLIST=$(FLAT_SIGNOFF)/sdm_top/layout/final.v TOP_SPEF=$(FLAT_SIGNOFF)/sdm_top/parasitics/$(3).spef \
   TILE_NETLIST=$(FLAT_SIGNOFF)/sdm_tile/layout/final.v TILE_SPEF=$(FLAT_SIGNOFF)/sdm_tile/parasitics/$(3).spef) \
-  TILE_VIEW=$(FLAT_INPUTS)/sdm_tile_$(call flat_lower,$(3)).lib
+  TILE_VIEW=$(FLAT_INPUTS)/sdm_tile_$(call flat_lower,$(3)).lib$(flat_sdc_env)
 
 # Files a session reads: $(call flat_deps,PARASITICS,CORNER)
-flat_deps = constraints/sdm_top.sdc constraints/sdm_tile.sdc \
+flat_deps = $(flat_sdcs) \
   $(addprefix $(FLAT_INPUTS)/,sdm_tile_ss.lib sdm_tile_tt.lib sdm_tile_ff.lib) \
   $(if $(filter flow,$(1)),$(addprefix $(FLAT_INPUTS)/,sdm_top.v sdm_top.spef sdm_tile.v sdm_tile.spef), \
   $(foreach level,sdm_top sdm_tile,$(FLAT_SIGNOFF)/$(level)/layout/final.v $(FLAT_SIGNOFF)/$(level)/parasitics/$(2).spef))

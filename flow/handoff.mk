@@ -32,6 +32,11 @@ handoff_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 HANDOFF_TILE_BUILD ?= build/sdm_tile
 HANDOFF_TOP_BUILD  ?= build/sdm_top
 
+# A revision with a tile flow of its own hands over that flow's bit-slice
+# script and settings, and may add files (flow/sg12_checks.mk).
+HANDOFF_TILE_FLOW    ?= flow/sdm_tile
+HANDOFF_EXTRA_COPIES ?=
+
 HANDOFF_COPIES := \
   sdm_tile.gds:$(HANDOFF_TILE_BUILD)/final/sdm_tile.gds \
   sdm_tile.lef:$(HANDOFF_TILE_BUILD)/views/sdm_tile.lef \
@@ -53,12 +58,14 @@ HANDOFF_COPIES := \
 # Bit-slice placement: the stage script, its procedures and settings, the
 # sites that it fixed, and the reports of the bands and of the routed check
 HANDOFF_COPIES += \
-  sdm_tile_bitslice.tcl:flow/sdm_tile/bitslice.tcl \
+  sdm_tile_bitslice.tcl:$(HANDOFF_TILE_FLOW)/bitslice.tcl \
   sdm_tile_bitslice_procs.tcl:flow/common/bitslice.tcl \
-  sdm_tile_settings.tcl:flow/sdm_tile/settings.tcl \
+  sdm_tile_settings.tcl:$(HANDOFF_TILE_FLOW)/settings.tcl \
   sdm_tile_bitslice_sites.txt:$(HANDOFF_TILE_BUILD)/bitslice_sites.txt \
   sdm_tile_bitslice_bands.rpt:$(HANDOFF_TILE_BUILD)/reports/bitslice_bands.rpt \
   sdm_tile_bitslice_check.rpt:$(HANDOFF_TILE_BUILD)/reports/check_bitslice_finish.rpt
+
+HANDOFF_COPIES += $(HANDOFF_EXTRA_COPIES)
 
 define handoff_copy
 $(HANDOFF_DIR)/$(1): $(2)
@@ -75,14 +82,21 @@ $(foreach entry,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :,
 # Every session reads the handed-over netlist, SPEF and tile view, so that
 # the SDC is written from, and checked on, exactly the files delivered.
 
+# Source constraints of a level: the release ones unless a revision names
+# its own, which alone are then passed to the sessions.
+HANDOFF_TILE_SDC ?=
+HANDOFF_TOP_SDC  ?=
+handoff_source_sdc = $(or $(if $(filter sdm_tile,$(1)),$(HANDOFF_TILE_SDC),$(HANDOFF_TOP_SDC)),constraints/$(1).sdc)
+handoff_sdc_env = $(if $(HANDOFF_TILE_SDC), TILE_SDC=$(HANDOFF_TILE_SDC))$(if $(HANDOFF_TOP_SDC), TOP_SDC=$(HANDOFF_TOP_SDC))
+
 # Environment of a session: $(call handoff_env,LOWER_CORNER)
 handoff_env = FLAT_DIR=$(HANDOFF_WORK) HANDOFF_WORK=$(HANDOFF_WORK) \
   TILE_NETLIST=$(HANDOFF_DIR)/sdm_tile.v TILE_SPEF=$(HANDOFF_DIR)/sdm_tile.spef \
   TOP_NETLIST=$(HANDOFF_DIR)/sdm_top.v TOP_SPEF=$(HANDOFF_DIR)/sdm_top.spef \
-  TILE_VIEW=$(HANDOFF_DIR)/sdm_tile_$(1).lib
+  TILE_VIEW=$(HANDOFF_DIR)/sdm_tile_$(1).lib$(handoff_sdc_env)
 
 # Files a session of a level reads: $(call handoff_reads,LEVEL,LOWER_CORNER)
-handoff_reads = constraints/$(1).sdc scripts/flat_timing.tcl \
+handoff_reads = $(call handoff_source_sdc,$(1)) scripts/flat_timing.tcl \
   $(if $(filter sdm_tile,$(1)),$(addprefix $(HANDOFF_DIR)/,sdm_tile.v sdm_tile.spef), \
   $(addprefix $(HANDOFF_DIR)/,sdm_top.v sdm_top.spef sdm_tile_$(2).lib))
 

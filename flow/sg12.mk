@@ -16,8 +16,10 @@ SG12_TOP_DESIGN  := designs/sdm_top_sg12.json
 SG12_TILE_FILES   = $(if $(wildcard $(SG12_TILE_DESIGN)),$(shell jq -r '.files[]' $(SG12_TILE_DESIGN)))
 SG12_TOP_FILES    = $(if $(wildcard $(SG12_TOP_DESIGN)),$(shell jq -r '.files[]' $(SG12_TOP_DESIGN)))
 
-# The top reads the sg12 tile's slow view once the tile layout has written it
-SG12_TILE_VIEW_LIB ?= $(wildcard $(SG12_TILE)/views/sdm_tile_ss.lib)
+# The top reads the sg12 tile's slow view. It is named outright, not found
+# by wildcard, so that a clean build writes the tile's views before the
+# top's synthesis within one make run.
+SG12_TILE_VIEW_LIB := $(SG12_TILE)/views/sdm_tile_ss.lib
 
 .PHONY: synth-tile-sg12 synth-top-sg12
 
@@ -48,9 +50,14 @@ $(SG12_TILE)/synth/sdm_tile.v: $(SG12_TILE)/synth/inputs.stamp
 	@test -s $@
 	@cat $(SG12_TILE)/synth/sdm_tile.summary.txt
 
-$(SG12_TOP)/synth/inputs.stamp: synth-check-inputs eco1-src
+# The tile's views come from its routed layout, each corner in a session of
+# its own (flow/layout.mk).
+$(SG12_TILE_VIEW_LIB): $(SG12_TILE)/finish.odb
+	$(MAKE) --no-print-directory sdm_tile_sg12-views
+	@test -s $@ || { echo "sg12: sdm_tile_sg12-views wrote no $@"; exit 1; }
+
+$(SG12_TOP)/synth/inputs.stamp: synth-check-inputs eco1-src $(SG12_TILE_VIEW_LIB)
 	@test -n "$(SG12_TOP_FILES)" || { echo "sg12: no file list in $(SG12_TOP_DESIGN)"; exit 1; }
-	@test -n "$(SG12_TILE_VIEW_LIB)" || { echo "sg12: no sdm_tile_sg12 slow view; build sdm_tile_sg12-views first"; exit 1; }
 	@scripts/stamp.sh $@ --text "$(SYNTH_SETTINGS) | effort $(SG12_SYNTH_EFFORT) | $(SG12_TOP_FILES) | $(SG12_TILE_VIEW_LIB)" \
 	  $(SG12_TOP_FILES) $(SG12_TILE_VIEW_LIB) constraints/sdm_top_sg12.sdc $(SYNTH_SCRIPT)
 
