@@ -115,7 +115,7 @@ signoff-tile-sg12: signoff-top-eco1 sdm_tile_sg12-handoff sdm_tile_sg12-check-fl
 
 signoff-top-sg12: signoff-tile-sg12 sdm_top_sg12-handoff check-cells-top-sg12 sg12-xcheck
 	$(SIGNOFF) run signoff/sdm_top_sg12.toml $(SIGNOFF_FLAGS)
-	$(MAKE) sg12-flat-timing sg12-clock-report
+	$(MAKE) sg12-flat-timing sg12-clock-report sg12-compare
 
 # The cell and SLVT check and the abstract check on small cases: the good
 # ones pass, the bad ones must fail
