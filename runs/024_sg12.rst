@@ -131,3 +131,52 @@ routed netlist with the flow's extraction.
    T5 +17.44 ps, T6 +24.08 ps, T4 +34.25 ps, T7 bit 0 +95.18 ps at SS.
    Bit-slice 1,728 of 1,728 within 2 um, floorplan check 17 of 17 at the
    finish database, LEF abstract equal to release 1.1's byte for byte.
+
+5 Sign-off of the tile
+======================
+
+Sign-off run 1 of ``sdm_tile_sg12`` (commit ``2aad297`` with the
+configuration of ``ee5b077``, ``--record``) read tile run 2: SIGNOFF PASS,
+29 checks (``excerpts/sdm_tile_sg12_signoff_run1.txt``). Setup +27.164 ps
+at SS, hold +7.131 ps at FF, 16.05 mW on the workload at 833.333 ps, static
+drop 0.166% (VDD) and 0.167% (VSS) against 0.6%, ``frozen`` (ports, pins,
+pin order and outline against release 1.1's tile) and ``goals``
+(``die_area_um2`` 5,715.9 within 5,715 to 5,716) passed, ECO 1's fault
+caught by ``llr_bound``, mutants 30 of 30. ``equiv`` notes that 123 of
+10,395 compare points rest on 20,000 random cycles. DRC: five more seeded
+draws (``--seed 1`` to ``5``) with the run's own checked 57 of the 66
+windows (``excerpts/sdm_tile_sg12_drc_windows.txt``); no draw found a
+marker beyond the rules that stock blocks break. The unchecked windows lie
+on the west and east edges and at (1, 2) and (9, 2).
+
+6 Result against the plan
+=========================
+
+``make sg12-compare`` (``scripts/sg12/compare.py``, ``build/sg12/compare.txt``)
+sets release 1.1 at 925.926 ps, release 1.1 at 833.333 ps and the speed
+grade side by side, at SS on the flow's extraction for the classes and on
+sign-off's figures for the rest.
+
+=================  ===============  ===============  ===============
+Class, setup (ps)  1.1 at 925.926   1.1 at 833.333   sg12 at 833.333
+=================  ===============  ===============  ===============
+T4, pair table     35.95            -56.64           38.55
+T4, minima         37.79            -54.81           40.84
+T5                 40.98            -51.61           27.16
+T6                 37.75            -54.84           30.88
+T7, bit 0          44.66            -47.94           97.57
+Every class        35.95            -56.64           27.16
+=================  ===============  ===============  ===============
+
+1. Synthesis at the new period at effort high closed every class with
+   +27 ps or more, for no growth in cell area (3,141.9 um2 against
+   3,144.6 um2 in release 1.1) and 58.09% of the pinned core.
+2. SLVT went from 2.1% to 3.77% of the cells (782 cells), far below the
+   22% that the plan's estimate allowed for; the repair took it on
+   failing paths only.
+3. Placement of the format registers, early launch, useful skew and the
+   RTL copies of item 7 were not needed, and none was tried.
+4. Hold at FF is +7.13 ps against +6.92 ps; the tile's clock skew fell from
+   18.57 to 11.77 ps and its latency rose from 177.92 to 180.47 ps.
+5. Power rose from 14.50 to 16.05 mW (10.7%, against 11.1% for the clock);
+   static drop from 0.157% to 0.167%.
