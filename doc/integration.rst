@@ -202,6 +202,39 @@ runs, run record 023) at commit ``06f67f5``, as its manifest states. The
 LLR range of each revision is given in the Rigaudon-SDM interface, section
 2.1.
 
+1.5 Speed grade folder
+----------------------
+
+The 1.2 GHz speed grade (``clk_core`` at 833.333 ps, release 1.1's
+function) has a third hand-off folder, ``build/handoff_sg12/``. ``make
+sg12-handoff`` builds it from ``build/sdm_tile_sg12`` and
+``build/sdm_top_sg12``, and ``make signoff`` and ``make release`` run it
+after ``make eco1-handoff``. Its session reports go to
+``build/sg12/handoff_work/``. The folder holds the files of section 1.2
+under the same names, with the differences below.
+
+1. Every layout file is the speed grade's own: GDS, netlists, SPEF, LEF,
+   Liberty views, scan chain records and bit-slice files of both levels.
+   The two LEF abstracts equal release 1.1's byte for byte (``make
+   sdm_tile_sg12-check-abstract``, ``make sdm_top_sg12-check-abstract``),
+   so a chip floorplan built on release 1.1 takes the folder unchanged.
+2. The 12 SDC files are written from ``constraints/sdm_tile_sg12.sdc`` and
+   ``constraints/sdm_top_sg12.sdc`` and checked on the folder's netlists,
+   SPEF and tile views, as section 3 describes; ``handoff_check.rpt``
+   gives their result. ``clk_core`` is 833.333 ps, the crossing bound
+   833.333 ps, and every port budget of the top is release 1.1's
+   (Rigaudon-SDM specification, section 11.2). The tile's scan ports take
+   166.667 ps in the functional mode.
+3. ``sdm_top_spares.txt`` lists the top's 180 spare gates: instance,
+   master, x and y in um, and group. Their inputs are tied low and their
+   outputs open. A metal-only ECO connects them and leaves the base
+   layers unchanged. The sdm_top floorplan, section 11, gives the groups.
+4. The timing models are written as section 1.3 states, one corner a
+   session, from the speed grade's constraints.
+
+The folder's files and their digests are in its ``manifest.txt``, which
+names the commit that made them.
+
 2 Constraints
 =============
 
