@@ -421,3 +421,62 @@ boundary paths pass flat at SS with 526.86 ps (top to tile) and 495.27 ps
    reported; sign-off judges them at each level.
 6. The clocks are measured in functional mode only; the trees and their
    gates are the same in shift mode.
+
+
+5 Speed grade 1.2 GHz
+=====================
+
+The speed grade's pair (``sdm_tile_sg12``, ``sdm_top_sg12``) is timed the
+same way with ``constraints/sdm_tile_sg12.sdc`` and
+``constraints/sdm_top_sg12.sdc`` (``clk_core`` 833.333 ps), by ``make
+sg12-flat-timing`` and ``make sg12-clock-report`` into ``build/flat_sg12``.
+The figures below are from the sessions on the layouts of tile run 2 (run
+record 024) and top run 2 (run record 025), with the parasitics of
+sign-off runs 1 of both levels.
+
+5.1 Worst slack
+---------------
+
+=====  ======  =====  ========  ========  ============  ========  ==========
+Mode   Corner  Check  Sign-off  Sign-off  Hierarchical  Flat      Flat, flow
+                      tile      top       worst                   set
+=====  ======  =====  ========  ========  ============  ========  ==========
+func   SS      setup  27.16     44.97     27.16         27.16     17.43
+func   SS      hold   22.53     19.51     19.51         19.51     21.89
+func   FF      setup  371.23    172.02    172.02        176.84    176.61
+func   FF      hold   7.13      6.23      6.23          2.03      4.98
+shift  SS      setup  7,739.33  484.95    484.95        484.95    475.70
+shift  SS      hold   22.53     19.51     19.51         19.51     21.89
+shift  FF      setup  7,852.67  656.54    656.54        656.54    652.83
+shift  FF      hold   7.13      6.23      6.23          2.03      4.98
+=====  ======  =====  ========  ========  ============  ========  ==========
+
+No slack is negative. The worst setup path is inside each tile, from
+``class_sum_m`` to ``decision_index`` (T5), flat and alone. The worst
+functional setup path of the top is ``tx_in[214]`` into pass-through stage
+A: +44.97 ps at SS, against +27.52 ps of release 1.1's top retimed at
+833.333 ps and +118.50 ps of release 1.1 at 925.926 ps (review row DR-10).
+
+5.2 Flat hold
+-------------
+
+Flat hold at FF is 4.20 ps below the hierarchical worst, on the input path
+``sym_vld`` to ``u_west.r1_valid``: +2.03 ps flat against +7.27 ps at the
+top alone. The path is a port budget, which counts from the register
+nearest the mean clock arrival. Flat, that mean takes in the tiles' 27,776
+registers and lies at 233.77 ps at FF, against 238.60 ps at the top alone,
+so the input's early arrival comes 4.83 ps sooner. Release 1.1's two means
+differed by 0.37 ps (205.67 against 206.04 ps). Sign-off times each level
+alone, as the requirements count a port budget from the level's own
+registers; the flat figure shows how much of the 6.23 ps the block keeps
+when the chip counts from the tiles' registers too.
+
+5.3 Clocks
+----------
+
+The tiles' mean register arrival lies 5.00, 5.44 and 5.76 ps before the
+top's at SS, TT and FF, flat on sign-off's parasitics. Boundary registers
+lie within 20.23, 14.57 and 15.12 ps of their tile's mean at SS, TT and
+FF (flat, sign-off's parasitics) and within 22.52 ps at SS on the flow's,
+against the bound of 30 ps of review row R-3. The tile's own skew is
+11.77 ps (release 1.1: 18.57 ps) and its insertion 180.47 ps (177.92 ps).
