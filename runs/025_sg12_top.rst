@@ -114,3 +114,8 @@ same survivors 8 and 17). DRC took 814 s of the run.
    (RSZ-9918) and leaves them, since they are ``set_dont_touch``.
 4. ``hold_trim.tcl`` judges hold on the flow's extraction, which lay within
    about 1 ps of sign-off's on this layout.
+5. ``flow/flat.mk`` copies the layouts into ``build/flat_sg12/inputs`` with
+   their file times (``cp -p``). The top was rebuilt while the first flat
+   sessions ran, and five sessions that had read the older top stayed up
+   to date; their reports were deleted and run again, so every figure of
+   section 4 is on top run 2. A clean build is not affected.

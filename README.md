@@ -1,7 +1,7 @@
 # Rigaudon-SDM
 
 Rigaudon-SDM is the 4D soft demapper of a 400G coherent DSP, hardened on
-ASAP7 at 1.08 GHz. In every `clk_core` cycle it takes eight dual-polarization
+ASAP7 at 1.08 GHz, with a 1.2 GHz speed grade (`sg12`) as a drop-in. In every `clk_core` cycle it takes eight dual-polarization
 symbols from the equalizer and gives, for each, a 7-bit hard decision to
 carrier recovery and seven 6-bit LLRs to the FEC decoder, through a
 ping-pong LLR buffer of six SRAMs read in the decoder's interleaved order.
@@ -11,6 +11,50 @@ buffer, the AHB-Lite format registers and two flop stages of a 448-bit
 pass-through bus.
 
 <img src="doc/images/sdm_top_final.png" width="480" alt="Routed sdm_top: eight tiles, the LLR slot with six SRAMs, bands and channels">
+
+## Speed grade 1.2 GHz (release 1.2)
+
+The speed grade implements release 1.1's function anew at `clk_core` =
+833.333 ps, for a chip that runs eight blocks at 76.8 GBd. Its levels are
+`sdm_tile_sg12` and `sdm_top_sg12` (scripts in `flow/sdm_tile_sg12` and
+`flow/sdm_top_sg12`, constraints `constraints/sdm_*_sg12.sdc`,
+configurations `signoff/sdm_*_sg12.toml`, build folders
+`build/sdm_*_sg12`). Both are drop-ins: the die, core, pins, pin order and
+pin layers are release 1.1's, and both LEF abstracts equal release 1.1's
+byte for byte. The port budgets are the requirements', unscaled (review row
+DR-10). Release 1.0's and 1.1's scripts and results are unchanged.
+
+1. Plan (run record 024): release 1.1's routed tile retimed at 833.333 ps
+   fails 1,078 endpoints in five stage classes (T4 from the pair table and
+   from the minima, T5, T6, T7 bit 0), worst -56.64 ps; release 1.1's top
+   fails none (+27.52 ps).
+2. Tile: synthesis at 833.333 ps at effort high closed every class
+   (worst T5 +27.16 ps in sign-off) at 58.09% of the pinned core, 3.77%
+   SLVT. Synthesis at medium effort had also met timing but at 58.95%, over
+   the 58.5% bound of the floorplan check (review row DR-9).
+3. Top: 180 spare gates in 18 groups beside the AHB-Lite slave, format
+   synchroniser, broadcaster, feeders, LLR buffer and LLR output (the
+   sdm_top floorplan, section 11); a trim of port hold cells before the
+   router's last repair took setup from +10.78 to +44.97 ps (run record
+   025).
+4. Sign-off runs 1 of both levels: SIGNOFF PASS, tile 29 checks (setup
+   +27.164 ps, hold +7.131 ps), top 30 checks (setup +44.967 ps, hold
+   +6.233 ps, `levels` on the tile's run). `frozen` holds ports, pins, pin
+   order and outline against release 1.1's final DEF of each level.
+5. Own checks on the pair: utilization at the pinned core, abstracts,
+   cells and SLVT, bit-slice, scan flush, four-state reset check at
+   833.333 ps, channels, pass-through, spare cells, flat timing (setup
+   +27.16 ps, hold +2.03 ps), clock report (boundary registers within
+   20.23 / 14.57 / 15.12 ps at SS/TT/FF, flat), before/after table
+   (`make sg12-compare`) and `build/handoff_sg12/`.
+
+Release 1.2 is commit `d04b3ab`. Release run R5, `make release` from a
+clean clone of it beside the locked limits with `build/` empty, runs all six
+configurations; it had not ended when this text was written, so the
+speed grade's figures here are those of its sign-off runs 1 and the
+project's checks on the same layouts.
+
+<img src="doc/images/sdm_tile_sg12_final.png" width="480" alt="Routed sdm_tile_sg12: registers within 60 ps of setup closure and SLVT cells highlighted">
 
 ## Release 1.1 (ECO 1)
 
@@ -46,8 +90,10 @@ top `4808911c...`, run record 021).
 
 ## Status
 
-All four configurations are signed off at the requirements' targets, and
-the release bars are met. Release 1.0's layouts are tile layout run 010 and
+All six configurations are signed off at the requirements' targets:
+release 1.0's and ECO 1's under the release bars in release run R4, the
+speed grade's in its sign-off runs 1 (the release run R5 state is given
+under release 1.2 above). Release 1.0's layouts are tile layout run 010 and
 top layout run 019; ECO 1's are the ECO stages of run 022 on them. RTL is
 frozen at commit `a09d30e`; ECO 1's RTL is that RTL with `eco/eco1.patch`.
 At RTL freeze the tile's cell area of 3,141.5 um² gives, at 58% utilization,
@@ -97,6 +143,34 @@ its own registers is 52.49 ps at SS in sign-off (42.82 ps before run 019),
 since the delayed boundary registers now close the tree's late end; the
 port-register skew that sign-off limits is 23.6 ps against 46.3 ps.
 
+### Speed grade against release 1.1
+
+The table gives the speed grade's figures from sign-off runs 1 of
+`sdm_tile_sg12` (commit `2aad297`, configuration `ee5b077`) and
+`sdm_top_sg12` (commit `1d39adc`) and the project's checks on the same
+layouts, beside release 1.1's from release run R4. `make sg12-compare`
+writes the comparison (`scripts/sg12/compare.py`).
+
+| Target | Limit | Tile 1.1 | Tile sg12 | Top 1.1 | Top sg12 | Check |
+|---|---|---|---|---|---|---|
+| Clock `clk_core` | 925.926 ps (1.1), 833.333 ps (sg12) | setup +35.95, hold +6.92 ps | setup +27.16, hold +7.13 ps | setup +118.50, hold +4.18 ps | setup +44.97, hold +6.23 ps | sign-off `slack` |
+| Whole block, flat, both modes | same | setup +35.83, hold +4.18 ps | setup +27.16, hold +2.03 ps | | | `make eco1-flat-timing`, `make sg12-flat-timing` |
+| Worst stage class of the tile at 833.333 ps | 0 ps | -56.64 ps (T4, retimed) | +27.16 ps (T5) | | | `scripts/sg12/retime_tile.tcl` |
+| Port budgets | requirements' (DR-10) | derived, met | derived, met | met | met, unscaled | sign-off `slack`, `sdc` |
+| Boundary registers within 30 ps of their tile's mean | 30 ps | | | 23.61 / 19.43 / 17.12 ps | 20.23 / 14.57 / 15.12 ps | clock report, flat, SS/TT/FF |
+| Drop-in: outline, pins, pin order, abstract | release 1.1's | | equal | | equal | sign-off `frozen`, `make sdm_*_sg12-check-abstract` |
+| Tile utilization at the pinned core | 57.5% to 58.5% | 58.14% | 58.09% | | | `make sdm_tile_sg12-check-floorplan-finish` |
+| Die-area goals | 5,715 to 5,716 um² tile, 78,122 to 78,124 um² top | 5,715.9 um² | 5,715.9 um² | 78,123 um² | 78,123 um² | sign-off `goals` |
+| SLVT share | at most 28% | 2.12% | 3.77% | 3.97% | 5.17% | `scripts/check_cells.py` |
+| Cells | estimates 27,000 and 14,000 | 20,662 | 20,764 | 17,285 | 17,609 | `scripts/check_cells.py` |
+| Cell area | none | 3,144.6 um² | 3,141.9 um² | 2,669.2 um² | 2,729.8 um² | sign-off figures |
+| Spare cells in the top | about 1% of cells | | none (DR-9) | | 180 gates, 1.02% | `make sdm_top_sg12-check-spares` |
+| Bit-slice registers within 2 um | at least 95% | 1,728 of 1,728 | 1,728 of 1,728 | | | bit-slice check |
+| Latency, throughput | at most 14 cycles; 8 symbols, 56 LLRs | 1 and 7 | 1 and 7 | 12 cycles, 8 and 56 | 12 cycles, 8 and 56 | benches, sign-off `goals` |
+| Static IR drop | 0.6% tile, 2.4% top | 0.157% | 0.167% | 1.074% | 1.189% | sign-off `ir` |
+| Power, workload run | none | 14.50 mW | 16.05 mW | 183.52 mW | 201.51 mW | sign-off `power` |
+| Mutants | all caught or listed | 30 of 30 | 30 of 30 | 28 of 30 | 28 of 30 | sign-off `mutants` |
+
 ## Sizing
 
 The first synthesis of `sdm_tile` (at SS, registers kept) gave
@@ -116,9 +190,17 @@ The build folder `build/` is made by the flow; on a workstation it is best a
 link to a fast local disk. One command rebuilds every result from the
 committed files: `make signoff` (release 1.0's levels to GDS and views, each
 level's whole sign-off run and the project's own checks, then ECO 1's, then
-both hand-off folders), or `make release` for the same with sign-off's
+the speed grade's, then the three hand-off folders), or `make release` for the same with sign-off's
 release bars. Each stage is redone only when the content of its inputs
 changes. A release run starts from an empty `build/`.
+
+The speed grade has its own targets: `make synth-tile-sg12`,
+`make synth-top-sg12`, `make sdm_tile_sg12-handoff` and
+`make sdm_top_sg12-handoff` (stages, GDS, views and the level's checks),
+`make sg12-checks`, `make sg12-flat-timing`, `make sg12-clock-report`,
+`make sg12-compare`, `make sg12-handoff` (`build/handoff_sg12/`) and the
+pictures `make sdm_tile_sg12-picture` and `make sdm_top_sg12-images`.
+`make signoff` and `make release` run the speed grade after ECO 1.
 
 ECO 1 has its own targets: `make eco1-src` (the patched copy of the RTL,
 model and benches in `build/eco1/src`), `make eco1-layout` (both ECO stages,
@@ -138,8 +220,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests for release 1.0 and ECO 1, the
-four-state reset check of both, the cell check on its cases, the function
-checks of all four configurations (`signoff run ... --only
+four-state reset check of both, the cell check and the abstract check on
+their cases, the function checks of all six configurations (`signoff run ... --only
 lock,design,bench,coverage,mutants`), the tile's flow through global
 placement with the equivalence proof of that netlist and the floorplan and
 scan checks, and the early constraint checks of both levels.
@@ -166,7 +248,7 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 | `tests/run_handoff_check.sh` | the hand-off SDC check on the right view and on wrong ones |
 | `eco/` | ECO 1's patch of the RTL, model and benches, its fault, and the make rules of the patched copy |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | layout stages of each level (one Tcl script a stage), the ECO 1 stages of both levels, and their make rules |
+| `flow/` | layout stages of each level (one Tcl script a stage), the ECO 1 stages of both levels, the speed grade's levels (`flow/sdm_*_sg12`), and their make rules |
 | `tools/` | the synthesis, router, simulator and equivalence tools' own scripts and settings |
 | `scripts/` | the project's own checks, the budget derivation and the hand-off SDC writer |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
@@ -177,20 +259,22 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 
 ## Open items
 
-No target or check misses in any of the four configurations, so
+No target or check misses in any of the six configurations, so
 `signoff/pending` is empty. The following weaknesses stay open, each with
 its figure and the run that gave it.
 
 1. Cells against the plan's estimates: the tile's 20,641 placed cells are
    76% of 27,000 (20,662 with ECO 1), with `METRIC_W` at 12, the widest
    accepted; the top's 17,285 are 123% of 14,000 (release run R4,
-   `scripts/check_cells.py`). No unit was cut or padded; the estimates are
-   not limits.
+   `scripts/check_cells.py`). The speed grade has 20,764 (77%) and 17,609
+   (126%, 180 of them spare gates). No unit was cut or padded; the
+   estimates are not limits.
 2. The top's input ports keep about 1,470 hold cells. They come from the
    specification's port budgets, counted from the mean clock arrival with
    opposite derates on the two clock paths (run record 015, section 2).
 3. Mutants: the top's draw catches 28 of 30 (93%) and 20 of 20 in control
-   logic, for release 1.0 and ECO 1 alike (release run R4). Survivors 8 and
+   logic, for release 1.0 and ECO 1 alike (release run R4), and for the
+   speed grade (its sign-off run 1), with the same survivors. Survivors 8 and
    17, and mutants 5 and 29 that sign-off set aside, have no port-level
    test; the reasoning for each is in Rigaudon-SDM verification, section
    2.4. No tool proved them equivalent. Two further draws of the ECO tile
@@ -218,7 +302,31 @@ its figure and the run that gave it.
    final layout's and the ECO top's DEF is release 1.0's byte for byte (run
    record 022, section 4).
 7. After ECO 1, bit 0 of LLR 1 has 36.78 ps of setup slack at SS, within
-   0.83 ps of the tile's worst path (run record 022, section 3).
+   0.83 ps of the tile's worst path (run record 022, section 3). In the
+   speed grade that class keeps +97.57 ps.
+8. Speed grade, flat hold: +2.03 ps at FF on `sym_vld` to
+   `u_west.r1_valid`, against +7.27 ps at the top alone. The flat port
+   budgets count from a mean clock arrival that takes in the tiles'
+   registers, 4.83 ps earlier than the top's own (Rigaudon-SDM timing across
+   the levels, section 5.2). Sign-off, which counts from each level's own
+   registers, gives +6.23 ps.
+9. Speed grade, DRC: the tile's windows checked are 57 of 66 (sign-off run
+   1 and seeds 1 to 5, `runs/excerpts/sdm_tile_sg12_drc_windows.txt`); the
+   top's are the 160 of 800 of its sign-off run 1. No draw found a
+   marker beyond the rules that stock blocks break.
+10. Speed grade, spare cells: 180 gates and no flop, since a
+    `set_dont_touch` flop stops the tree builder; an ECO that needs a
+    register takes one from the logic. Each of the 36 tie cells drives 10.5
+    inputs on average, and the router warns (RSZ-9918) without changing
+    them. In `doc/images/sdm_top_sg12_final.png` the cells are under a
+    pixel, so the groups are marked by name.
+11. `flow/flat.mk` copies its inputs with their file times. A level that is
+    rebuilt while its flat timing runs can leave a session's report looking
+    newer than the layout it did not read; a clean build, as in a release
+    run, is not affected (run record 025).
+12. The speed grade's RTL check rests on 20,000 random cycles for 123 of
+    the tile's 10,395 compare points (120 in release 1.1), as sign-off's
+    note states; the equivalence check of the netlist proves all.
 
 ## Checks not run
 
@@ -234,8 +342,8 @@ its figure and the run that gave it.
 5. Crosstalk and glitch power: no limit asks for them; timing uses flat
    derates, and power takes its activity from a simulation without delays.
 6. Release 1.0's configurations freeze nothing and plant no fault, so their
-   `frozen` and `faults` are N/A; ECO 1's top plants no fault either, since
-   its own logic is unchanged. No rebuilt view is listed, so `rebuilt` is
+   `frozen` and `faults` are N/A; ECO 1's top and the speed grade's top
+   plant no fault either, since their own logic is release 1.0's. No rebuilt view is listed, so `rebuilt` is
    N/A everywhere. The tile has no macro, so its `macros` is N/A.
 7. The clock report measures functional mode only; the trees are the same
    in shift mode.
