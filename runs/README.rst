@@ -38,6 +38,8 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 021 portability      both    routed     +36.0 (s)   0     +4.2 (s)    0         0    n/a      n/a
 022 ECO 1            both    signed     +36.0 (s)   0     +4.2 (s)    0         0    20,662   58.14%
 023 release 1.1      both    signed     +36.0 (s)   0     +4.2 (s)    0         0    n/a      n/a
+024 sg12 tile        tile    signed     +27.2 (s)   0     +7.1 (s)    0         0    20,764   58.09%
+025 sg12 top         top     signed     +45.0 (s)   0     +6.2 (s)    0         0    17,609   n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -52,7 +54,8 @@ Sign-off runs
 
 The whole sign-off runs of each level are listed below, with the commit
 whose files they read. "tile 1" and "top 1" are ECO 1's configurations,
-``sdm_tile_eco1`` and ``sdm_top_eco1``.
+``sdm_tile_eco1`` and ``sdm_top_eco1``; "tile 2" and "top 2" are the speed
+grade's, ``sdm_tile_sg12`` and ``sdm_top_sg12``.
 
 =====  ======  ===============  ======================================  =====================
 Run    Level   Commit           Verdict                                 Excerpt
@@ -79,6 +82,8 @@ R4     tile    06f67f5          SIGNOFF PASS, 28 checks, ``--release``  ``excerp
 R4     top     06f67f5          SIGNOFF PASS, 30 checks, ``--release``  ``excerpts/sdm_top_signoff_release4.txt``
 R4     tile 1  06f67f5          SIGNOFF PASS, 30 checks, ``--release``  ``excerpts/sdm_tile_eco1_signoff_release4.txt``
 R4     top 1   06f67f5          SIGNOFF PASS, 31 checks, ``--release``  ``excerpts/sdm_top_eco1_signoff_release4.txt``
+1      tile 2  2aad297          SIGNOFF PASS, 29 checks, ``--record``   ``excerpts/sdm_tile_sg12_signoff_run1.txt``
+1      top 2   1d39adc          SIGNOFF PASS, 30 checks, ``--record``   ``excerpts/sdm_top_sg12_signoff_run1.txt``
 =====  ======  ===============  ======================================  =====================
 
 Run 1 failed ``structure`` on two drivers of each ``scan_out`` net (the RTL's
@@ -123,3 +128,8 @@ the top's 30. Release run R4 is release 1.1 (run record 023): ``make
 release`` in a clean clone of commit ``06f67f5`` beside the locked limits
 passed all four configurations under the release bars, with ``record``
 compared, and built both hand-off folders.
+
+The speed grade's runs 1 (run records 024 and 025) wrote their figures with
+``--record``. The tile's read commit ``2aad297`` with its configuration as
+committed in ``ee5b077``; the top's read commit ``1d39adc`` and the tile's
+run 1 for ``levels``.
