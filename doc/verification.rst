@@ -471,6 +471,30 @@ The ECO 1 function checks of both levels run in CI. The fault is planted
 only for the tile; the top carries the LLRs unchanged and has no fault of
 its own.
 
+6.1 Speed grade 1.2 GHz
+-----------------------
+
+The speed grade has ECO 1's function, so its designs
+(``designs/sdm_tile_sg12.json``, ``designs/sdm_top_sg12.json``) read ECO
+1's patched copy and the same benches, which stay as committed. Every bench
+run takes ``+period_ns=0.833333``; the benches report 0.834 ns, the period
+rounded to their time step of 1 ps.
+
+1. Function checks (``signoff run ... --only
+   lock,design,bench,coverage,mutants``): tile 8 bench runs, lines 263 of
+   263 and branches 48 of 48, mutants 30 of 30 (one proved equivalent) and
+   20 of 20 in control logic; top 6 bench runs, lines 544 of 544 and
+   branches 146 of 146, mutants 28 of 30 with the survivors 8 and 17 of
+   section 2.4, and 20 of 20 in control logic.
+2. ECO 1's fault fails ``llr_bound`` at the new period (670 errors).
+3. Sign-off runs 1 of both levels passed ``gatesim``, ``equiv`` and
+   ``rtl`` on the speed grade's netlists (run records 024 and 025).
+4. The four-state reset check runs at 833.333 ps (``make sg12-xcheck``),
+   since the ratio of the two clocks changes, and the scan flush runs on
+   the routed netlists of both levels.
+
+The speed grade's function checks run in CI.
+
 7 Not run
 =========
 
