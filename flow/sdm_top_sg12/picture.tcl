@@ -3,7 +3,8 @@
 # -----------------------------------------------------------------------------
 # Run by openroad with PICTURE_DEF, PICTURE_PNG and PICTURE_MODE (cells,
 # power or routing) in the environment, and QT_QPA_PLATFORM=offscreen.
-# PICTURE_MARK names a spare-cell list, whose cells are highlighted.
+# PICTURE_MARK names a spare-cell list, whose cells are highlighted;
+# PICTURE_AREA, if given, is the part of the die drawn.
 
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set tile_lef build/sdm_tile_sg12/views/sdm_tile.lef
@@ -81,7 +82,13 @@ proc draw_picture {} {
     gui::add_label $x $y "\[$group\]" "" yellow 12
   }
   puts "picture: [llength $spare_cells] spare cells in [dict size $centres] groups highlighted"
-  save_image -width 1600 $::env(PICTURE_PNG)
+  # PICTURE_AREA (x0 y0 x1 y1 in um) draws that part of the die alone, where
+  # single spare cells can be seen
+  if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    save_image -area $::env(PICTURE_AREA) -width 1600 $::env(PICTURE_PNG)
+  } else {
+    save_image -width 1600 $::env(PICTURE_PNG)
+  }
   exit
 }
 

@@ -58,6 +58,12 @@ sdm_top_sg12-images: build/sdm_top_sg12/finish.odb
 	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/sdm_top_sg12/picture.tcl \
 	  > build/sdm_top_sg12/logs/picture_$(word 1,$(subst :, ,$(image))).log 2>&1 \
 	  || { tail -10 build/sdm_top_sg12/logs/picture_$(word 1,$(subst :, ,$(image))).log; exit 1; } &&) true
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/sdm_top_sg12/final/sdm_top.def \
+	  PICTURE_PNG=$(CURDIR)/doc/images/sdm_top_sg12_spares_ahb0.png PICTURE_MODE=cells \
+	  PICTURE_MARK=build/sdm_top_sg12/reports/spares.txt PICTURE_AREA="130 0 148 8" \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/sdm_top_sg12/picture.tcl \
+	  > build/sdm_top_sg12/logs/picture_spares_ahb0.log 2>&1 \
+	  || { tail -10 build/sdm_top_sg12/logs/picture_spares_ahb0.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Checks
