@@ -504,7 +504,10 @@ carries.
    one moved 20 um and one with an output joined to the tie net.
 
 The groups are listed below, from the plan of the routed layout of
-run 025 (boxes in um, lower left and upper right).
+run 025 (boxes in um, lower left and upper right). The picture
+``doc/images/sdm_top_sg12_final.png`` marks each group by name; in
+``doc/images/sdm_top_sg12_spares_ahb0.png``, an 18 x 8 um view at the south
+band, the cells of group ``ahb_0`` are highlighted.
 
 .. list-table:: Spare-cell groups
    :header-rows: 1

@@ -319,7 +319,8 @@ its figure and the run that gave it.
     register takes one from the logic. Each of the 36 tie cells drives 10.5
     inputs on average, and the router warns (RSZ-9918) without changing
     them. In `doc/images/sdm_top_sg12_final.png` the cells are under a
-    pixel, so the groups are marked by name.
+    pixel, so the groups are marked by name; `sdm_top_sg12_spares_ahb0.png`
+    shows one group close up.
 11. `flow/flat.mk` copies its inputs with their file times. A level that is
     rebuilt while its flat timing runs can leave a session's report looking
     newer than the layout it did not read; a clean build, as in a release
