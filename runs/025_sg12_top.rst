@@ -82,10 +82,12 @@ SIGNOFF PASS, 30 checks, ``levels`` on the sg12 tile's sign-off run 1
 (``excerpts/sdm_top_sg12_signoff_run1.txt``). Setup +44.967 ps at SS, hold
 +6.233 ps at FF, 201.5 mW on the workload at 833.333 ps, static drop 1.19%
 (VDD) and 1.06% (VSS) against 2.4%, mutants 28 of 30 as in release 1.1 (the
-same survivors 8 and 17). DRC took 814 s of the run. Two seeded draws
-(``--seed 1`` and ``2``, 639 and 656 s) with the run's own checked 291 of
-the top's 800 windows (``excerpts/sdm_top_sg12_drc_windows.txt``); no draw
-found a marker beyond the rules that stock blocks break.
+same survivors 8 and 17). DRC took 814 s of the run. Three seeded draws
+(``--seed 1`` to ``3``, 639, 656 and 585 s) with the run's own checked 329
+of the top's 800 windows (``excerpts/sdm_top_sg12_drc_windows.txt``); no draw
+found a marker beyond the rules that stock blocks break. The draws ran
+without ``-j``, so each took every core while release run R5 ran beside
+it; draws 4 and 5 were stopped for that reason and are not counted.
 
 4 Own checks
 ============

@@ -312,7 +312,7 @@ its figure and the run that gave it.
    registers, gives +6.23 ps.
 9. Speed grade, DRC: the tile's windows checked are 57 of 66 (sign-off run
    1 and seeds 1 to 5, `runs/excerpts/sdm_tile_sg12_drc_windows.txt`); the
-   top's are 291 of 800 (sign-off run 1 and seeds 1 and 2,
+   top's are 329 of 800 (sign-off run 1 and seeds 1 to 3,
    `runs/excerpts/sdm_top_sg12_drc_windows.txt`). No draw found a
    marker beyond the rules that stock blocks break.
 10. Speed grade, spare cells: 180 gates and no flop, since a
