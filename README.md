@@ -48,11 +48,14 @@ DR-10). Release 1.0's and 1.1's scripts and results are unchanged.
    20.23 / 14.57 / 15.12 ps at SS/TT/FF, flat), before/after table
    (`make sg12-compare`) and `build/handoff_sg12/`.
 
-Release 1.2 is commit `d04b3ab`. Release run R5, `make release` from a
-clean clone of it beside the locked limits with `build/` empty, runs all six
-configurations; it had not ended when this text was written, so the
-speed grade's figures here are those of its sign-off runs 1 and the
-project's checks on the same layouts.
+Release 1.2 is commit `d04b3ab`. In release run R5 (run record 026),
+`make release` from a clean clone of it beside the locked limits, with
+`build/` empty, all six configurations ended in SIGNOFF PASS under
+`--release`: release 1.0's tile (28 checks) and top (30), ECO 1's tile (30)
+and top (31), and the speed grade's tile (30) and top (31, with `levels` on
+the sg12 tile's run), each with `record` compared. Release 1.0's and 1.1's
+GDS files rebuilt with their SHA-256 unchanged, and the speed grade's equal
+the working build's. At this commit the run was on the speed grade's flat timing, with its clock report, before/after table and the three hand-off folders to come.
 
 <img src="doc/images/sdm_tile_sg12_final.png" width="480" alt="Routed sdm_tile_sg12: registers within 60 ps of setup closure and SLVT cells highlighted">
 
@@ -90,10 +93,8 @@ top `4808911c...`, run record 021).
 
 ## Status
 
-All six configurations are signed off at the requirements' targets:
-release 1.0's and ECO 1's under the release bars in release run R4, the
-speed grade's in its sign-off runs 1 (the release run R5 state is given
-under release 1.2 above). Release 1.0's layouts are tile layout run 010 and
+All six configurations are signed off at the requirements' targets and
+under the release bars (release run R5). Release 1.0's layouts are tile layout run 010 and
 top layout run 019; ECO 1's are the ECO stages of run 022 on them. RTL is
 frozen at commit `a09d30e`; ECO 1's RTL is that RTL with `eco/eco1.patch`.
 At RTL freeze the tile's cell area of 3,141.5 um² gives, at 58% utilization,
