@@ -11,7 +11,7 @@ commit ``d04b3ab`` beside the locked limits, with ``build/`` an empty
 folder, on four threads a tool, from 20:06 UTC. CI and seeded DRC draws
 ran beside it for part of the time; the DRC draws, which ran without
 ``-j``, took every core for about 80 minutes, so the run's time is no
-measure of the flow's. At this record's commit the run was on the speed grade's flat timing.
+measure of the flow's. It ended with exit 0 after 4 h 7 min (14,838 s).
 
 1 Verdicts
 ==========
@@ -49,7 +49,17 @@ those of the working build that its sign-off runs 1 read.
 3 Own checks
 ============
 
-Release 1.0's and ECO 1's flat timing and clock reports passed in the run; the speed grade's were still running at this record's commit.
+The project's checks passed on all three pairs in the same run.
+
+1. Flat timing of the whole block, both modes, SS and FF: release 1.0 and
+   ECO 1 as in release run R4; the speed grade setup +27.16 ps at SS and
+   hold +2.03 ps at FF on sign-off's parasitics, as in run record 025.
+2. Clock report: the speed grade's boundary registers within 20.23, 14.57
+   and 15.12 ps of their tile's mean at SS, TT and FF, flat on sign-off's
+   parasitics.
+3. ``make sg12-compare`` wrote the before/after table against release 1.1.
+4. The three hand-off folders were built; each folder's 12 SDCs equal the
+   source constraints and the wrong views were refused.
 
 4 CI
 ====

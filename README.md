@@ -55,7 +55,7 @@ Release 1.2 is commit `d04b3ab`. In release run R5 (run record 026),
 and top (31), and the speed grade's tile (30) and top (31, with `levels` on
 the sg12 tile's run), each with `record` compared. Release 1.0's and 1.1's
 GDS files rebuilt with their SHA-256 unchanged, and the speed grade's equal
-the working build's. At this commit the run was on the speed grade's flat timing, with its clock report, before/after table and the three hand-off folders to come.
+the working build's. The flat timing, clock report and before/after table of all three pairs passed, and the three hand-off folders were built (`build/handoff/`, `build/handoff_eco1/`, `build/handoff_sg12/`), each with its 12 SDCs checked; the run took 4 h 7 min (14,838 s) and ended with exit 0. Later commits change documents only.
 
 <img src="doc/images/sdm_tile_sg12_final.png" width="480" alt="Routed sdm_tile_sg12: registers within 60 ps of setup closure and SLVT cells highlighted">
 
