@@ -73,7 +73,8 @@ $(1)-handoff: $(1)-layout $(1)-views $$(addprefix $(1)-,$$($(1)_HANDOFF_CHECKS))
 
 # GDS
 # The kit's KLayout merge, as the stock flow runs it: cells stay instances.
-build/$(1)/final/$(call layout_design,$(1)).gds: build/$(1)/finish.odb
+# A top names its tile's GDS, which the merge reads, as a prerequisite.
+build/$(1)/final/$(call layout_design,$(1)).gds: build/$(1)/finish.odb $$($(1)_MACRO_GDS)
 	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $$(KIT_DIR)/KLayout/asap7.lyt \
 	  --output build/$(1)/final/klayout.lyt \
