@@ -19,8 +19,13 @@ CLOCK_CORNERS   := SS TT FF
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
-# Both sets are copied once with their file times, so that every session
-# reads the same layout while a level is rebuilt or signed off again.
+# Both sets are copied once, so that every session reads the same layout
+# while a level is rebuilt or signed off again. Each copy and each session
+# follows content, not dates (scripts/stamp.sh): a copy is redone when its
+# source's content changes, and then takes the time of copying, so that
+# every session that reads it is redone, even where the source was
+# rewritten while a session ran. A touched but unchanged file redoes
+# nothing.
 
 # The layouts and sign-off runs come from release 1.0's folders unless a
 # revision names its own (flow/eco1.mk).
@@ -37,6 +42,7 @@ flat_sdcs = $(or $(FLAT_TOP_SDC),constraints/sdm_top.sdc) $(or $(FLAT_TILE_SDC),
 flat_sdc_env = $(if $(FLAT_TOP_SDC), TOP_SDC=$(FLAT_TOP_SDC))$(if $(FLAT_TILE_SDC), TILE_SDC=$(FLAT_TILE_SDC))
 
 FLAT_INPUTS := $(FLAT_DIR)/inputs
+FLAT_STAMPS := $(FLAT_DIR)/stamps
 FLAT_COPIES := sdm_top.v:$(FLAT_TOP_BUILD)/final/sdm_top.v \
                sdm_top.spef:$(FLAT_TOP_BUILD)/final/sdm_top.spef \
                sdm_tile.v:$(FLAT_TILE_BUILD)/final/sdm_tile.v \
@@ -45,25 +51,27 @@ FLAT_COPIES := sdm_top.v:$(FLAT_TOP_BUILD)/final/sdm_top.v \
                sdm_tile_tt.lib:$(FLAT_TILE_BUILD)/views/sdm_tile_tt.lib \
                sdm_tile_ff.lib:$(FLAT_TILE_BUILD)/views/sdm_tile_ff.lib
 
+# One copy and its stamp: $(call flat_copy,COPY,SOURCE,STAMP)
+# The copy goes through a temporary file, so that an interrupted copy
+# leaves no file dated after its stamp.
 define flat_copy
-$(FLAT_INPUTS)/$(1): $(2)
+$(3): FORCE $(2)
+	@scripts/stamp.sh $$@ $(2)
+
+$(1): $(3)
 	@mkdir -p $$(dir $$@)
-	cp -p $$< $$@
+	cp $(2) $$@.part
+	mv -f $$@.part $$@
 endef
-$(foreach entry,$(FLAT_COPIES),$(eval $(call flat_copy,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))))))
+$(foreach entry,$(FLAT_COPIES),$(eval $(call flat_copy,$(FLAT_INPUTS)/$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(FLAT_STAMPS)/inputs/$(word 1,$(subst :, ,$(entry))).stamp)))
 
 # Sign-off's netlists, SPEF and figures of each level, as sign-off wrote them
 FLAT_SIGNOFF   := $(FLAT_INPUTS)/signoff
-SIGNOFF_COPIES := $(foreach level,sdm_top sdm_tile,$(level)/layout/final.v $(level)/report.json \
-                  $(foreach corner,SS TT FF,$(level)/parasitics/$(corner).spef))
+SIGNOFF_FILES  := layout/final.v report.json $(foreach corner,SS TT FF,parasitics/$(corner).spef)
+SIGNOFF_COPIES := $(foreach level,sdm_top sdm_tile,$(addprefix $(level)/,$(SIGNOFF_FILES)))
+flat_signoff_run = $(if $(filter sdm_top,$(1)),$(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_TILE))
 
-$(FLAT_SIGNOFF)/sdm_top/%: build/signoff/$(FLAT_SIGNOFF_TOP)/%
-	@mkdir -p $(dir $@)
-	cp -p $< $@
-
-$(FLAT_SIGNOFF)/sdm_tile/%: build/signoff/$(FLAT_SIGNOFF_TILE)/%
-	@mkdir -p $(dir $@)
-	cp -p $< $@
+$(foreach level,sdm_top sdm_tile,$(foreach file,$(SIGNOFF_FILES),$(eval $(call flat_copy,$(FLAT_SIGNOFF)/$(level)/$(file),build/signoff/$(call flat_signoff_run,$(level))/$(file),$(FLAT_STAMPS)/signoff/$(level)/$(file).stamp))))
 
 flat_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
@@ -81,6 +89,14 @@ flat_deps = $(flat_sdcs) \
   $(if $(filter flow,$(1)),$(addprefix $(FLAT_INPUTS)/,sdm_top.v sdm_top.spef sdm_tile.v sdm_tile.spef), \
   $(foreach level,sdm_top sdm_tile,$(FLAT_SIGNOFF)/$(level)/layout/final.v $(FLAT_SIGNOFF)/$(level)/parasitics/$(2).spef))
 
+# Stamp of a session: $(call flat_session_stamp,STAMP,SETTINGS,FILES)
+# Over the files that the session reads and its settings; the thread
+# count is left out, since it changes no result.
+define flat_session_stamp
+$(1): FORCE $(3)
+	@scripts/stamp.sh $$@ --text "$(2)" $(3)
+endef
+
 # -----------------------------------------------------------------------------
 # Flat timing
 # -----------------------------------------------------------------------------
@@ -89,7 +105,9 @@ flat_deps = $(flat_sdcs) \
 # missing or failed session and any negative flat slack.
 
 define flat_timing_session
-$(FLAT_DIR)/timing/$(1)/$(2)/$(3)_$(4)/timing.rpt: scripts/flat_timing.tcl $(call flat_deps,$(1),$(4))
+$(call flat_session_stamp,$(FLAT_STAMPS)/timing/$(1)/$(2)/$(3)_$(4).stamp,$(call flat_env,$(1),$(2),$(4)) SIGNOFF_MODE=$(3),scripts/flat_timing.tcl $(call flat_deps,$(1),$(4)))
+
+$(FLAT_DIR)/timing/$(1)/$(2)/$(3)_$(4)/timing.rpt: $(FLAT_STAMPS)/timing/$(1)/$(2)/$(3)_$(4).stamp
 	@mkdir -p $$(dir $$@)
 	@echo "flat timing: $(1) $(2) $(3) $(4)"
 	@$(call flat_env,$(1),$(2),$(4)) SIGNOFF_MODE=$(3) /usr/bin/time -f "wall %e s peak %M KB" \
@@ -115,7 +133,9 @@ flat-timing:
 # Each level alone and flat, at SS, TT and FF, on both parasitics sets.
 
 define clock_report_session
-$(FLAT_DIR)/clocks/$(1)/$(2)/$(3)/clocks.rpt: scripts/clock_report.tcl scripts/flat_timing.tcl $(call flat_deps,$(1),$(3))
+$(call flat_session_stamp,$(FLAT_STAMPS)/clocks/$(1)/$(2)/$(3).stamp,$(call flat_env,$(1),$(2),$(3)),scripts/clock_report.tcl scripts/flat_timing.tcl $(call flat_deps,$(1),$(3)))
+
+$(FLAT_DIR)/clocks/$(1)/$(2)/$(3)/clocks.rpt: $(FLAT_STAMPS)/clocks/$(1)/$(2)/$(3).stamp
 	@mkdir -p $$(dir $$@)
 	@echo "clock report: $(1) $(2) $(3)"
 	@$(call flat_env,$(1),$(2),$(3)) /usr/bin/time -f "wall %e s peak %M KB" \
