@@ -9,6 +9,13 @@
 # its group's tie, every gate output open, and every cell inside its
 # group's box, which lies in its home band or channel. Exits with an
 # error if any item fails or cannot be judged.
+#
+# After a metal-only ECO, CHECK_USED names the list of the gates it wired
+# in, lines "used INSTANCE MASTER GROUP". A listed gate must be a planned
+# gate of that master and group, with every input on a driven net that no
+# tie cell drives and its output on a net with one driver and at least one
+# load. Every other gate is judged as above. Without CHECK_USED the check
+# is the release's.
 
 set level $::env(CHECK_LEVEL)
 set stage check_spares
@@ -75,6 +82,33 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+# Used gates
+# Any line but a comment or "used INSTANCE MASTER GROUP" stops the check.
+set used_given [expr {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""}]
+set used [dict create]
+set used_faults {}
+if {$used_given} {
+  if {![file exists $::env(CHECK_USED)]} {
+    error "check_spares: CHECK_USED names no file"
+  }
+  set handle [open $::env(CHECK_USED)]
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" [string trim $line]] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] ne "used" || [llength $fields] != 4} {
+      error "check_spares: unread used line '$line'"
+    }
+    lassign $fields kind name master group
+    if {[dict exists $used $name]} {
+      lappend used_faults "$name listed twice"
+    }
+    dict set used $name [list $master $group]
+  }
+  close $handle
+}
+
 set gates [llength [lsearch -all -index 0 $planned gate]]
 set ties [llength [lsearch -all -index 0 $planned tie]]
 judge [expr {[dict size $groups] > 0 && $gates > 0 && $ties > 0}] plan \
@@ -111,6 +145,21 @@ judge [expr {[llength $missing] == 0}] present \
   "[expr {[llength $planned] - [llength $missing]}] of [llength $planned] planned cells [lrange $missing 0 4]"
 judge [expr {[llength $wrong_master] == 0}] masters "[llength $wrong_master] other masters [lrange $wrong_master 0 4]"
 
+# Each listed gate is a planned gate with the plan's master and group
+if {$used_given} {
+  dict for {name listed} $used {
+    lassign $listed master group
+    set entry [lsearch -inline -exact -index 1 $planned $name]
+    if {$entry eq "" || [lindex $entry 0] ne "gate"} {
+      lappend used_faults "$name not a planned gate"
+    } elseif {[lindex $entry 2] ne $master || [lindex $entry 3] ne $group} {
+      lappend used_faults "$name listed as $master $group, planned as [lindex $entry 2] [lindex $entry 3]"
+    }
+  }
+  judge [expr {[dict size $used] > 0 && [llength $used_faults] == 0}] used_list \
+    "[dict size $used] used gates listed, [llength $used_faults] faults [lrange $used_faults 0 4]"
+}
+
 # Inputs tied, outputs open
 # An input passes where its net's only driver is a tie of the same group;
 # an output passes where it has no net or a net with no other pin.
@@ -136,7 +185,7 @@ set outputs 0
 foreach entry $planned {
   lassign $entry kind name master group
   set inst [$block findInst $name]
-  if {$kind ne "gate" || $inst eq "NULL"} {
+  if {$kind ne "gate" || $inst eq "NULL" || [dict exists $used $name]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -162,6 +211,64 @@ judge [expr {$inputs > 0 && [llength $untied] == 0}] inputs_tied \
   "[llength $untied] of $inputs inputs not on their group's tie [lrange $untied 0 4]"
 judge [expr {$outputs > 0 && [llength $loaded] == 0}] outputs_open \
   "[llength $loaded] of $outputs outputs loaded [lrange $loaded 0 4]"
+
+# Listed gates wired in
+# An input passes where its net has a driver and no tie cell among its
+# drivers; an output passes where its net has no other driver and at least
+# one load, a cell input or an output port.
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+if {$used_given} {
+  set tied {}
+  set unloaded {}
+  set used_inputs 0
+  set used_outputs 0
+  dict for {name listed} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin "$name/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal]} {
+        incr used_inputs
+        set drivers [expr {$net eq "NULL" ? {} : [net_drivers $net]}]
+        set on_tie 0
+        foreach driver $drivers {
+          if {![catch {$driver getMaster}] && [string match TIE* [[$driver getMaster] getName]]} {
+            set on_tie 1
+          }
+        }
+        if {[llength $drivers] == 0 || $on_tie} {
+          lappend tied $pin
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        incr used_outputs
+        if {$net eq "NULL" || [llength [net_drivers $net]] != 1 || [net_loads $net] == 0} {
+          lappend unloaded $pin
+        }
+      }
+    }
+  }
+  judge [expr {$used_inputs > 0 && [llength $tied] == 0}] used_inputs \
+    "[llength $tied] of $used_inputs inputs of used gates on a tie or undriven [lrange $tied 0 4]"
+  judge [expr {$used_outputs > 0 && [llength $unloaded] == 0}] used_outputs \
+    "[llength $unloaded] of $used_outputs outputs of used gates without a load or with another driver [lrange $unloaded 0 4]"
+}
 
 # Places
 # Each cell within its group's box, and each box within its home, which

@@ -5,28 +5,37 @@
 # The final DEF must be accepted (exit 0). Each wrong copy must be refused
 # by the item that it breaks: exit 1 with that item's FAIL line. A run
 # that ends without the check's own summary is never taken as a refusal.
+#
+# After an ECO, SPARES_USED names its list of used gates. Every case then
+# runs with that list, and three more lists must be refused: one with a
+# used gate left out, one that adds a gate still on its tie, and one that
+# adds a tie cell. The spare list written from the DEF must show the same
+# used gates. SPARES_CASES names the folder of the cases.
 set -u
 LEVEL=${SPARES_LEVEL:-sdm_top_sg12}
 BUILD=build/$LEVEL
 DEF=${SPARES_DEF:-$BUILD/final/sdm_top.def}
 PLAN=${SPARES_PLAN:-$BUILD/reports/spares_plan.txt}
+USED=${SPARES_USED:-}
 PNR=${PNR:-laypnr -threads 4 -no_splash -exit}
-CASES=$BUILD/spares_cases
+CASES=${SPARES_CASES:-$BUILD/spares_cases}
 status=0
 mkdir -p "$CASES"
 
-for file in "$DEF" "$PLAN"; do
+for file in "$DEF" "$PLAN" $USED; do
   if [ ! -s "$file" ]; then
     echo "FAIL: no $file"
     exit 1
   fi
 done
 
-# expect CASE DEF EXIT ITEM: run the check; a refusal must name ITEM
+# expect CASE DEF EXIT ITEM [USED]: run the check, with the used list
+# USED if given; a refusal must name ITEM
 expect() {
-  local name=$1 def=$2 want=$3 item=$4 log rc
+  local name=$1 def=$2 want=$3 item=$4 used=${5:-$USED} log rc
   log=$CASES/$name.log
-  CHECK_LEVEL=$LEVEL CHECK_DEF=$def CHECK_PLAN=$PLAN $PNR scripts/check_spares.tcl > "$log" 2>&1
+  CHECK_LEVEL=$LEVEL CHECK_DEF=$def CHECK_PLAN=$PLAN CHECK_USED=$used \
+    $PNR scripts/check_spares.tcl > "$log" 2>&1
   rc=$?
   if ! grep -q "^check_spares: .* items failed" "$log"; then
     echo "FAIL $name: the check did not finish (exit $rc, $log)"
@@ -79,4 +88,44 @@ expect final   "$DEF"                0 none
 expect missing "$CASES/missing.def"  1 present
 expect moved   "$CASES/moved.def"    1 in_group_box
 expect loaded  "$CASES/loaded.def"   1 outputs_open
+
+# The used list
+if [ -z "$USED" ]; then
+  exit $status
+fi
+first_used=$(awk '$1 == "used" { print $2; exit }' "$USED")
+free_gate=$(awk 'NR == FNR { if ($1 == "used") used[$2] = 1; next }
+                 $1 == "gate" && !($2 in used) { print $2, $3, $4; exit }' "$USED" "$PLAN")
+first_tie=$(awk '$1 == "tie" { print $2, $3, $4; exit }' "$PLAN")
+if [ -z "$first_used" ] || [ -z "$free_gate" ] || [ -z "$first_tie" ]; then
+  echo "FAIL: no used gate in $USED, or no free gate or tie in $PLAN"
+  exit 1
+fi
+
+# A used gate left out; a gate still on its tie added; a tie cell added
+awk -v name="$first_used" '!($1 == "used" && $2 == name)' "$USED" > "$CASES/used_left_out.txt"
+{ cat "$USED"; echo "used $free_gate"; } > "$CASES/used_tied.txt"
+{ cat "$USED"; echo "used $first_tie"; } > "$CASES/used_tie_cell.txt"
+
+expect used_left_out "$DEF" 1 outputs_open "$CASES/used_left_out.txt"
+expect used_tied     "$DEF" 1 used_inputs  "$CASES/used_tied.txt"
+expect used_tie_cell "$DEF" 1 used_list    "$CASES/used_tie_cell.txt"
+
+# The spare list from the DEF shows the listed gates as used, no other
+log=$CASES/spare_list.log
+SPARES_LEVEL=$LEVEL SPARES_DEF=$DEF SPARES_PLAN=$PLAN SPARES_LIST=$CASES/spare_list.txt \
+  $PNR scripts/spare_list.tcl > "$log" 2>&1
+rc=$?
+listed=$(awk '$1 == "used" { print $2 }' "$USED" | sort)
+shown=$(awk '$1 == "gate" && $7 == "used" { print $3 }' "$CASES/spare_list.txt" 2>/dev/null | sort)
+if [ $rc -ne 0 ] || ! grep -q "^spare_list: " "$log"; then
+  echo "FAIL spare_list: the list was not written (exit $rc, $log)"
+  status=1
+elif [ "$listed" != "$shown" ]; then
+  echo "FAIL spare_list: used gates differ from $USED: listed [$(echo $listed)] shown [$(echo $shown)]"
+  status=1
+else
+  echo "PASS spare_list: $(grep '^spare_list: ' "$log" | sed 's/^spare_list: //')"
+  grep -E "^count" "$CASES/spare_list.txt" | sed 's/^/  /'
+fi
 exit $status
