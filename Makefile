@@ -39,6 +39,9 @@ check-signoff-home:
 -include flow/sg12.mk
 -include flow/sg12_checks.mk
 
+# ECO 2, metal-only register interface revision B on the speed grade's top
+-include flow/eco2.mk
+
 .PHONY: all
 all: test
 
