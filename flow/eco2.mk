@@ -20,6 +20,7 @@ ECO2_START    := $(SG12_TOP)/final/sdm_top.def
 ECO2_START_GDS := $(SG12_TOP)/final/sdm_top.gds
 ECO2_TOP_FILES = $(if $(wildcard $(ECO2_TOP_DESIGN)),$(shell jq -r '.files[]' $(ECO2_TOP_DESIGN)))
 ECO2_WORK     := build/eco2
+comma         := ,
 
 .PHONY: synth-top-eco2 sdm_top_sg12_eco2-plan sdm_top_sg12_eco2-layout sdm_top_sg12_eco2-views \
         eco2-checks eco2-handoff
@@ -65,7 +66,7 @@ eco2_stage = @mkdir -p $(ECO2_TOP)/logs && echo "layout: sdm_top_sg12_eco2 $(1)"
 $(ECO2_TOP)/stamps/plan.stamp: FORCE $(SG12_TOP)/finish.odb
 	@scripts/stamp.sh $@ --text "$(PNR)" $(ECO2_COMMON) $(ECO2_FLOW)/plan.tcl $(ECO2_FLOW)/paths.tcl \
 	  flow/common/reports.tcl flow/sdm_top_sg12/reports.tcl constraints/sdm_top_sg12.sdc \
-	  $(SG12_TILE)/views/sdm_tile_ss.lib $(SG12_TILE)/views/sdm_tile_ff.lib
+	  $(SG12_TILE)/views/sdm_tile_ss.lib $(SG12_TILE)/views/sdm_tile_ff.lib $(SG12_TOP)/final/sdm_top.spef
 
 $(ECO2_TOP)/reports/plan_nets.rpt: $(ECO2_TOP)/stamps/plan.stamp
 	$(call eco2_stage,plan)
@@ -230,13 +231,17 @@ eco2-handoff: sdm_top_sg12_eco2-layout eco2-checks
 # -----------------------------------------------------------------------------
 # Picture
 # -----------------------------------------------------------------------------
-# The ECO's region of the routed top: used spares and the ECO's nets
+# The ECO's region of the routed top, used spares and the ECO's nets, and
+# a close view of group ahb_0: ECO2_PICTURES entries are NAME:X0,Y0,X1,Y1.
+ECO2_PICTURES := region:128,0,246,8 ahb_0:132,0,146,6
+
 .PHONY: sdm_top_sg12_eco2-picture
 sdm_top_sg12_eco2-picture: $(ECO2_TOP)/finish.odb
 	@mkdir -p $(PICTURE_DIR)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_TOP)/final/sdm_top.def \
-	  PICTURE_PNG=$(CURDIR)/$(PICTURE_DIR)/sdm_top_sg12_eco2_region.png \
+	$(foreach entry,$(ECO2_PICTURES),QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_TOP)/final/sdm_top.def \
+	  PICTURE_PNG=$(CURDIR)/$(PICTURE_DIR)/sdm_top_sg12_eco2_$(word 1,$(subst :, ,$(entry))).png \
 	  PICTURE_USED=$(ECO2_TOP)/reports/spares_used.txt PICTURE_NETS=$(ECO2_TOP)/scratch/eco_nets.txt \
-	  PICTURE_AREA="128 0 246 12" \
+	  PICTURE_AREA="$(subst $(comma), ,$(word 2,$(subst :, ,$(entry))))" \
 	  openroad -threads $(PNR_THREADS) -no_splash -exit $(ECO2_FLOW)/picture.tcl \
-	  > $(ECO2_TOP)/logs/picture.log 2>&1 || { tail -10 $(ECO2_TOP)/logs/picture.log; exit 1; }
+	  > $(ECO2_TOP)/logs/picture_$(word 1,$(subst :, ,$(entry))).log 2>&1 \
+	  || { tail -10 $(ECO2_TOP)/logs/picture_$(word 1,$(subst :, ,$(entry))).log; exit 1; } &&) true

@@ -134,8 +134,13 @@ foreach name $reused {
 close $out
 
 # -----------------------------------------------------------------------------
-# Slack before and after the edit, on placement estimates
+# Slack of release 1.2 on its extracted wires, then before and after the
+# edit on placement estimates
 # -----------------------------------------------------------------------------
+foreach corner $kit_corners {
+  read_spef -corner $corner build/sdm_top_sg12/final/sdm_top.spef
+}
+report_eco_paths $report_dir/plan_paths_released.rpt $report_dir/plan_paths_released_full.rpt
 estimate_parasitics -placement
 report_eco_paths $report_dir/plan_paths_before.rpt $report_dir/plan_paths_before_full.rpt
 
