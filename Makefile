@@ -57,13 +57,14 @@ PYTHON  ?= python3
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early
 
-ci-function: test-model eco1-src eco1-test-model xcheck eco1-xcheck test-checks
+ci-function: test-model eco1-src eco1-test-model xcheck eco1-xcheck eco2-src eco2-xcheck test-checks
 	$(SIGNOFF) run signoff/sdm_tile.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/sdm_top.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/sdm_tile_eco1.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/sdm_top_eco1.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/sdm_tile_sg12.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/sdm_top_sg12.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/sdm_top_sg12_eco2.toml --only lock,design,bench,coverage,mutants,faults
 
 ci-flow: sdm_tile-place
 	$(MAKE) equiv-tile-placed
@@ -79,16 +80,19 @@ ci-early: sdm_tile-place synth-top
 # Every level from a clean checkout to GDS and views, tile first, then the
 # whole sign-off run of each level, the project's own checks and the
 # hand-off folder; release 1.0's levels first, then ECO 1's, then the 1.2 GHz
-# speed grade's. SIGNOFF_FLAGS is empty for a working run; 'make release'
-# sets the release bars, under which nothing may be open.
+# speed grade's, then ECO 2's top. SIGNOFF_FLAGS is empty for a working
+# run; 'make release' sets the release bars, under which nothing may be
+# open.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1 release
-.PHONY: signoff-tile-sg12 signoff-top-sg12
-signoff: signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1 signoff-tile-sg12 signoff-top-sg12
+.PHONY: signoff-tile-sg12 signoff-top-sg12 signoff-top-eco2
+signoff: signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1 signoff-tile-sg12 signoff-top-sg12 \
+    signoff-top-eco2
 	$(MAKE) handoff
 	$(MAKE) eco1-handoff
 	$(MAKE) sg12-handoff
+	$(MAKE) eco2-handoff
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -119,6 +123,12 @@ signoff-tile-sg12: signoff-top-eco1 sdm_tile_sg12-handoff sdm_tile_sg12-check-fl
 signoff-top-sg12: signoff-tile-sg12 sdm_top_sg12-handoff check-cells-top-sg12 sg12-xcheck
 	$(SIGNOFF) run signoff/sdm_top_sg12.toml $(SIGNOFF_FLAGS)
 	$(MAKE) sg12-flat-timing sg12-clock-report sg12-compare
+
+# ECO 2: the patched RTL's netlist, the metal-only stage on release 1.2's
+# routed top, its views and checks, after release 1.2's sign-off
+signoff-top-eco2: signoff-top-sg12 synth-top-eco2 sdm_top_sg12_eco2-layout eco2-checks
+	$(SIGNOFF) run signoff/sdm_top_sg12_eco2.toml $(SIGNOFF_FLAGS)
+	$(MAKE) eco2-flat-timing eco2-clock-report eco2-compare
 
 # The cell and SLVT check and the abstract check on small cases: the good
 # ones pass, the bad ones must fail
