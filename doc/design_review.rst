@@ -11,7 +11,9 @@ case, its severity, the fix and the test or run that shows the fix holds.
 Rows DR-1 to DR-8 are the findings of the Rigaudon-SDM design review. Rows R-1
 and R-2 were found later by reading the plan, and row R-3 by the flat clock
 report of the layout. Row E-1 is the change made as ECO 1. Rows DR-9 and DR-10
-are findings of the review of the 1.2 GHz speed grade's plan. Section numbers
+are findings of the review of the 1.2 GHz speed grade's plan. Row DR-11 is
+the finding of the review of ECO 2's plan, and row E-2 is the change made
+as ECO 2. Section numbers
 refer to the Rigaudon-SDM specification (spec), whose section 10 repeats each
 row's fix, test and state as the review table, and to the Rigaudon-SDM
 interface (interface). A state stays open until a named run shows the fix.
@@ -223,3 +225,53 @@ interface (interface). A state stays open until a named run shows the fix.
      - Closed. Release 1.1's top kept +27.52 ps at 833.333 ps (run 024);
        ``sdm_top_sg12`` sign-off run 1 passed ``slack`` and ``sdc`` with the
        requirements' budgets, setup +44.967 ps, hold +6.233 ps (run 025)
+   * - DR-11 Metal-only route moves other wiring
+     - The stock metal-only round (reconnect the spares, remove the touched
+       nets' wires, incremental global route, detailed route) lets the
+       router move neighbouring wires and clock trunks. A FIXED wire type
+       and ``dont_touch`` do not stop it. The new nets run about 100 um
+       along the south band between ``ahb_0`` (x 132.6 to 144.7 um) and
+       ``ahb_1`` (x 229.4 to 241.5 um), past the ``clk_core`` entry, stage
+       B and the synchronisers, where release 1.2 keeps +6.23 ps of hold at
+       FF. A few ps of moved clock or neighbour wire fail ``slack``, a moved
+       shape on M5 to M7 fails ``frozen``, and a ``[frozen]`` that holds
+       only M5 to M7 lets moved M1 to M4 wiring of other nets pass unseen.
+       The first draft also gave a wrong reason for hold: the AHB-Lite
+       inputs carry no port hold cells.
+     - High
+     - Only the ECO's own nets are routed, in a scratch session from
+       release 1.2's final DEF in which every other net is special with its
+       shapes, and the new wiring is spliced in. ``[frozen]`` holds every
+       routing layer with the ECO's nets under ``except``;
+       ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``cells_resized`` are 0 and ``nets_rerouted`` equals the ECO's net
+       list. The new input paths meet FF hold by their own gates and wire,
+       and long nets are driven by ``INVx2``, ``BUFx2`` or ``OA22x2``
+       spares (spec 12.2).
+     - Sign-off ``frozen`` and ``slack`` of ``sdm_top_sg12_eco2``, and the
+       list of changed masks from a layer-by-layer comparison of the GDS
+       with release 1.2's.
+     - Open
+   * - E-2 Register interface revision B
+     - Revision B is asked for on release 1.2's masks: ID reads
+       32'h5344_4D02 and a write to ID gets ERROR. Releases 1.0 to 1.2 read
+       32'h5344_4D01 and answer a write to ID with OKAY.
+     - Change
+     - ``ID_VALUE`` 32'h5344_4D02. A write to ID is decoded in the address
+       phase and joins the illegal-transfer condition, so ``hreadyout``,
+       ``hresp`` and the data-phase valid follow it (spec 12.1, interface
+       4.1 and 5.2). Made metal-only from the top's spare cells (spec
+       12.2).
+     - ECO 2 top testbench run ``id_rev``: a read of ID, a write to ID
+       alone, back to back behind a write, a read and another write to ID,
+       as SEQ, in the snapshot wait, behind three kinds of ERROR, in 240
+       random transfers and around a reset, with both ERROR cycles and
+       every register read back checked. The register model of every run
+       expects ERROR for a word write to 0x000 and reads 32'h5344_4D02.
+       The fault ``eco2_fault_id_okay`` puts the OKAY back and must fail
+       ``id_rev``. Equivalence of the final netlist with the resynthesised
+       ECO 2 RTL.
+     - Open. Bench runs, coverage and mutants shown 2026-12-24 by
+       sign-off's function checks of ``sdm_top_sg12_eco2`` (Rigaudon-SDM
+       verification, section 6.2). The fault, planted by hand, fails
+       ``id_rev``; sign-off's fault check and equivalence not yet run

@@ -233,21 +233,27 @@ LLRs leave through the LLR buffer by frames (section 7).
 The registers sit on the AHB-Lite port in ``clk_fab``, at the byte offsets of
 ``haddr[11:0]`` listed below. All registers reset to 0. Unused bits read 0.
 
-==============  ===========  ======  ============================================
+==============  ===========  ======  =========================================================
 Offset          Name         Access  Content
-==============  ===========  ======  ============================================
-0x000           ID           RO      32'h5344_4D01
+==============  ===========  ======  =========================================================
+0x000           ID           RO      32'h5344_4D01 in revision A, 32'h5344_4D02 in revision B
 0x004           CTRL         RW      [2:0] LLR_SHIFT
 0x008           APPLY        WO      a write starts a format apply, a read gives 0
 0x00C           STATUS       RO/W1C  [0] BUSY, [1] FRAME_ERR
 0x040 + 4p      ALPHA_X[p]   RW      p = 0 to 15, [4:0] I, [9:5] Q
 0x080 + 4p      ALPHA_Y[p]   RW      p = 0 to 15, [4:0] I, [9:5] Q
 0x0C0 + 4c      PAIR[c]      RW      c = 0 to 7, [1:0] sY, [3:2] sX, [4] valid
-==============  ===========  ======  ============================================
+==============  ===========  ======  =========================================================
 
 Every other offset (0x010 to 0x03C and 0x0E0 to 0xFFC) is unmapped. CTRL,
 ALPHA_X, ALPHA_Y and PAIR are the format registers, 363 bits in all. They
 read back the values last written, not the format in use in the tiles.
+
+The register interface has two revisions. Revision A is that of releases
+1.0 to 1.2, and revision B that of release 1.3 (ECO 2). ID[7:0] is the mask
+revision, 0x01 in revision A and 0x02 in revision B, so software can tell
+them apart. The two revisions differ only in the ID value and in the
+response to a write to ID (section 5.2).
 
 4.2 Fields
 ----------
@@ -303,7 +309,8 @@ Same, while a snapshot is pending (section 6)        wait states until the snaps
 Write to APPLY, BUSY = 0                             OKAY with no wait, BUSY reads 1 from the next cycle
 Write to APPLY, BUSY = 1                             ERROR, nothing changes
 Write to STATUS                                      OKAY with no wait, bit 1 = 1 clears FRAME_ERR, bit 0 ignored
-Write to ID                                          OKAY with no wait, nothing changes
+Write to ID, revision A                              OKAY with no wait, nothing changes
+Write to ID, revision B                              ERROR, nothing changes
 Illegal transfer                                     ERROR, nothing changes
 ===================================================  =====================================================
 
@@ -550,6 +557,11 @@ resource. Each has its outcome, or states that the order is free.
      - BUSY = 1.
    * - Read of a format register during the snapshot wait
      - No wait; returns the register's value.
+   * - Write to ID during the snapshot wait, while BUSY, or right behind
+       an ERROR
+     - Answered as section 5.2 gives for the revision, with no wait state.
+       The apply in progress and any waiting format write are not
+       disturbed.
    * - W1C of FRAME_ERR whose clear reaches ``clk_core`` in the cycle a new
        frame error is set
      - The set wins. FRAME_ERR stays 1.

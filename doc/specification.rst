@@ -291,7 +291,7 @@ F-7     The tile registers ``rst_n`` before use, so its reset acts one cycle lat
 F-8     Result ports hold while the valid is low, and are undefined after reset until the first result (Rigaudon-SDM interface, sections 2.4, 3 and 7.3).
 F-9     A frame restarted inside a frame is written into the half of the frame it discards (section 4.3).
 F-10    ``sym_sof`` in a cycle with ``sym_vld`` low is ignored (Rigaudon-SDM interface, section 7.1).
-F-11    A write to ID or to the BUSY bit gets OKAY and changes nothing. A read of APPLY returns 0 (Rigaudon-SDM interface, sections 4.1 and 5.2).
+F-11    A write to the BUSY bit gets OKAY and changes nothing, and so does a write to ID in register interface revision A. Revision B refuses a write to ID (section 12). A read of APPLY returns 0 (Rigaudon-SDM interface, sections 4.1 and 5.2).
 F-12    FRAME_ERR is held in ``clk_core`` and read through a synchroniser. Its clear crosses as a toggle (section 4.5).
 F-13    The ERROR for APPLY uses BUSY at the address phase, counting an APPLY that completes in that cycle (Rigaudon-SDM interface, section 5.1).
 F-14    The read of a frame starts one cycle after its last write (section 4.3).
@@ -890,8 +890,8 @@ other figure is planned.
 10 Review table
 ===============
 
-Each finding of the Rigaudon-SDM design review (DR-1 to DR-10), each finding
-of this project's own (R-1 to R-3) and each change made as an ECO (E-1) has a
+Each finding of the Rigaudon-SDM design review (DR-1 to DR-11), each finding
+of this project's own (R-1 to R-3) and each change made as an ECO (E-1, E-2) has a
 row below: its fix, the section that states the fix, the test or run that
 shows it, and its state. The failing case and the severity of each finding
 are given in the Rigaudon-SDM design review record. A state stays open until a named run shows the fix. "Shown" means
@@ -1010,6 +1010,28 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
        ``sdm_top_sg12``; flat timing of the pair.
      - Closed (+27.52 ps retimed, run 024; +44.967 ps, ``sdm_top_sg12``
        sign-off run 1, run 025)
+   * - DR-11 Metal-only route moves other wiring
+     - Only the ECO's own nets are routed, in a scratch session from release
+       1.2's final DEF with every other net special, and the new wiring is
+       spliced in. ``[frozen]`` holds every routing layer with the ECO's nets
+       excepted, and no cell is added, removed, moved or resized. The new
+       input paths meet FF hold by their own gates and wire. Nets over about
+       100 um are driven by ``INVx2``, ``BUFx2`` or ``OA22x2`` spares.
+     - 12.2
+     - Sign-off ``frozen`` and ``slack`` of ``sdm_top_sg12_eco2``; the list
+       of changed masks.
+     - Open
+   * - E-2 Register interface revision B
+     - ID reads 32'h5344_4D02, and a write to ID is refused with the
+       two-cycle ERROR, decided in the address phase with the illegal
+       transfers. Made metal-only on release 1.2's top.
+     - 12, interface 4.1, 5.2
+     - ECO 2 top bench run ``id_rev`` and the revision B register model in
+       every run; the fault ``eco2_fault_id_okay``, which puts the OKAY
+       back, must fail ``id_rev``; equivalence of the final netlist with
+       the resynthesised ECO 2 RTL.
+     - Open (bench runs shown 2026-12-24, Rigaudon-SDM verification,
+       section 6.2; sign-off's fault check and equivalence not yet run)
 
 
 11 Speed grade 1.2 GHz
@@ -1089,3 +1111,67 @@ floorplan lists their kinds, groups and sites.
 
 Power rises about in proportion to the clock. The static drop stays within
 3% per rail: 2.4% in the top and 0.6% in a tile, as section 6.4.
+
+
+12 ECO 2: register interface revision B
+=======================================
+
+12.1 Function
+-------------
+
+ECO 2 is the block's first metal-only ECO. It makes revision B of the
+register interface on release 1.2's top, ``sdm_top_sg12``, and the result
+is release 1.3. Revision B differs from revision A in two points only,
+which the Rigaudon-SDM interface, sections 4.1 and 5.2, specifies: ID reads
+32'h5344_4D02, and a write to ID is refused with the two-cycle ERROR, as an
+illegal transfer is. Everything else is release 1.2's: ECO 1's LLR range,
+every other register and response, the snapshot wait, BUSY, the reset
+values, ``clk_core`` at 833.333 ps and every port budget. The releases and
+their revisions are listed below.
+
+=======  ========================================  ============  ==================
+Release  Levels                                    ``clk_core``  Register interface
+=======  ========================================  ============  ==================
+1.0      ``sdm_tile``, ``sdm_top``                 925.926 ps    A
+1.1      ``sdm_tile_eco1``, ``sdm_top_eco1``       925.926 ps    A
+1.2      ``sdm_tile_sg12``, ``sdm_top_sg12``       833.333 ps    A
+1.3      ``sdm_tile_sg12``, ``sdm_top_sg12_eco2``  833.333 ps    B
+=======  ========================================  ============  ==================
+
+Release 1.1 has no spare cells, so revision B at 1.08 GHz would be an
+all-layer ECO like ECO 1. It is not part of these releases.
+
+The slave decodes a write to ID in the address phase and joins it to the
+illegal-transfer condition, so ``hreadyout``, ``hresp`` and the data-phase
+valid follow it. ``ID_VALUE`` becomes 32'h5344_4D02. No register is added,
+removed or renamed, and the response registers keep their reset. The RTL
+and bench changes are one patch on ECO 1's patched copy, applied in a copy
+of its own (``make eco2-src``). The reference model holds no register map
+and does not change.
+
+12.2 Metal-only change
+----------------------
+
+The start is release 1.2's routed top. Every cell keeps its master and its
+place, fill included, and only wires and vias change. The new logic is
+built from the spare groups ``ahb_0`` and ``ahb_1`` beside
+``u_format.u_ahb_regs`` (section 11.4), and from the nearest other groups
+only if these run short. Gates that the change leaves without a load stay
+in place. A net longer than about 100 um is driven by an ``INVx2``,
+``BUFx2`` or ``OA22x2`` spare, not by a ``NOR2x1`` or ``XOR2x1``.
+
+Only the ECO's own nets are routed. The stock incremental route on a routed
+database also moves neighbouring wires and clock trunks (review row DR-11),
+so the ECO routes in a scratch session from release 1.2's final DEF, in
+which every other net is special with its shapes, and splices the new
+wiring into the patched DEF. The changed wires use M1 to M4 and V1 to V3.
+M5 to M7 and V4 to V6, with the supply straps and the pass-through bus,
+stay as released, and every other net keeps its wiring on every layer.
+
+The changed paths are in ``clk_fab``: from the AHB-Lite address-phase
+inputs (1.25 ns budget) to the ``hreadyout``, ``hresp`` and data-phase
+registers, and from the data-phase registers to ``hrdata[1:0]`` (1.25 ns).
+A metal-only change can add no delay cell, so the new input paths meet hold
+at FF by their own gates and wire. The new term feeds only registers that
+carry the ``clk_fab`` reset, as in release 1.2. No ``clk_core`` path, no
+tile and no scan chain changes, and no flop is added or removed.

@@ -495,6 +495,104 @@ rounded to their time step of 1 ps.
 
 The speed grade's function checks run in CI.
 
+6.2 ECO 2
+---------
+
+ECO 2 (review row E-2) makes revision B of the register interface on the
+speed grade. ``eco/eco2.patch`` changes the register slave and the top
+bench of ECO 1's patched copy, and make applies it to a copy of that copy in
+``build/eco2/src`` (``make eco2-src``). Releases 1.0 to 1.2 keep their
+files. The reference model holds no register map, so it is unchanged, and
+the top bench's register model is the reference for the registers. The
+design ``sdm_top_sg12_eco2`` reads the ECO 2 copy's slave, tile rounding and
+benches, and the speed grade's other files.
+
+The bench's register model reads ID as 32'h5344_4D02 and expects the
+two-cycle ERROR for a word write to offset 0x000, in every run. The master
+now records ``{hreadyout, hresp}`` of each data-phase cycle of a transfer,
+so that a directed case can check both ERROR cycles (01, then 11) and the
+OKAY of a read with no wait state (10). A seventh run, ``id_rev`` (seed 8),
+holds the directed cases below. Each checks the response cycles and the
+data of every transfer involved against values that it states itself.
+
+.. list-table:: Cases of the ``id_rev`` run
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Transfers and checks
+   * - Read of ID
+     - 32'h5344_4D02 after reset, OKAY with no wait state.
+   * - Write to ID alone
+     - IDLE transfers around a write of 32'hFFFF_FFFF to ID over a random
+       format. ERROR in two cycles, then ID reads 32'h5344_4D02, STATUS
+       reads 0 and all 41 format registers read back as written.
+   * - Back to back
+     - Behind a write to CTRL with a read of ID and of CTRL behind it;
+       behind a read, as SEQ, with a write and a read of that register
+       behind it; two writes to ID in a row. Each set once with the next
+       address phase kept during the ERROR and once with it turned into
+       IDLE in the first ERROR cycle.
+   * - Snapshot wait
+     - A write to ID on the bus while a format write right behind APPLY
+       waits for the snapshot (3 wait states), and a write to ID right
+       behind APPLY with a format write behind it that still waits (1 wait
+       state). Each must see ERROR, the format write a wait state and
+       OKAY, ID its value and BUSY 1. A frame of symbols then checks that
+       every tile took the format written before APPLY.
+   * - Behind an ERROR
+     - A write to ID right behind an unmapped write, a byte read of ID and
+       an APPLY refused while BUSY, kept and turned into IDLE.
+   * - Random traffic
+     - 240 random transfers in four batches: writes and reads of ID,
+       format writes and reads, APPLY, STATUS, non-word and unaligned
+       transfers, IDLE and another slave's waits. The register model
+       checks each as it goes, then every write to ID must have ended in
+       ERROR and every read of ID in 32'h5344_4D02, and the format
+       registers must read back as the model holds them.
+   * - Reset
+     - Reset of 40 ns amid writes and reads of ID. A write to ID on the
+       second ``clk_fab`` edge after release is ignored, one on the third
+       gets ERROR, and every format register reads 0.
+
+The results, all at ``+period_ns=0.833333`` on 2026-12-24, are listed
+below.
+
+1. Sign-off's function checks (``signoff run
+   signoff/sdm_top_sg12_eco2.toml --only lock,design,bench,coverage,mutants
+   -j 4``, verdict SIGNOFF PARTIAL as the run was limited to those groups):
+   lock 3 of 3, design 7 runs (at most 12), all 7 bench runs passed in
+   2.09 s of RTL simulation, lines 544 of 544 and branches 146 of 146,
+   mutants 28 of 30 with survivors 8 and 17 of section 2.4 and mutants 5
+   and 29 set aside, and 20 of 20 in control logic. The draw's one mutant
+   on the changed line of the slave (``request_legal`` stuck at 0) was
+   caught. In that run ``id_rev`` took 2,995 ``clk_core`` edges, with 454
+   OKAY, 86 ERROR and 16 ignored responses, 35 writes and 17 reads of ID
+   in its random part.
+2. Fault. ``eco/eco2_fault_id_okay.patch`` puts the OKAY back on a write
+   to ID. Planted by hand in a scratch copy, it fails ``id_rev`` with 125
+   errors and ``ahb`` with 1 (the OKAY of its directed write to ID), and the other five
+   runs pass. ``id_rev`` fails on it under the four-state simulator too.
+   Sign-off's own ``faults`` check is part of the whole run and has not
+   been run on this configuration.
+3. The ECO 2 bench on release 1.2's slave fails ``id_rev`` (184 errors)
+   and ``ahb`` (4 errors). The other five runs do not access ID and pass.
+4. ``make eco2-xcheck`` runs the top's ``reset`` run of the ECO 2 copy in
+   the four-state simulator at 833.333 ps. It reached its end after 20,410
+   ``clk_core`` edges with no cycle of an unknown control output and BENCH
+   PASS. The ``id_rev`` and ``ahb`` runs also pass in that simulator.
+
+Two limits of these tests are known. First, the refused write also keeps
+the data-phase valid low, and no port shows that part: a data phase at
+offset 0 writes no register and returns no data. A copy of the slave that
+refuses the write in ``hreadyout`` and ``hresp`` only passed all seven
+runs. Only the equivalence check of the final netlist with the ECO 2 RTL
+covers it. Second, the directed writes to ID meet the snapshot wait as an
+APPLY completing in their address phase or as wait states that hold them
+on the bus. None is decided while the snapshot toggles alone show the
+wait, which only the random traffic may reach. The slave decides the
+ERROR ahead of any wait, so the outcome is the same.
+
 7 Not run
 =========
 
