@@ -85,6 +85,11 @@ ci-early: sdm_tile-place synth-top
 # open.
 SIGNOFF_FLAGS ?=
 
+# Sign-off's threads: empty lets it take every core, as a run alone does;
+# a run beside other work pins it (SIGNOFF_JOBS="-j 8"). The count changes
+# the run's time, not its figures.
+SIGNOFF_JOBS ?=
+
 .PHONY: signoff signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1 release
 .PHONY: signoff-tile-sg12 signoff-top-sg12 signoff-top-eco2
 signoff: signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1 signoff-tile-sg12 signoff-top-sg12 \
@@ -98,36 +103,36 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 signoff-tile: sdm_tile-handoff check-cells-tile
-	$(SIGNOFF) run signoff/sdm_tile.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/sdm_tile.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 
 signoff-top: signoff-tile sdm_top-handoff check-cells-top
-	$(SIGNOFF) run signoff/sdm_top.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/sdm_top.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 	$(MAKE) flat-timing clock-report
 
 # ECO 1: the patched RTL's netlist, the tile's ECO stage and views, then
 # the top's, each with the project's checks
 signoff-tile-eco1: signoff-top synth-tile-eco1 build/sdm_tile_eco1/final/sdm_tile.gds \
     sdm_tile_eco1-views sdm_tile_eco1-check-bitslice sdm_tile_eco1-check-scan check-cells-tile-eco1
-	$(SIGNOFF) run signoff/sdm_tile_eco1.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/sdm_tile_eco1.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 
 signoff-top-eco1: signoff-tile-eco1 eco1-layout eco1-checks sdm_top_eco1-start
-	$(SIGNOFF) run signoff/sdm_top_eco1.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/sdm_top_eco1.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 	$(MAKE) eco1-flat-timing eco1-clock-report
 
 # The speed grade: each level's layout, views and checks (flow/sg12_checks.mk),
 # after ECO 1's, so that one sign-off run goes at a time
 signoff-tile-sg12: signoff-top-eco1 sdm_tile_sg12-handoff sdm_tile_sg12-check-floorplan-finish \
     sdm_tile_sg12-check-abstract check-cells-tile-sg12
-	$(SIGNOFF) run signoff/sdm_tile_sg12.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/sdm_tile_sg12.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 
 signoff-top-sg12: signoff-tile-sg12 sdm_top_sg12-handoff check-cells-top-sg12 sg12-xcheck
-	$(SIGNOFF) run signoff/sdm_top_sg12.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/sdm_top_sg12.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 	$(MAKE) sg12-flat-timing sg12-clock-report sg12-compare
 
 # ECO 2: the patched RTL's netlist, the metal-only stage on release 1.2's
 # routed top, its views and checks, after release 1.2's sign-off
 signoff-top-eco2: signoff-top-sg12 synth-top-eco2 sdm_top_sg12_eco2-layout eco2-checks
-	$(SIGNOFF) run signoff/sdm_top_sg12_eco2.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/sdm_top_sg12_eco2.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 	$(MAKE) eco2-flat-timing eco2-clock-report eco2-compare
 
 # The cell and SLVT check and the abstract check on small cases: the good

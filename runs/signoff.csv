@@ -89,3 +89,19 @@ sdm_top_sg12,setup_slack_ns,0.044967
 sdm_top_sg12,synth_cells,8225
 sdm_top_sg12,timed_endpoints,19066
 sdm_top_sg12,wire_length_um,351109
+sdm_top_sg12_eco2,bench_decision_latency_cycles,12
+sdm_top_sg12_eco2,bench_llrs_per_cycle,56
+sdm_top_sg12_eco2,bench_symbols_per_cycle,8
+sdm_top_sg12_eco2,cell_area_um2,2729.83
+sdm_top_sg12_eco2,core_area_um2,78123.1
+sdm_top_sg12_eco2,die_area_um2,78123.1
+sdm_top_sg12_eco2,excepted_endpoints,2334
+sdm_top_sg12_eco2,exceptions,10
+sdm_top_sg12_eco2,hold_slack_ns,0.006233
+sdm_top_sg12_eco2,max_delays_ns,2.83333
+sdm_top_sg12_eco2,period_ns,0.833333
+sdm_top_sg12_eco2,power_mw,201.519
+sdm_top_sg12_eco2,setup_slack_ns,0.047414
+sdm_top_sg12_eco2,synth_cells,8213
+sdm_top_sg12_eco2,timed_endpoints,19067
+sdm_top_sg12_eco2,wire_length_um,352257

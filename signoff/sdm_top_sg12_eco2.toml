@@ -49,10 +49,10 @@ workload = "test=workload,seed=1,period_ns=0.833333"
 # -----------------------------------------------------------------------------
 # The start is release 1.2's routed top. ECO 2 is metal-only: every cell
 # keeps its master and place, fill too, and every routing layer keeps its
-# wiring but for the ECO's own 31 nets (flow/sdm_top_sg12_eco2/patch.txt):
-# 14 new nets, 8 released nets that gain a spare's input and 9 that lose a
-# pin (the three response registers' D nets, hreadyout's old D net, two
-# read-data inputs and four spare tie nets).
+# wiring but for the ECO's own 33 nets (flow/sdm_top_sg12_eco2/patch.txt):
+# 15 new nets, 8 released nets that gain a spare's input and 10 that lose
+# a pin (hreadyout's old D net, the D nets of hresp and data_phase_valid
+# after their hold buffers, two read-data inputs and five spare tie nets).
 [frozen]
 start  = "build/sdm_top_sg12/final/sdm_top.def"
 keep   = ["ports", "base_layers", "pins", "pin_order", "outline"]
@@ -63,6 +63,7 @@ except = [
   "net22522", "net22523",
   "port_net17612", "port_net17616", "port_net17617", "port_net17621", "port_net17641",
   "spare_ahb_0_tie0_net", "spare_ahb_0_tie1_net", "spare_ahb_1_tie0_net", "spare_ahb_1_tie1_net",
+  "spare_format_sync_tie1_net",
 ]
 reason = "the ECO's own nets, routed anew on M2 to M4 in a scratch session in which every other net was held"
 
@@ -70,7 +71,7 @@ reason = "the ECO's own nets, routed anew on M2 to M4 in a scratch session in wh
 # Targets of ECO 2
 # -----------------------------------------------------------------------------
 # No cell is added, removed, moved or resized; the nets rerouted are the
-# plan's 31.
+# plan's 33.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -89,5 +90,5 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min    = 31
-max    = 31
+min    = 33
+max    = 33
