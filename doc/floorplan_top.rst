@@ -588,3 +588,33 @@ band, the cells of group ``ahb_0`` are highlighted.
      - ``u_llr_out``
      - east
      - (381.888, 97.200) to (393.984, 101.520)
+
+12 Spare cells used by ECO 2
+============================
+
+ECO 2 (the specification, section 12) wires 15 of the 180 spare gates of
+``sdm_top_sg12`` into the AHB-Lite slave; their places, masters and fill
+are release 1.2's (sign-off ``frozen``: ``cells_moved`` and
+``cells_resized`` 0). The patch is ``flow/sdm_top_sg12_eco2/patch.txt``;
+run record 027 gives the plan and the result.
+
+1. ``ahb_0``, 6 of 10: ``NAND2x1`` ``_0`` and ``_1``, ``NOR2x1`` ``_2``
+   and ``_3``, ``INVx2`` ``_4``, ``OA22x2`` ``_7``. They decode a word
+   write to ID in the address phase. Free: ``INVx2`` ``_5``, ``AO22x1``
+   ``_6``, ``BUFx2`` ``_8``, ``XOR2x1`` ``_9``.
+2. ``format_sync``, 1 of 10: ``BUFx2`` ``_8``, the repeater of the
+   ID-write term half way between ``ahb_0`` and ``ahb_1``.
+3. ``ahb_1``, 8 of 10: ``NAND2x1`` ``_0`` and ``_1``, ``NOR2x1`` ``_2``
+   and ``_3``, ``INVx2`` ``_4`` and ``_5``, ``AO22x1`` ``_6``, ``OA22x2``
+   ``_7``. They change the D of ``hreadyout``, ``hresp`` and
+   ``data_phase_valid`` and the last gates of ``hrdata[1:0]``. Free:
+   ``BUFx2`` ``_8`` and ``XOR2x1`` ``_9``; the ``XOR2x1``'s output has no
+   pin access, since neighbours' wires cross it.
+4. Every other group is unused. After ECO 2, 165 spare gates are free
+   (``build/sdm_top_sg12_eco2/reports/spares.txt``, carried in the hand-off
+   folder as ``sdm_top_spares.txt``).
+
+``doc/images/sdm_top_sg12_eco2_region.png`` shows the south band from x
+128 to 246 um with the used spares and the ECO's 33 nets highlighted and
+every other wire hidden; ``doc/images/sdm_top_sg12_eco2_ahb_0.png`` is a
+close view of group ``ahb_0``.

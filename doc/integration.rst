@@ -235,6 +235,35 @@ under the same names, with the differences below.
 The folder's files and their digests are in its ``manifest.txt``, which
 names the commit that made them.
 
+1.6 ECO 2 folder
+----------------
+
+Release 1.3 (the speed grade with ECO 2, register interface revision B) has
+a fourth hand-off folder, ``build/handoff_sg12_eco2/``. ``make
+eco2-handoff`` builds it from ``build/sdm_tile_sg12`` and
+``build/sdm_top_sg12_eco2``, and ``make signoff`` and ``make release`` run
+it after ``make sg12-handoff``. It holds the files of section 1.5 under the
+same names, with the differences below.
+
+1. The tile's files are release 1.2's: ECO 2 changes no tile.
+2. ``sdm_top.gds``, ``sdm_top.v``, ``sdm_top.spef`` and the top's Liberty
+   views come from ECO 2's final layout. The top's LEF abstract equals
+   release 1.2's byte for byte (``make sdm_top_sg12_eco2-check-abstract``),
+   and the scan chain record is release 1.2's, since no flop is added,
+   moved or rechained.
+3. ``sdm_top_masks.txt`` is the changed-mask list: a layer-by-layer
+   comparison of the GDS with release 1.2's (``scripts/check_masks.py``).
+   Masks M1, V1, M2, V2, M3, V3 and M4 change; every base layer, M5 to M7
+   and V4 to V6 are release 1.2's. A chip on release 1.2's masks takes
+   release 1.3 with seven new metal and via masks.
+4. ``sdm_top_spares.txt`` is the spare list after the ECO: each of the 180
+   gates with master, site and group, marked used or free, with the nets
+   of each used gate; then the count by group. 15 are used (``ahb_0`` 6,
+   ``format_sync`` 1, ``ahb_1`` 8) and 165 free. The sdm_top floorplan,
+   section 12, names them.
+5. The 12 SDC files are the speed grade's, written and checked on the ECO
+   top's netlist and SPEF as section 3 describes.
+
 2 Constraints
 =============
 

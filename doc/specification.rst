@@ -1175,3 +1175,27 @@ A metal-only change can add no delay cell, so the new input paths meet hold
 at FF by their own gates and wire. The new term feeds only registers that
 carry the ``clk_fab`` reset, as in release 1.2. No ``clk_core`` path, no
 tile and no scan chain changes, and no flop is added or removed.
+
+12.3 Implementation
+-------------------
+
+1. The patch is 15 spare gates (``flow/sdm_top_sg12_eco2/patch.txt``):
+   six of ``ahb_0`` decode a word write to offset 0x000 (``haddr[7:2]``
+   zero and ``hwrite``) and AND it with release 1.2's accepted-transfer
+   net, which carries the fabric reset released; one ``BUFx2`` of
+   ``format_sync`` repeats the term half way to ``ahb_1``; eight of
+   ``ahb_1`` turn the D of ``hreadyout`` and ``data_phase_valid`` low and
+   the D of ``hresp`` high for it, and turn ``hrdata[0]`` to 0 and
+   ``hrdata[1]`` to 1 in a read of ID. In reset the term is 0, so the
+   response registers keep their reset values.
+2. 33 nets are routed: 15 new, 8 released nets that gain a spare input and
+   10 that lose a pin. Each released one lay on M2 to M4 only, so the
+   change leaves M5 to M7 as released.
+3. Masks M1, V1, M2, V2, M3, V3 and M4 change; every base layer and every
+   layer above M4 is release 1.2's. The LEF abstract, the pins and the
+   outline are release 1.2's.
+4. The changed paths keep over 250 ps of setup at SS and over 84 ps of hold
+   at FF on extracted wires; every net is within the slew limit.
+
+Run record 027 gives the plan, the edit and the result against the plan;
+run record 028 gives release 1.3's run.
