@@ -153,10 +153,14 @@ byte for byte. Four plan changes came out of the trials:
    check of the ECO 2 RTL passed.
 7. DRC. Eleven of the top's 800 windows hold a changed wire or a used
    spare: row 0, columns 13 to 23 (``scripts/eco2/eco_windows.py``).
-   Seeded draws ``--seed 1`` to ``4`` (``-j 4``, two side by side) checked
-   each of them; a draw took the south row far more often than one in
-   five. No marker beyond the rules that stock blocks break (run record
-   028 gives the draws' figures).
+   Seeded draws ``--seed 1`` to ``4`` (``-j 4``, two side by side, 1,431
+   to 2,157 s each) each checked all eleven (excerpt
+   ``sdm_top_sg12_eco2_drc_windows.txt``); a draw took the south row far
+   more often than one in five (29 of its 40 windows in draw 1). Each draw
+   passed ``drc``: no marker beyond the rules that stock blocks break. The
+   window of ``format_sync_8`` was read back from its file (x 187.6 to
+   197.8 um, y 0.5 to 8.9 um) to confirm the mapping; with no draw given,
+   the script reports 0 of 11 and exits 1.
 
 4 Weaknesses
 ============

@@ -12,6 +12,45 @@ pass-through bus.
 
 <img src="doc/images/sdm_top_final.png" width="480" alt="Routed sdm_top: eight tiles, the LLR slot with six SRAMs, bands and channels">
 
+## ECO 2: register interface revision B (release 1.3)
+
+Release 1.3 is the speed grade with ECO 2, the block's first metal-only
+ECO. It makes revision B of the register interface on release 1.2's masks:
+ID reads 32'h5344_4D02 (ID[7:0], the mask revision, is 0x02), and a write
+to ID gets the two-cycle ERROR and changes nothing (Rigaudon-SDM
+interface, sections 4.1 and 5.2; specification, section 12). Everything
+else is release 1.2's. The level is `sdm_top_sg12_eco2` (stage scripts in
+`flow/sdm_top_sg12_eco2`, make rules `flow/eco2.mk`, configuration
+`signoff/sdm_top_sg12_eco2.toml`, build folder `build/sdm_top_sg12_eco2`);
+the tiles are `sdm_tile_sg12`'s, unchanged. Release 1.2's scripts and
+results do not change.
+
+1. Sources: `eco/eco2.patch` on ECO 1's patched copy, applied in
+   `build/eco2/src` with no fuzz and no offset (RTL, top bench; the model
+   holds no register map). New bench run `+test=id_rev`; the fault
+   `eco/eco2_fault_id_okay.patch` puts the OKAY back and fails it.
+2. Plan (run record 027, section 1): from release 1.2's final netlist and
+   DEF, the fan-in cones of the response registers and `hrdata[1:0]`, the
+   released nets to reuse, the spares by group, instance and site, the 33
+   nets cut, joined and new, their lengths and the changed paths' slack.
+3. Edit (`flow/sdm_top_sg12_eco2/patch.txt`): 15 spare gates, 6 of
+   `ahb_0`, 8 of `ahb_1` and one `BUFx2` of `format_sync` as a repeater
+   half way. No cell is added, removed, moved or resized; fill stays.
+4. Route (review row DR-11): in a scratch session from release 1.2's DEF
+   every other net is special with its shapes (18,974 nets), the ECO's 33
+   nets route on M2 to M4, and `scripts/eco2/splice_def.py` splices their
+   entries into release 1.2's DEF. The final database, built from release
+   1.2's own with the same wires, writes that DEF byte for byte, and its LEF
+   abstract equals release 1.2's.
+5. Result (working build, commit `06793f4`): changed masks M1, V1, M2, V2,
+   M3, V3, M4 only; `frozen` holds every routing layer with the 33 nets
+   excepted, `cells_*` 0, `nets_rerouted` 33; the changed paths keep at
+   least +256.4 ps of setup at SS and +84.3 ps of hold at FF; the block's
+   setup +47.414 ps, hold +6.233 ps; all 11 DRC windows that hold a changed
+   wire or a used spare checked by seeded draws.
+
+<img src="doc/images/sdm_top_sg12_eco2_region.png" width="720" alt="South band of sdm_top_sg12_eco2 from x 128 to 246 um: the 15 used spares and the ECO's 33 nets highlighted, other wires hidden">
+
 ## Speed grade 1.2 GHz (release 1.2)
 
 The speed grade implements release 1.1's function anew at `clk_core` =
@@ -191,8 +230,10 @@ The build folder `build/` is made by the flow; on a workstation it is best a
 link to a fast local disk. One command rebuilds every result from the
 committed files: `make signoff` (release 1.0's levels to GDS and views, each
 level's whole sign-off run and the project's own checks, then ECO 1's, then
-the speed grade's, then the three hand-off folders), or `make release` for the same with sign-off's
-release bars. Each stage is redone only when the content of its inputs
+the speed grade's, then ECO 2's top, then the four hand-off folders), or
+`make release` for the same with sign-off's release bars. Sign-off runs
+one at a time; `SIGNOFF_JOBS="-j N"` pins its threads where other work
+shares the machine. Each stage is redone only when the content of its inputs
 changes. A release run starts from an empty `build/`.
 
 The speed grade has its own targets: `make synth-tile-sg12`,
@@ -202,6 +243,15 @@ The speed grade has its own targets: `make synth-tile-sg12`,
 `make sg12-compare`, `make sg12-handoff` (`build/handoff_sg12/`) and the
 pictures `make sdm_tile_sg12-picture` and `make sdm_top_sg12-images`.
 `make signoff` and `make release` run the speed grade after ECO 1.
+
+ECO 2 has its own targets: `make eco2-src` (the patched copy in
+`build/eco2/src`), `make synth-top-eco2`, `make sdm_top_sg12_eco2-plan`,
+`make sdm_top_sg12_eco2-layout` (plan, ECO stage, splice, finish, GDS and
+views), `make eco2-checks` (changed masks and their cases, spare list and
+spare check with its cases, scan flush, abstract, cells, four-state reset
+check), `make eco2-flat-timing`, `make eco2-clock-report`, `make
+eco2-compare` (`build/eco2/compare.txt`), `make eco2-handoff`
+(`build/handoff_sg12_eco2/`) and `make sdm_top_sg12_eco2-picture`.
 
 ECO 1 has its own targets: `make eco1-src` (the patched copy of the RTL,
 model and benches in `build/eco1/src`), `make eco1-layout` (both ECO stages,
@@ -221,9 +271,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests for release 1.0 and ECO 1, the
-four-state reset check of both, the cell check and the abstract check on
-their cases, the function checks of all six configurations (`signoff run ... --only
-lock,design,bench,coverage,mutants`), the tile's flow through global
+four-state reset check of release 1.0, ECO 1 and ECO 2, the cell check and
+the abstract check on their cases, the function checks of all seven
+configurations (`signoff run ... --only lock,design,bench,coverage,mutants`,
+and `faults` for ECO 2's top), the tile's flow through global
 placement with the equivalence proof of that netlist and the floorplan and
 scan checks, and the early constraint checks of both levels.
 
@@ -247,9 +298,9 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 | `tests/cases/` | vector files written by the model, DEF cases of the cell and SLVT check |
 | `tests/run_checks.sh` | runner of the cell and SLVT check on its cases |
 | `tests/run_handoff_check.sh` | the hand-off SDC check on the right view and on wrong ones |
-| `eco/` | ECO 1's patch of the RTL, model and benches, its fault, and the make rules of the patched copy |
+| `eco/` | ECO 1's and ECO 2's patches of the RTL, model and benches, their faults, and the make rules of the patched copies |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | layout stages of each level (one Tcl script a stage), the ECO 1 stages of both levels, the speed grade's levels (`flow/sdm_*_sg12`), and their make rules |
+| `flow/` | layout stages of each level (one Tcl script a stage), the ECO 1 stages of both levels, the speed grade's levels (`flow/sdm_*_sg12`), ECO 2's stage (`flow/sdm_top_sg12_eco2`), and their make rules |
 | `tools/` | the synthesis, router, simulator and equivalence tools' own scripts and settings |
 | `scripts/` | the project's own checks, the budget derivation and the hand-off SDC writer |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
@@ -260,7 +311,7 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 
 ## Open items
 
-No target or check misses in any of the six configurations, so
+No target or check misses in any of the seven configurations, so
 `signoff/pending` is empty. The following weaknesses stay open, each with
 its figure and the run that gave it.
 
@@ -323,13 +374,22 @@ its figure and the run that gave it.
     them. In `doc/images/sdm_top_sg12_final.png` the cells are under a
     pixel, so the groups are marked by name; `sdm_top_sg12_spares_ahb0.png`
     shows one group close up.
-11. `flow/flat.mk` copies its inputs with their file times. A level that is
-    rebuilt while its flat timing runs can leave a session's report looking
-    newer than the layout it did not read; a clean build, as in a release
-    run, is not affected (run record 025).
-12. The speed grade's RTL check rests on 20,000 random cycles for 123 of
+11. The speed grade's RTL check rests on 20,000 random cycles for 123 of
     the tile's 10,395 compare points (120 in release 1.1), as sign-off's
     note states; the equivalence check of the netlist proves all.
+12. ECO 2, spare pins: release 1.2 kept no free spare's pins clear of other
+    wires, and the router had run neighbours' wires over them. The output of
+    `ahb_1`'s `XOR2x1` has no pin access; a later ECO can find a spare
+    unusable only by routing to it (run record 027, section 2).
+13. ECO 2, DRC: the 11 windows that hold a changed wire or a used spare
+    were each checked by seeded draws 1 to 4 (`scripts/eco2/eco_windows.py`,
+    `runs/excerpts/sdm_top_sg12_eco2_drc_windows.txt`); the other windows of
+    the ECO top are release 1.2's layout and stand as open item 9 gives.
+14. ECO 2, bench: a variant that refuses the ID write in `hreadyout` and
+    `hresp` but still opens the data phase passes every bench run, since a
+    data phase at offset 0 writes nothing and returns no data; only the
+    equivalence check covers `data_phase_valid` (Rigaudon-SDM verification,
+    section 6.2).
 
 ## Checks not run
 
