@@ -251,7 +251,11 @@ interface (interface). A state stays open until a named run shows the fix.
      - Sign-off ``frozen`` and ``slack`` of ``sdm_top_sg12_eco2``, and the
        list of changed masks from a layer-by-layer comparison of the GDS
        with release 1.2's.
-     - Open
+     - Closed. ``frozen`` passed on all 13 routing layers with the 33 ECO
+       nets excepted, ``cells_added``, ``cells_removed``, ``cells_moved``
+       and ``cells_resized`` 0, ``nets_rerouted`` 33; ``slack`` passed,
+       setup +47.414 ps, hold +6.233 ps; masks M1, V1, M2, V2, M3, V3, M4
+       changed, every other layer as released (run 027)
    * - E-2 Register interface revision B
      - Revision B is asked for on release 1.2's masks: ID reads
        32'h5344_4D02 and a write to ID gets ERROR. Releases 1.0 to 1.2 read
@@ -271,7 +275,8 @@ interface (interface). A state stays open until a named run shows the fix.
        The fault ``eco2_fault_id_okay`` puts the OKAY back and must fail
        ``id_rev``. Equivalence of the final netlist with the resynthesised
        ECO 2 RTL.
-     - Open. Bench runs, coverage and mutants shown 2026-12-24 by
-       sign-off's function checks of ``sdm_top_sg12_eco2`` (Rigaudon-SDM
-       verification, section 6.2). The fault, planted by hand, fails
-       ``id_rev``; sign-off's fault check and equivalence not yet run
+     - Closed. Bench runs (7 of 7), coverage (544 of 544 lines, 146 of
+       146 branches) and mutants (28 of 30, 20 of 20) by sign-off's function
+       checks (Rigaudon-SDM verification, section 6.2); sign-off's
+       ``faults`` saw the OKAY fault fail ``id_rev``, and ``equiv`` proved
+       the final netlist equal to the resynthesised ECO 2 RTL (run 027)

@@ -1020,7 +1020,8 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
      - 12.2
      - Sign-off ``frozen`` and ``slack`` of ``sdm_top_sg12_eco2``; the list
        of changed masks.
-     - Open
+     - Closed (33 nets rerouted, no cell changed; setup +47.414 ps, hold
+       +6.233 ps; masks M1 to M4 and V1 to V3 only; run 027)
    * - E-2 Register interface revision B
      - ID reads 32'h5344_4D02, and a write to ID is refused with the
        two-cycle ERROR, decided in the address phase with the illegal
@@ -1030,8 +1031,8 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
        every run; the fault ``eco2_fault_id_okay``, which puts the OKAY
        back, must fail ``id_rev``; equivalence of the final netlist with
        the resynthesised ECO 2 RTL.
-     - Open (bench runs shown 2026-12-24, Rigaudon-SDM verification,
-       section 6.2; sign-off's fault check and equivalence not yet run)
+     - Closed (bench, coverage and mutants, Rigaudon-SDM verification,
+       section 6.2; fault and equivalence in sign-off, run 027)
 
 
 11 Speed grade 1.2 GHz

@@ -573,8 +573,8 @@ below.
    to ID. Planted by hand in a scratch copy, it fails ``id_rev`` with 125
    errors and ``ahb`` with 1 (the OKAY of its directed write to ID), and the other five
    runs pass. ``id_rev`` fails on it under the four-state simulator too.
-   Sign-off's own ``faults`` check is part of the whole run and has not
-   been run on this configuration.
+   Sign-off's own ``faults`` check saw it fail ``id_rev`` (run record 027,
+   section 3; CI runs it with the function checks).
 3. The ECO 2 bench on release 1.2's slave fails ``id_rev`` (184 errors)
    and ``ahb`` (4 errors). The other five runs do not access ID and pass.
 4. ``make eco2-xcheck`` runs the top's ``reset`` run of the ECO 2 copy in

@@ -40,6 +40,8 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 023 release 1.1      both    signed     +36.0 (s)   0     +4.2 (s)    0         0    n/a      n/a
 024 sg12 tile        tile    signed     +27.2 (s)   0     +7.1 (s)    0         0    20,764   58.09%
 025 sg12 top         top     signed     +45.0 (s)   0     +6.2 (s)    0         0    17,609   n/a
+026 release 1.2      both    signed     +27.2 (s)   0     +6.2 (s)    0         0    n/a      n/a
+027 ECO 2            top     signed     +47.4 (s)   0     +6.2 (s)    0         0    17,609   n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -133,3 +135,9 @@ The speed grade's runs 1 (run records 024 and 025) wrote their figures with
 ``--record``. The tile's read commit ``2aad297`` with its configuration as
 committed in ``ee5b077``; the top's read commit ``1d39adc`` and the tile's
 run 1 for ``levels``.
+
+ECO 2's top (run record 027) was signed off in the working build at commit
+``06793f4`` with ``--only`` every group but coverage, mutants, gatesim,
+macros, drc, rebuilt and levels, which wrote its figures with
+``--record``; its drc ran as seeded draws 1 to 4. Release run R6 is
+release 1.3 (run record 028).
