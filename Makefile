@@ -91,16 +91,37 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?=
 
 .PHONY: signoff signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1 release
-.PHONY: signoff-tile-sg12 signoff-top-sg12 signoff-top-eco2
-signoff: signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1 signoff-tile-sg12 signoff-top-sg12 \
-    signoff-top-eco2
+.PHONY: signoff-tile-sg12 signoff-top-sg12 signoff-top-eco2 signoff-1.1 signoff-1.3
+
+# Two chains that share only layouts: releases 1.0 and 1.1, and releases
+# 1.2 and 1.3. Within a chain one sign-off run goes at a time. The speed
+# grade's before/after table reads both chains' runs, so it comes last.
+signoff: signoff-1.1 signoff-1.3
+	$(MAKE) sg12-compare
+
+signoff-1.1: signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1
 	$(MAKE) handoff
 	$(MAKE) eco1-handoff
+
+signoff-1.3: signoff-tile-sg12 signoff-top-sg12 signoff-top-eco2
 	$(MAKE) sg12-handoff
 	$(MAKE) eco2-handoff
 
+# 'make release' runs both chains one after the other. One after the
+# other, seven configurations with their flat timing come to about five
+# and a half hours (run record 028), so the chains also run as targets of
+# their own, each in a clean clone of its own, side by side:
+# 'make release-1.1' and 'make release-1.3'. sg12-compare, which reads
+# both, then runs in neither.
+.PHONY: release-1.1 release-1.3
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+release-1.1:
+	$(MAKE) signoff-1.1 SIGNOFF_FLAGS=--release
+
+release-1.3:
+	$(MAKE) signoff-1.3 SIGNOFF_FLAGS=--release
 
 signoff-tile: sdm_tile-handoff check-cells-tile
 	$(SIGNOFF) run signoff/sdm_tile.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
@@ -119,15 +140,15 @@ signoff-top-eco1: signoff-tile-eco1 eco1-layout eco1-checks sdm_top_eco1-start
 	$(SIGNOFF) run signoff/sdm_top_eco1.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 	$(MAKE) eco1-flat-timing eco1-clock-report
 
-# The speed grade: each level's layout, views and checks (flow/sg12_checks.mk),
-# after ECO 1's, so that one sign-off run goes at a time
-signoff-tile-sg12: signoff-top-eco1 sdm_tile_sg12-handoff sdm_tile_sg12-check-floorplan-finish \
+# The speed grade: each level's layout, views and checks (flow/sg12_checks.mk).
+# Its drop-in checks read ECO 1's layouts and views, not its sign-off runs.
+signoff-tile-sg12: eco1-layout sdm_tile_sg12-handoff sdm_tile_sg12-check-floorplan-finish \
     sdm_tile_sg12-check-abstract check-cells-tile-sg12
 	$(SIGNOFF) run signoff/sdm_tile_sg12.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 
 signoff-top-sg12: signoff-tile-sg12 sdm_top_sg12-handoff check-cells-top-sg12 sg12-xcheck
 	$(SIGNOFF) run signoff/sdm_top_sg12.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
-	$(MAKE) sg12-flat-timing sg12-clock-report sg12-compare
+	$(MAKE) sg12-flat-timing sg12-clock-report
 
 # ECO 2: the patched RTL's netlist, the metal-only stage on release 1.2's
 # routed top, its views and checks, after release 1.2's sign-off

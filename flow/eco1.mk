@@ -93,7 +93,7 @@ sdm_tile_eco1-views: $(ECO1_TILE)/finish.odb
 # The top takes the ECO tile only if its abstract is release 1.0's: the
 # top's layout is then unchanged, and its ECO is the tile's cell alone.
 .PHONY: sdm_tile_eco1-same-abstract
-sdm_tile_eco1-same-abstract: sdm_tile_eco1-views
+sdm_tile_eco1-same-abstract: sdm_tile_eco1-views | $(TILE_VIEW_FILE)
 	@cmp build/sdm_tile/views/sdm_tile.lef $(ECO1_TILE)/views/sdm_tile.lef \
 	  || { echo "eco1: the ECO tile's abstract differs from release 1.0's; the top needs an edit"; exit 1; }
 	@echo "eco1: the ECO tile's abstract equals release 1.0's"

@@ -75,7 +75,17 @@ $(TILE_SYNTH)/inputs.stamp: synth-check-inputs
 	@scripts/stamp.sh $@ --text "$(SYNTH_SETTINGS) | $(TILE_FILES)" $(TILE_FILES) \
 	  constraints/sdm_tile.sdc $(SYNTH_SCRIPT)
 
-$(TOP_SYNTH)/inputs.stamp: synth-check-inputs
+# The top's netlist and stages read the tile's views, which its layout
+# writes once routed. Named as a file with a rule, and as an order-only
+# prerequisite of the top's synthesis, they are made first also when the
+# top is built without the tile's sign-off (the speed grade's chain needs
+# release 1.0's layouts only). The content stamp is unchanged by it.
+TILE_VIEW_FILE := build/sdm_tile/views/sdm_tile_ss.lib
+$(TILE_VIEW_FILE): build/sdm_tile/finish.odb
+	$(MAKE) --no-print-directory sdm_tile-views
+	@test -s $@ || { echo "synth: sdm_tile-views wrote no $@"; exit 1; }
+
+$(TOP_SYNTH)/inputs.stamp: synth-check-inputs | $(TILE_VIEW_FILE)
 	@test -n "$(TOP_FILES)" || { echo "synth: no file list in $(TOP_DESIGN)"; exit 1; }
 	@scripts/stamp.sh $@ --text "$(SYNTH_SETTINGS) | $(TOP_FILES) | $(TILE_VIEW_LIB)" \
 	  $(TOP_FILES) $(TILE_VIEW_LIB) constraints/sdm_top.sdc $(SYNTH_SCRIPT)
