@@ -480,3 +480,22 @@ lie within 20.23, 14.57 and 15.12 ps of their tile's mean at SS, TT and
 FF (flat, sign-off's parasitics) and within 22.52 ps at SS on the flow's,
 against the bound of 30 ps of review row R-3. The tile's own skew is
 11.77 ps (release 1.1: 18.57 ps) and its insertion 180.47 ps (177.92 ps).
+
+6 ECO 2
+=======
+
+ECO 2 (the specification, section 12) changes no clock net and no
+``clk_core`` path; its paths are in ``clk_fab``. ``make eco2-flat-timing``
+and ``make eco2-clock-report`` time the sg12 tiles with the ECO top, both
+modes, SS and FF, as section 5 does for release 1.2 (working build at
+commit ``06793f4``, on sign-off's parasitics of each level).
+
+1. Worst slack, flat on sign-off's parasitics: setup +27.16 ps at SS (the
+   tile's T5 class, as release 1.2), hold +2.60 ps at FF on ``sym_vld`` to
+   ``u_west.r1_valid``, the path of section 5.2. The ECO top alone keeps
+   +47.41 ps of setup and +6.23 ps of hold in sign-off.
+2. The changed paths keep at least +256.4 ps of setup at SS and +84.3 ps of
+   hold at FF (run record 027, section 3).
+3. Clocks: the tiles' mean register arrival lies 5.12, 5.51 and 5.81 ps
+   before the top's at SS, TT and FF, flat; boundary registers lie within
+   20.23, 14.57 and 15.12 ps of their tile's mean, as in release 1.2.
