@@ -211,6 +211,32 @@ writes the comparison (`scripts/sg12/compare.py`).
 | Power, workload run | none | 14.50 mW | 16.05 mW | 183.52 mW | 201.51 mW | sign-off `power` |
 | Mutants | all caught or listed | 30 of 30 | 30 of 30 | 28 of 30 | 28 of 30 | sign-off `mutants` |
 
+### ECO 2 against release 1.2
+
+The table gives ECO 2's top (working build at commit `06793f4`: sign-off
+groups of run record 027, seeded DRC draws 1 to 4, the project's checks,
+`make eco2-flat-timing` and `make eco2-clock-report`) beside release 1.2's
+top from release run R5. The tiles are release 1.2's.
+
+| Target | Limit | Top 1.2 | Top ECO 2 | Check |
+|---|---|---|---|---|
+| Clock `clk_core` | 833.333 ps | setup +44.97, hold +6.23 ps | setup +47.41, hold +6.23 ps | sign-off `slack` |
+| Whole block, flat, both modes | same | setup +27.16, hold +2.03 ps | setup +27.16, hold +2.60 ps | `make sg12-flat-timing`, `make eco2-flat-timing` |
+| Changed paths (`clk_fab`, 2.5 ns) | 0 ps | setup +525.8 ps, hold +18.7 ps at the worst | setup +256.4 ps, hold +84.3 ps at the worst | ECO finish stage, extracted |
+| Register interface | revision B | A | B: ID 32'h5344_4D02, ID write ERROR | bench `id_rev`, fault, `equiv` |
+| Cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 | sign-off `frozen`, `goals` |
+| Nets rerouted | the plan's 33 | | 33 | sign-off `frozen`, `goals` |
+| Wiring of every other net, all 13 routing layers | unchanged | | unchanged | sign-off `frozen` |
+| Changed masks | metal and via only, M1 to M4, V1 to V3 | | M1, V1, M2, V2, M3, V3, M4 | `make eco2-check-masks` |
+| LEF abstract, pins, outline | release 1.2's | | equal byte for byte | `make sdm_top_sg12_eco2-check-abstract`, `frozen` |
+| Long nets (over about 100 um) | `INVx2`, `BUFx2` or `OA22x2` driver | | none over 81.6 um; slew within 0.32 ns | ECO stage, sign-off `electrical` |
+| Spares used, free | | 0, 180 | 15 (`ahb_0` 6, `ahb_1` 8, `format_sync` 1), 165 | `make eco2-spare-list`, `make eco2-check-spares` |
+| Boundary registers within 30 ps of their tile's mean | 30 ps | 20.23 / 14.57 / 15.12 ps | 20.23 / 14.57 / 15.12 ps | clock report, flat, SS/TT/FF |
+| DRC windows with a changed wire or used spare | all checked | | 11 of 11, no marker beyond the stock rules | seeded draws, `scripts/eco2/eco_windows.py` |
+| Static IR drop | 2.4% top | 1.189% | 1.189% | sign-off `ir` |
+| Power, workload run | none | 201.51 mW | 201.52 mW | sign-off `power` |
+| Mutants | all caught or listed | 28 of 30 | 28 of 30, 20 of 20 | sign-off `mutants` |
+
 ## Sizing
 
 The first synthesis of `sdm_tile` (at SS, registers kept) gave
