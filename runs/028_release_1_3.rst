@@ -44,6 +44,10 @@ clone then built both hand-off folders (``make handoff eco1-handoff``).
 2. Flat timing and clock report passed on both pairs.
 3. GDS SHA-256 unchanged: release 1.0 tile ``f05e82e7...``, top
    ``4808911c...``; release 1.1 tile ``1f394545...``, top ``28a5de8e...``.
+4. ``make handoff eco1-handoff`` in the same clone (1,130 s, exit 0)
+   built ``build/handoff/`` and ``build/handoff_eco1/``: in each, the 12
+   written SDCs equal the source constraints' worst slacks, and the wrong
+   views were refused.
 
 3 R7: releases 1.2 and 1.3 (commit ``2cefc8e``)
 ===============================================
