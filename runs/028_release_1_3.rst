@@ -61,3 +61,17 @@ R7 began at 04:53 as ``make release-1.3``.
 2. Flat timing and clock report of the speed grade passed.
 3. GDS SHA-256 equal to release 1.2's: tile ``ac2c9003...``, top
    ``7960b764...``.
+4. ``sdm_top_sg12_eco2`` under ``--release``: SIGNOFF PASS, 32 checks,
+   ``record`` compared, ``levels`` on the sg12 tile's run of R7,
+   ``frozen`` (19 items) and ``goals`` (``cells_added``,
+   ``cells_removed``, ``cells_moved``, ``cells_resized`` 0,
+   ``nets_rerouted`` 33), ``faults`` (the OKAY fault fails ``id_rev``),
+   ``drc`` on its own draw (1,440 s); setup +47.414 ps, hold +6.233 ps,
+   201.52 mW, IR drop 1.189%. Excerpt
+   ``sdm_top_sg12_eco2_signoff_release7.txt``.
+5. ECO 2's GDS equals the working build's (SHA-256 ``511d9cff...``).
+6. At the time of this record (06:58) R7 runs the flat timing of the sg12
+   tiles with the ECO top; its clock report, before/after table and the
+   hand-off folders ``build/handoff_sg12/`` and
+   ``build/handoff_sg12_eco2/`` follow. The working build's flat timing and
+   clock report of the same layout passed (timing, section 6).

@@ -49,6 +49,22 @@ results do not change.
    setup +47.414 ps, hold +6.233 ps; all 11 DRC windows that hold a changed
    wire or a used spare checked by seeded draws.
 
+Release 1.3 is commit `2cefc8e`. The release runs in two chains, each in a
+clean clone of its own beside the locked limits with `build/` empty, side
+by side (`make release-1.1`, `make release-1.3`; `make release` runs both
+one after the other), since seven configurations one after the other come
+to about five and a half hours (run record 028). Release run R7 (`make
+release-1.3` at `2cefc8e`): `sdm_tile_sg12` (30 checks), `sdm_top_sg12`
+(31) and `sdm_top_sg12_eco2` (32: `frozen`, `goals`, `faults`, `levels`,
+`drc`, `record`) ended in SIGNOFF PASS under `--release`; release 1.2's GDS
+rebuilt with SHA-256 unchanged (`ac2c9003...`, `7960b764...`) and ECO 2's
+equals the working build's (`511d9cff...`). Release run R6 (`make release`
+at `091ba28`, whose flow differs from `2cefc8e` only in the make targets
+and one order-only prerequisite) passed releases 1.0 and 1.1 the same way
+(28, 30, 30, 31 checks; GDS `f05e82e7...`, `4808911c...`, `1f394545...`,
+`28a5de8e...` unchanged) with their flat timing, clock reports and hand-off
+folders, and was stopped at the speed grade, which R7 runs.
+
 <img src="doc/images/sdm_top_sg12_eco2_region.png" width="720" alt="South band of sdm_top_sg12_eco2 from x 128 to 246 um: the 15 used spares and the ECO's 33 nets highlighted, other wires hidden">
 
 ## Speed grade 1.2 GHz (release 1.2)
@@ -132,8 +148,8 @@ top `4808911c...`, run record 021).
 
 ## Status
 
-All six configurations are signed off at the requirements' targets and
-under the release bars (release run R5). Release 1.0's layouts are tile layout run 010 and
+All seven configurations are signed off at the requirements' targets and
+under the release bars (release runs R6 and R7; run record 028). Release 1.0's layouts are tile layout run 010 and
 top layout run 019; ECO 1's are the ECO stages of run 022 on them. RTL is
 frozen at commit `a09d30e`; ECO 1's RTL is that RTL with `eco/eco1.patch`.
 At RTL freeze the tile's cell area of 3,141.5 um² gives, at 58% utilization,
