@@ -70,8 +70,12 @@ R7 began at 04:53 as ``make release-1.3``.
    201.52 mW, IR drop 1.189%. Excerpt
    ``sdm_top_sg12_eco2_signoff_release7.txt``.
 5. ECO 2's GDS equals the working build's (SHA-256 ``511d9cff...``).
-6. At the time of this record (06:58) R7 runs the flat timing of the sg12
-   tiles with the ECO top; its clock report, before/after table and the
-   hand-off folders ``build/handoff_sg12/`` and
-   ``build/handoff_sg12_eco2/`` follow. The working build's flat timing and
-   clock report of the same layout passed (timing, section 6).
+6. The flat timing and clock report of the speed grade and of the sg12
+   tiles with the ECO top passed (ECO 2: setup +27.16 ps, hold +2.60 ps
+   flat at FF; boundary registers within 20.23, 14.57 and 15.12 ps), and
+   ``make eco2-compare`` passed (excerpt
+   ``sdm_top_sg12_eco2_compare_release7.txt``).
+7. ``build/handoff_sg12/`` (36 files) and ``build/handoff_sg12_eco2/`` (37
+   files, with the changed-mask list and the spare list) were built, 12
+   SDCs equal in each, wrong views refused.
+8. R7 ended with exit 0 after 10,293 s (2 h 52 min).

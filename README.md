@@ -63,7 +63,11 @@ at `091ba28`, whose flow differs from `2cefc8e` only in the make targets
 and one order-only prerequisite) passed releases 1.0 and 1.1 the same way
 (28, 30, 30, 31 checks; GDS `f05e82e7...`, `4808911c...`, `1f394545...`,
 `28a5de8e...` unchanged) with their flat timing, clock reports and hand-off
-folders, and was stopped at the speed grade, which R7 runs.
+folders, and was stopped at the speed grade, which R7 runs. R7 also passed
+the flat timing and clock reports of both of its pairs and `make
+eco2-compare`, built `build/handoff_sg12/` and `build/handoff_sg12_eco2/`
+(12 SDCs equal in each), and ended with exit 0 in 2 h 52 min. CI
+(`.ci/run`, empty HOME) passed at `cde994d` in 24 min 22 s.
 
 <img src="doc/images/sdm_top_sg12_eco2_region.png" width="720" alt="South band of sdm_top_sg12_eco2 from x 128 to 246 um: the 15 used spares and the ECO's 33 nets highlighted, other wires hidden">
 
