@@ -42,6 +42,9 @@ check-signoff-home:
 # ECO 2, metal-only register interface revision B on the speed grade's top
 -include flow/eco2.mk
 
+# Release 1.4: the speed grade's top implemented anew
+-include flow/r2.mk
+
 .PHONY: all
 all: test
 

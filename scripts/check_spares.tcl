@@ -52,7 +52,8 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
 # Plan
-# Every line is a group, a gate or a tie; any other line stops the check.
+# Every line is a group, a gate, a tie or a flop; any other line stops
+# the check. Plans before release 1.4 hold no flop.
 set groups [dict create]
 set planned {}
 set handle [open $::env(CHECK_PLAN)]
@@ -69,7 +70,7 @@ while {[gets $handle line] >= 0} {
       lassign $fields kind name unit home x0 y0 x1 y1
       dict set groups $name [list $unit $home [list $x0 $y0 $x1 $y1]]
     }
-    gate - tie {
+    gate - tie - flop {
       if {[llength $fields] != 4} {
         error "check_spares: unread plan line '$line'"
       }
@@ -268,6 +269,46 @@ if {$used_given} {
     "[llength $tied] of $used_inputs inputs of used gates on a tie or undriven [lrange $tied 0 4]"
   judge [expr {$used_outputs > 0 && [llength $unloaded] == 0}] used_outputs \
     "[llength $unloaded] of $used_outputs outputs of used gates without a load or with another driver [lrange $unloaded 0 4]"
+}
+
+# Spare flops (release 1.4 on)
+# Each planned flop has D on its group's tie, its clock pin on a net that
+# a clock buffer drives (a leaf joined after the tree), SE and SI on
+# driven nets and QN loaded by the chain.
+set flops [lsearch -all -inline -index 0 $planned flop]
+if {[llength $flops] > 0} {
+  set flop_faults {}
+  foreach entry $flops {
+    lassign $entry kind name master group
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set d_net [[$inst findITerm D] getNet]
+    set d_drivers [expr {$d_net eq "NULL" ? {} : [net_drivers $d_net]}]
+    if {[llength $d_drivers] != 1 || [catch {[lindex $d_drivers 0] getName} tie_name] ||
+        ![string match "spare_${group}_tie*" $tie_name]} {
+      lappend flop_faults "$name/D not on its group's tie"
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock_drivers [expr {$clock_net eq "NULL" ? {} : [net_drivers $clock_net]}]
+    if {[llength $clock_drivers] != 1 || [catch {[[lindex $clock_drivers 0] getMaster] getName} clock_master] ||
+        ![string match BUF* $clock_master]} {
+      lappend flop_faults "$name/CLK not on a clock buffer's leaf"
+    }
+    foreach pin {SE SI} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || ([llength [net_drivers $net]] == 0 && [llength [$net getBTerms]] == 0)} {
+        lappend flop_faults "$name/$pin undriven"
+      }
+    }
+    set q_net [[$inst findITerm QN] getNet]
+    if {$q_net eq "NULL" || [llength [$q_net getITerms]] + [llength [$q_net getBTerms]] < 2} {
+      lappend flop_faults "$name/QN without a load"
+    }
+  }
+  judge [expr {[llength $flop_faults] == 0}] flops \
+    "[llength $flops] flops, [llength $flop_faults] faults [lrange $flop_faults 0 4]"
 }
 
 # Places
