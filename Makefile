@@ -44,6 +44,7 @@ check-signoff-home:
 
 # Release 1.4: the speed grade's top implemented anew
 -include flow/r2.mk
+-include flow/r2_measure.mk
 
 .PHONY: all
 all: test
@@ -68,6 +69,7 @@ ci-function: test-model eco1-src eco1-test-model xcheck eco1-xcheck eco2-src eco
 	$(SIGNOFF) run signoff/sdm_tile_sg12.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/sdm_top_sg12.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/sdm_top_sg12_eco2.toml --only lock,design,bench,coverage,mutants,faults
+	$(SIGNOFF) run signoff/sdm_top_sg12_r2.toml --only lock,design,bench,coverage,mutants,faults
 
 ci-flow: sdm_tile-place
 	$(MAKE) equiv-tile-placed
@@ -94,12 +96,13 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?=
 
 .PHONY: signoff signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1 release
-.PHONY: signoff-tile-sg12 signoff-top-sg12 signoff-top-eco2 signoff-1.1 signoff-1.3
+.PHONY: signoff-tile-sg12 signoff-top-sg12 signoff-top-eco2 signoff-top-r2 signoff-1.1 signoff-1.3 signoff-1.4
 
-# Two chains that share only layouts: releases 1.0 and 1.1, and releases
-# 1.2 and 1.3. Within a chain one sign-off run goes at a time. The speed
-# grade's before/after table reads both chains' runs, so it comes last.
-signoff: signoff-1.1 signoff-1.3
+# Three chains that share only layouts: releases 1.0 and 1.1, releases
+# 1.2 and 1.3, and release 1.4 (the sg12 tile and the new top). Within a
+# chain one sign-off run goes at a time. The speed grade's before/after
+# table reads the first two chains' runs, so it comes last.
+signoff: signoff-1.1 signoff-1.3 signoff-1.4
 	$(MAKE) sg12-compare
 
 signoff-1.1: signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1
@@ -110,13 +113,16 @@ signoff-1.3: signoff-tile-sg12 signoff-top-sg12 signoff-top-eco2
 	$(MAKE) sg12-handoff
 	$(MAKE) eco2-handoff
 
+signoff-1.4: signoff-top-r2
+	$(MAKE) r2-handoff
+
 # 'make release' runs both chains one after the other. One after the
 # other, seven configurations with their flat timing come to about five
 # and a half hours (run record 028), so the chains also run as targets of
 # their own, each in a clean clone of its own, side by side:
 # 'make release-1.1' and 'make release-1.3'. sg12-compare, which reads
 # both, then runs in neither.
-.PHONY: release-1.1 release-1.3
+.PHONY: release-1.1 release-1.3 release-1.4
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
@@ -125,6 +131,9 @@ release-1.1:
 
 release-1.3:
 	$(MAKE) signoff-1.3 SIGNOFF_FLAGS=--release
+
+release-1.4:
+	$(MAKE) signoff-1.4 SIGNOFF_FLAGS=--release
 
 signoff-tile: sdm_tile-handoff check-cells-tile
 	$(SIGNOFF) run signoff/sdm_tile.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
@@ -158,6 +167,12 @@ signoff-top-sg12: signoff-tile-sg12 sdm_top_sg12-handoff check-cells-top-sg12 sg
 signoff-top-eco2: signoff-top-sg12 synth-top-eco2 sdm_top_sg12_eco2-layout eco2-checks
 	$(SIGNOFF) run signoff/sdm_top_sg12_eco2.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 	$(MAKE) eco2-flat-timing eco2-clock-report eco2-compare
+
+# Release 1.4: the new top on the sg12 tile's views and sign-off run, with
+# its own checks, flat timing and clock report
+signoff-top-r2: signoff-tile-sg12 synth-top-r2 sdm_top_sg12_r2-handoff r2-checks
+	$(SIGNOFF) run signoff/sdm_top_sg12_r2.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
+	$(MAKE) r2-flat-timing r2-clock-report
 
 # The cell and SLVT check and the abstract check on small cases: the good
 # ones pass, the bad ones must fail

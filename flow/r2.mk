@@ -36,3 +36,62 @@ $(R2_TOP)/synth/sdm_top.v: $(R2_TOP)/synth/inputs.stamp
 	@cat $(R2_TOP)/synth/sdm_top.summary.txt
 
 synth-top-r2: $(R2_TOP)/synth/sdm_top.v
+
+# -----------------------------------------------------------------------------
+# Own checks
+# -----------------------------------------------------------------------------
+# The floorplan, channels, pass-through, scan flush (spare flops on the
+# chains), spare check with its failing cases, and the drop-in abstract
+# (stages.mk), with the cell and SLVT check against the top's cell target
+# of 15,000 (the plan's estimate was 14,000).
+.PHONY: check-cells-top-r2 r2-checks
+check-cells-top-r2: $(R2_TOP)/finish.odb
+	$(PYTHON) scripts/check_cells.py $(R2_TOP)/final/sdm_top.def 15000 28
+
+r2-checks: $(addprefix sdm_top_sg12_r2-,$(sdm_top_sg12_r2_HANDOFF_CHECKS)) check-cells-top-r2
+
+# -----------------------------------------------------------------------------
+# Flat timing, clock report and hand-off of the pair
+# -----------------------------------------------------------------------------
+# The sg12 tiles with the new top, on the speed grade's constraints. The
+# hand-off folder names the mask set in its manifest.
+R2_FLAT_VARS    := FLAT_DIR=build/flat_sg12_r2 FLAT_TILE_BUILD=$(SG12_TILE) FLAT_TOP_BUILD=$(R2_TOP) \
+                   FLAT_SIGNOFF_TILE=sdm_tile_sg12 FLAT_SIGNOFF_TOP=sdm_top_sg12_r2 \
+                   FLAT_TILE_SDC=$(SG12_TILE_SDC) FLAT_TOP_SDC=$(SG12_TOP_SDC)
+R2_HANDOFF_VARS := HANDOFF_DIR=build/handoff_sg12_r2 HANDOFF_WORK=$(R2_TOP)/handoff_work \
+                   HANDOFF_TILE_BUILD=$(SG12_TILE) HANDOFF_TOP_BUILD=$(R2_TOP) \
+                   HANDOFF_TILE_FLOW=flow/sdm_tile_sg12 \
+                   HANDOFF_TILE_SDC=$(SG12_TILE_SDC) HANDOFF_TOP_SDC=$(SG12_TOP_SDC) \
+                   HANDOFF_EXTRA_COPIES=sdm_top_spares.txt:$(R2_TOP)/reports/spares.txt \
+                   TILE_SDC=$(SG12_TILE_SDC) TOP_SDC=$(SG12_TOP_SDC) \
+                   MANIFEST_MASK_SET="sdm_top_sg12_r2 (release 1.4), all layers"
+
+.PHONY: r2-flat-timing r2-clock-report r2-handoff
+r2-flat-timing:
+	@$(MAKE) --no-print-directory flat-timing $(R2_FLAT_VARS)
+
+r2-clock-report:
+	@$(MAKE) --no-print-directory clock-report $(R2_FLAT_VARS)
+
+r2-handoff: sdm_tile_sg12-handoff sdm_top_sg12_r2-handoff r2-checks
+	@$(MAKE) --no-print-directory handoff-folder $(R2_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-check-bad-views $(R2_HANDOFF_VARS)
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+# The routed new top with its spare groups, and a close view of the north
+# band's input registers (stage A) with their port wires.
+.PHONY: sdm_top_sg12_r2-picture
+sdm_top_sg12_r2-picture: $(R2_TOP)/finish.odb
+	@mkdir -p $(PICTURE_DIR) $(R2_TOP)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R2_TOP)/final/sdm_top.def \
+	  PICTURE_PNG=$(CURDIR)/$(PICTURE_DIR)/sdm_top_sg12_r2_final.png PICTURE_MODE=routing \
+	  PICTURE_MARK=$(R2_TOP)/reports/spares.txt \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/sdm_top_sg12_r2/picture.tcl \
+	  > $(R2_TOP)/logs/picture_final.log 2>&1 || { tail -10 $(R2_TOP)/logs/picture_final.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R2_TOP)/final/sdm_top.def \
+	  PICTURE_PNG=$(CURDIR)/$(PICTURE_DIR)/sdm_top_sg12_r2_north_band.png PICTURE_MODE=routing \
+	  PICTURE_MARK=$(R2_TOP)/reports/spares.txt PICTURE_AREA="150 186 190 197.64" \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/sdm_top_sg12_r2/picture.tcl \
+	  > $(R2_TOP)/logs/picture_north.log 2>&1 || { tail -10 $(R2_TOP)/logs/picture_north.log; exit 1; }
