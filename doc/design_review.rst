@@ -13,7 +13,8 @@ and R-2 were found later by reading the plan, and row R-3 by the flat clock
 report of the layout. Row E-1 is the change made as ECO 1. Rows DR-9 and DR-10
 are findings of the review of the 1.2 GHz speed grade's plan. Row DR-11 is
 the finding of the review of ECO 2's plan, and row E-2 is the change made
-as ECO 2. Section numbers
+as ECO 2. Rows DR-12 to DR-16 are findings of the review of the plan of
+release 1.4, the speed grade's top implemented anew. Section numbers
 refer to the Rigaudon-SDM specification (spec), whose section 10 repeats each
 row's fix, test and state as the review table, and to the Rigaudon-SDM
 interface (interface). A state stays open until a named run shows the fix.
@@ -280,3 +281,94 @@ interface (interface). A state stays open until a named run shows the fix.
        checks (Rigaudon-SDM verification, section 6.2); sign-off's
        ``faults`` saw the OKAY fault fail ``id_rev``, and ``equiv`` proved
        the final netlist equal to the resynthesised ECO 2 RTL (run 027)
+   * - DR-12 Earlier taps cannot replace the input port hold cells
+     - Sign-off holds every port register within 41.67 ps (5% of 833.333
+       ps) of the mean clock arrival at every corner, and release 1.2 uses
+       23.2 ps of it at SS (run 025). At ``tx_in[263]`` hold at FF asks for
+       the data 43.7 ps after the reference: 8 ps of uncertainty, 5.0 ps of
+       hold time and 30.7 ps between the two clock arrivals, about 20 ps of
+       it derate (top layout run 015). With the flow's 5 ps hold margin,
+       less 10 to 14 ps of driver and wire, an earlier tap must clock the
+       register 23 to 27 ps before the mean at FF, 37 to 44 ps at SS, where
+       the clock delay is 1.60 times that at FF, and about 49 ps at the late
+       north-east leaf (``tx_in[426]`` to ``tx_in[447]``), beyond 41.67 ps.
+       Moving about 640 of the 3,460 ``clk_core`` registers also drags the
+       mean and pushes the output port registers later. The first draft's
+       150 hold cells behind input ports cannot be reached that way.
+     - High
+     - The offset of the input port registers from the mean is planned at
+       SS, TT and FF, with the mean's own shift and a guard of at least
+       5 ps under 41.67 ps. The rest of the need is met by delay in the port
+       wire, and only then by hold cells, each counted. The target is at
+       most half of release 1.3's measured count (spec 13.2, 13.3).
+     - Sign-off ``clocks`` and ``slack`` of ``sdm_top_sg12_r2`` at SS and
+       FF, ``sdm_top_sg12_r2`` sign-off run 1 (run record 029). The hold
+       cells behind input ports of release 1.3 and of the new top,
+       classification tables, run record 029.
+     - Open
+   * - DR-13 The named means do not reach the first draft's power goal
+     - The first draft set ``power_mw`` at most 199.5 mW, 2.02 mW under
+       release 1.3's 201.52 mW (run 027). From the kit's TT Liberty a port
+       hold cell draws about 0.3 uW on random symbols at 1.2 GHz, so the
+       1,470 or so behind input ports are worth at most 0.5 mW, and about
+       2,100 fewer repair buffers 0.5 to 0.9 mW: 0.9 to 1.4 mW in all
+       (estimates).
+     - Medium
+     - The goal is ``power_mw`` at most 200.5 mW, 1 mW under release 1.3.
+       Release 1.3's power is measured by group first, and the clock tree
+       is a means, its buffers sized from its measured power (spec 13.2,
+       13.3).
+     - Sign-off ``power`` and ``goals`` of ``sdm_top_sg12_r2``,
+       ``sdm_top_sg12_r2`` sign-off run 1 (run record 029). Power by group
+       of release 1.3 and of the new top, classification tables, run
+       record 029.
+     - Open
+   * - DR-14 Spare flops refused, off the chains, on the wrong clock
+     - A flop marked ``set_dont_touch`` before the tree is built stops the
+       tree builder, which is why release 1.2 has no spare flop. With SI
+       and SE tied, a spare flop lies on no chain, against full scan.
+       ``ahb_0`` and ``ahb_1`` serve the ``clk_fab`` slave, where a
+       ``clk_core`` flop would make an unsynchronised crossing, or need a
+       clock-net edit that a metal-only ECO cannot make.
+     - High
+     - Each group's spare flop is on its group's domain (``clk_fab`` in
+       ``ahb_0`` and ``ahb_1``). Its clock pin is joined to the tree after
+       the tree is built, and only then is it marked. SI and SE are on its
+       domain's chain and ``scan_en``, and the chain file and the scan
+       flush are updated (spec 13.4).
+     - Scan flush of the new top; sign-off ``crossings``, ``clocks`` and
+       ``structure``; the spare check with the flops listed;
+       ``sdm_top_sg12_r2`` sign-off run 1 (run record 029).
+     - Open
+   * - DR-15 Released definition of ID[7:0] misstated
+     - The interface (section 4.1) of release 1.3 defined ID[7:0] as the
+       mask revision, 0x02 for release 1.3's masks. Release 1.4 is a new
+       mask set, while its locked benches and ECO 2's locked patch fix ID
+       at 32'h5344_4D02. Under that definition release 1.4 would read the
+       mask revision of another mask set.
+     - Medium
+     - The definition changes with release 1.4's documents: ID[7:0] is the
+       register-interface revision, release 1.4 is listed as revision B,
+       and the mask set is named in the hand-off manifest only (spec 12.1,
+       12.4, interface 4.1).
+     - ECO 2 top bench run ``id_rev`` on the new top, ``sdm_top_sg12_r2``
+       sign-off run 1 (run record 029). The revision table (interface
+       4.1), the release table (spec 12.1) and the mask set line of release
+       1.4's hand-off manifest.
+     - Open
+   * - DR-16 Base figures taken from release 1.0
+     - The first draft's base, about 6,100 repair buffers, 1,860 hold
+       cells, 1,470 of them behind input ports, and 476 clock tree cells,
+       is release 1.0's 17,280 cells (top layout run 015). Release 1.2's
+       17,609 cells had not been split. They differ by 216 spare and tie
+       cells, 86 trimmed hold cells and a new tree at 833.333 ps, so
+       targets set from release 1.0 count from a layout that release 1.4
+       does not replace.
+     - Medium
+     - Every cell that the layout added is classified by stage, cause and
+       net class, and sign-off's power is split by group, on release 1.3's
+       final database first. The own targets count from those figures
+       (spec 13.2).
+     - Classification and power by group of release 1.3 and of the new
+       top, classification tables, run record 029.
+     - Open

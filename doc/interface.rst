@@ -249,11 +249,28 @@ Every other offset (0x010 to 0x03C and 0x0E0 to 0xFFC) is unmapped. CTRL,
 ALPHA_X, ALPHA_Y and PAIR are the format registers, 363 bits in all. They
 read back the values last written, not the format in use in the tiles.
 
-The register interface has two revisions. Revision A is that of releases
-1.0 to 1.2, and revision B that of release 1.3 (ECO 2). ID[7:0] is the mask
-revision, 0x01 in revision A and 0x02 in revision B, so software can tell
-them apart. The two revisions differ only in the ID value and in the
-response to a write to ID (section 5.2).
+The register interface has two revisions, listed below. ID[7:0] is the
+register-interface revision, so software can tell them apart. The two
+revisions differ only in the ID value and in the response to a write to ID
+(section 5.2).
+
+========  ===============  =======  ===========  =======================
+Revision  ID               ID[7:0]  Write to ID  Releases
+========  ===============  =======  ===========  =======================
+A         32'h5344_4D01    0x01     OKAY         1.0, 1.1, 1.2
+B         32'h5344_4D02    0x02     ERROR        1.3 (ECO 2), 1.4
+========  ===============  =======  ===========  =======================
+
+A release takes a new revision only when it changes what software sees at
+the registers. A new mask set that changes nothing software sees keeps the
+revision, so release 1.4, a new all-layer mask set of the speed grade's top
+with release 1.3's function, reads revision B as release 1.3 does. The mask
+set of a release is named in its hand-off manifest only (Rigaudon-SDM
+integration notes, section 1), and no register holds it.
+
+The documents of release 1.3 defined ID[7:0] as the mask revision. The
+definition changed with the documents of release 1.4. The values that
+releases 1.0 to 1.3 read are unchanged by it.
 
 4.2 Fields
 ----------

@@ -890,7 +890,7 @@ other figure is planned.
 10 Review table
 ===============
 
-Each finding of the Rigaudon-SDM design review (DR-1 to DR-11), each finding
+Each finding of the Rigaudon-SDM design review (DR-1 to DR-16), each finding
 of this project's own (R-1 to R-3) and each change made as an ECO (E-1, E-2) has a
 row below: its fix, the section that states the fix, the test or run that
 shows it, and its state. The failing case and the severity of each finding
@@ -1033,6 +1033,55 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
        the resynthesised ECO 2 RTL.
      - Closed (bench, coverage and mutants, Rigaudon-SDM verification,
        section 6.2; fault and equivalence in sign-off, run 027)
+   * - DR-12 Earlier taps cannot replace the input port hold cells
+     - Input port registers' offset from the mean planned at SS, TT and FF,
+       with the mean's shift and a guard of at least 5 ps under 41.67 ps;
+       the rest by delay in the port wire, and only then by hold cells,
+       each counted. Target: at most half of release 1.3's hold cells
+       behind input ports.
+     - 13.2, 13.3
+     - Sign-off ``clocks`` and ``slack`` of ``sdm_top_sg12_r2`` at SS and
+       FF, ``sdm_top_sg12_r2`` sign-off run 1 (run record 029); hold cells
+       behind input ports before and after, classification tables, run
+       record 029.
+     - Open
+   * - DR-13 The named means do not reach the first draft's power goal
+     - ``power_mw`` goal at most 200.5 mW; release 1.3's power measured by
+       group first; the clock tree a means, sized from its measured power.
+     - 13.2, 13.3
+     - Sign-off ``power`` and ``goals`` of ``sdm_top_sg12_r2``,
+       ``sdm_top_sg12_r2`` sign-off run 1 (run record 029); power by group
+       of release 1.3 and of the new top, classification tables, run
+       record 029.
+     - Open
+   * - DR-14 Spare flops refused, off the chains, on the wrong clock
+     - One spare flop per group on its group's domain (``clk_fab`` in
+       ``ahb_0`` and ``ahb_1``); clock pin joined after the tree is built,
+       then marked; SI and SE on its domain's chain and ``scan_en``; chain
+       file and scan flush updated.
+     - 13.4
+     - Scan flush of the new top; sign-off ``crossings``, ``clocks`` and
+       ``structure``; the spare check with the flops listed;
+       ``sdm_top_sg12_r2`` sign-off run 1 (run record 029).
+     - Open
+   * - DR-15 Released definition of ID[7:0] misstated
+     - ID[7:0] is the register-interface revision. Release 1.4 reads
+       revision B, as release 1.3. The mask set is named in the hand-off
+       manifest only.
+     - 12.1, 12.4, interface 4.1
+     - ECO 2 top bench run ``id_rev`` on the new top, ``sdm_top_sg12_r2``
+       sign-off run 1 (run record 029); the revision table (interface 4.1)
+       and the release table (12.1); the mask set line of release 1.4's
+       hand-off manifest.
+     - Open
+   * - DR-16 Base figures taken from release 1.0
+     - Every cell that the layout added is classified and power is split
+       by group on release 1.3's final database first; the own targets
+       count from those figures.
+     - 13.2
+     - Classification and power by group of release 1.3 and of the new
+       top, classification tables, run record 029.
+     - Open
 
 
 11 Speed grade 1.2 GHz
@@ -1137,10 +1186,16 @@ Release  Levels                                    ``clk_core``  Register interf
 1.1      ``sdm_tile_eco1``, ``sdm_top_eco1``       925.926 ps    A
 1.2      ``sdm_tile_sg12``, ``sdm_top_sg12``       833.333 ps    A
 1.3      ``sdm_tile_sg12``, ``sdm_top_sg12_eco2``  833.333 ps    B
+1.4      ``sdm_tile_sg12``, ``sdm_top_sg12_r2``    833.333 ps    B
 =======  ========================================  ============  ==================
 
 Release 1.1 has no spare cells, so revision B at 1.08 GHz would be an
 all-layer ECO like ECO 1. It is not part of these releases.
+
+Release 1.4 is ``sdm_top_sg12_r2``, a new all-layer implementation of the
+speed grade's top with release 1.3's function (section 13). It reads
+register interface revision B, and its mask set is named in its hand-off
+manifest (section 12.4).
 
 The slave decodes a write to ID in the address phase and joins it to the
 illegal-transfer condition, so ``hreadyout``, ``hresp`` and the data-phase
@@ -1200,3 +1255,128 @@ tile and no scan chain changes, and no flop is added or removed.
 
 Run record 027 gives the plan, the edit and the result against the plan;
 run record 028 gives release 1.3's run.
+
+12.4 Revision and mask set
+--------------------------
+
+ID[7:0] is the register-interface revision: 0x01 in revision A and 0x02 in
+revision B (Rigaudon-SDM interface, section 4.1). A release takes a new
+revision only when it changes what software sees at the registers. A new
+mask set that changes nothing software sees keeps the revision, so release
+1.4 reads 32'h5344_4D02 as release 1.3 does. Every other register, field
+and response is unchanged.
+
+The documents of release 1.3 defined ID[7:0] as the mask revision. The
+definition changed with the documents of release 1.4 (review row DR-15).
+No RTL, bench or register value changes with it, and releases 1.0 to 1.3
+read what they read before.
+
+The mask set of a release is named in its hand-off manifest only, in a
+line of its own (Rigaudon-SDM integration notes, section 1). The manifest
+writer takes the name from ``MANIFEST_MASK_SET`` and refuses it empty. For
+release 1.4 the line reads as below. The manifests of releases 1.0 to 1.3
+carry no such line and are written as before.
+
+.. code-block:: text
+
+   # mask set sdm_top_sg12_r2 (release 1.4), all layers
+
+
+13 Release 1.4: the speed grade's top implemented anew
+======================================================
+
+13.1 Scope
+----------
+
+``sdm_top_sg12_r2`` is a new all-layer implementation of the speed grade's
+top with release 1.3's function, bit for bit. The top is synthesised anew
+from ECO 2's patched copy (``make eco2-src``) and laid out again, to recover
+the cells and power that release 1.2's layout spends on port hold cells,
+repair buffers and the clock tree, and to give each spare group a flop for
+later metal-only ECOs. The tiles are ``sdm_tile_sg12`` unchanged, with
+their views and their sign-off run. The benches, ECO 1's patch and ECO 2's
+patch do not change. The register interface stays revision B (section
+12.4).
+
+The top is a drop-in for releases 1.2 and 1.3. Its outline, 3 x 3 grid,
+tile and SRAM places, bands, channels, pins, pin order, pin layers and
+power grid are release 1.2's, and its LEF abstract equals release 1.2's
+byte for byte. ``[frozen]`` holds ports, pins, pin order and outline
+against release 1.3's final DEF. Every base layer changes.
+
+13.2 Limits and targets
+-----------------------
+
+The limits are ``sdm_top_sg12``'s: ``clk_core`` at 833.333 ps, the
+uncertainty, every port budget of section 11.2, ``clk_fab``, the shift
+mode, the IR drop, M7 and the outline. Two goals on the sign-off figures
+and the project's own targets are added, as listed below.
+
+=================================  =====================  ==============================================
+Figure                             Target                 Base
+=================================  =====================  ==============================================
+``cell_area_um2``, goal            at most 2,590 um²      5% under release 1.2's 2,729.8 um² (run 025)
+``power_mw``, goal                 at most 200.5 mW       1 mW under release 1.3's 201.52 mW (run 027),
+                                                          on the workload at 833.333 ps
+Top cells                          at most 15,000         release 1.2: 17,609 (run 025)
+Hold cells behind input ports      at most half of        release 1.3: 1,394 (run 029)
+                                   release 1.3's count
+Setup at SS, sign-off              at least +27.5 ps      review row DR-10
+Hold margin of the flow            5 ps, kept             release 1.2's flow settings
+Flat hold at FF                    at least +2.03 ps      release 1.2 (run 025)
+Power by group                     table before and       release 1.3 (run 029)
+                                   after
+=================================  =====================  ==============================================
+
+The own targets count from release 1.3's measured figures (review row
+DR-16). Before the layout, every cell that the layout added to release
+1.3's final database is classified by stage, by cause (slew, capacitance,
+fanout, wire length, setup, hold) and by net class (symbol feeders,
+decision return, LLR write and read, pass-through, format path, scan,
+clock, reset, ties), and sign-off's power of release 1.3 is split by group
+(tiles, SRAMs, clock tree, registers, hold cells, repair buffers, other
+logic, wires). A target missed after three different, well-founded
+attempts stays a listed miss with its best figure and its cause.
+
+13.3 Means
+----------
+
+Every means below comes from a report. None eases a budget, uncertainty,
+derate, margin, slew or fanout limit.
+
+1. Input hold (review row DR-12). Sign-off holds every port register within
+   5% of the period, 41.67 ps, of the mean clock arrival at every corner,
+   and hold at FF asks for the data about 43.7 ps after the reference at
+   ``tx_in`` (top layout run 015). Earlier clock taps alone therefore cannot
+   replace the port hold cells. The offset of the input port registers
+   from the mean is planned at SS, TT and FF, with the mean's own shift and
+   a guard of at least 5 ps under 41.67 ps. The rest of the need is met by
+   delay in the port wire, that is by the registers' distance from their
+   pins, since ASAP7's one RC set delays a wire as much at FF as at SS.
+   Hold cells come last, and each is counted.
+2. Long nets by plan. The feeders, the returns and the LLR buses are
+   assigned to M4 to M6 in the bands and channels, with repeater sites
+   along them and repair settings chosen from the nets' lengths. Registers
+   are placed against their fan-in and fan-out, and setup repair is
+   confined to failing paths.
+3. Clock tree (review row DR-13). The trunk and leaf buffers are sized
+   from the tree's measured power and the registers' spread, not from
+   stock settings, within the 30 ps clock-arrival bound of section 7.
+
+13.4 Spare cells
+----------------
+
+The 18 spare groups of release 1.2 stay at their places (sdm_top
+floorplan, section 11). Each free gate's pins are clear of other wiring,
+and each tie cell stays within the fanout limit. Each group also
+holds one spare flop (review row DR-14), as listed below.
+
+1. The flop is clocked from its group's domain: ``clk_fab`` in ``ahb_0``
+   and ``ahb_1``, ``clk_core`` in every other group.
+2. Its clock pin is joined to the tree after the tree is built, as the
+   SRAM clock pins are, and only then is it marked ``set_dont_touch``.
+3. Its D is tied. Its SI and SE are on its domain's scan chain and
+   ``scan_en``, and the chain file and the scan flush include it.
+
+If the tree builder still refuses a spare flop, the run record says so with
+the cause.

@@ -7,6 +7,8 @@
 # was written. Exits 1 when a named file is missing or empty, or when the
 # folder holds a file that is not named, so that nothing stale or foreign
 # is handed over with the views.
+# MANIFEST_MASK_SET, when set, names the release's mask set in a line of
+# its own; set but empty, it fails. Without it the manifest is as before.
 
 proc fail {message} {
   puts stderr "FAIL manifest: $message"
@@ -29,7 +31,27 @@ proc commit_line {} {
   return $commit
 }
 
+# Mask set, from MANIFEST_MASK_SET. ID[7:0] names the register-interface
+# revision, not the masks, so a release that needs its masks named says so
+# here. An empty value is refused rather than taken as absent, since it
+# most likely comes from a make variable that was never filled in.
+proc mask_set_line {} {
+  global env
+  if {![info exists env(MANIFEST_MASK_SET)]} {
+    return ""
+  }
+  set mask_set [string trim $env(MANIFEST_MASK_SET)]
+  if {$mask_set eq ""} {
+    fail "MANIFEST_MASK_SET is set but empty; name the mask set or unset it"
+  }
+  if {[string first \n $mask_set] >= 0} {
+    fail "MANIFEST_MASK_SET holds a line break"
+  }
+  return "# mask set $mask_set"
+}
+
 lassign $argv folder manifest
+set mask_line [mask_set_line]
 set names [lsort [lrange $argv 2 end]]
 if {[llength $names] == 0} {
   fail "no file named"
@@ -62,6 +84,9 @@ foreach path [glob -nocomplain -directory $folder -types d *] {
 set lines {}
 lappend lines "# Rigaudon-SDM hand-off views, written by scripts/write_manifest.tcl"
 lappend lines "# commit  [commit_line]"
+if {$mask_line ne ""} {
+  lappend lines $mask_line
+}
 lappend lines "# written [clock format [clock seconds] -format {%Y-%m-%d %H:%M:%S UTC} -gmt 1]"
 lappend lines [format "# %-30s %-64s %12s" file sha256 bytes]
 set total 0
