@@ -618,3 +618,61 @@ run record 027 gives the plan and the result.
 128 to 246 um with the used spares and the ECO's 33 nets highlighted and
 every other wire hidden; ``doc/images/sdm_top_sg12_eco2_ahb_0.png`` is a
 close view of group ``ahb_0``.
+
+13 Release 1.4: the speed grade's top implemented anew
+======================================================
+
+``sdm_top_sg12_r2`` (the specification, section 13) keeps release 1.2's
+floorplan: outline 395.28 x 197.64 um, the 3 x 3 grid, tile and SRAM
+places, bands, channels, pins, pin order, pin layers and power grid. The
+floorplan, power and pin stages are release 1.2's scripts with the level's
+name; the LEF abstract equals release 1.2's byte for byte
+(``make sdm_top_sg12_r2-check-abstract``). Run record 030 gives the plan,
+the attempts and the result.
+
+13.1 Recovery
+-------------
+
+1. Repair buffers. laypnr's cure against coupling from switching
+   neighbours buffered every net into or over a tile for edges of about
+   71 ps, against Liberty's limit of about 320 ps at SS. In release 1.2
+   that was most of the 5,278 slew buffers and 846 wire-length buffers (run
+   record 029). The new top turns the cures off in its place stage
+   (``set_signoff_parts -noise_cures 0``); ``repair_design`` still keeps
+   every Liberty slew, capacitance and fanout limit, and sign-off's
+   ``electrical`` passes. 870 slew buffers remain, 142 um2.
+2. Hold cells. Hold repair takes ``HB4xp67`` alone, the kit's largest delay
+   a cell, where release 1.2 strung ``HB3xp67`` and ``HB4xp67``. Earlier
+   clock taps for the input-port registers and longer port wires were
+   tried and not kept (run record 030, section 2): the first moves the
+   hold need into the next stage, the second gives about 2 ps for 10 um in
+   a band 6.48 um high.
+3. Result: 12,105 cells against 17,609, 2,327.1 um2 of cells against
+   2,729.8 um2 (sign-off run 1).
+
+13.2 Spare cells
+----------------
+
+The 18 groups stand at release 1.2's places, made by the same script.
+
+1. Ties: one ``TIELOx1`` for every two gates (release 1.2: five), 90 in
+   all; each drives at most five inputs, where release 1.2's 36 drove 10.5
+   on average and the router warned (RSZ-9918).
+2. Spare flops (review row DR-14): one ``SDFHx1`` a group, named after its
+   gates (``spare_GROUP_10``), D on the group's first tie, SE on
+   ``scan_en``, clock from ``clk_fab`` in ``ahb_0`` and ``ahb_1`` and from
+   ``clk_core`` elsewhere. The chains take the flops in by place like any
+   other flop. The tree stage takes their clock pins off while the tree is
+   built, joins each to the nearest leaf of its domain that no clock gate
+   drives (1.8 to 37.6 um away), and only then marks it ``dont_touch``, so
+   that the tree builder never meets a marked flop. The spare check
+   (``scripts/check_spares.tcl``) judges each flop's D, clock, SE, SI and
+   QN; the scan flush passes with the flops on the 8 chains.
+3. Free pins: no step keeps other nets' wires off the free spares' pins;
+   whether a pin has access is found only by routing to it (open item).
+
+``doc/images/sdm_top_sg12_r2_final.png`` shows the routed top with the
+spare groups by name; ``doc/images/sdm_top_sg12_r2_north_band.png`` is a
+close view of the north band from x 150 to 190 um: stage A's input
+registers and their hold cells under the ``tx_in`` pins, with the port
+wires.

@@ -1380,3 +1380,25 @@ holds one spare flop (review row DR-14), as listed below.
 
 If the tree builder still refuses a spare flop, the run record says so with
 the cause.
+
+13.5 As built
+-------------
+
+Run record 030 gives the attempts and figures; this list says which of the
+means of sections 13.3 and 13.4 the layout carries.
+
+1. Built: laypnr's crosstalk cures are off (they buffered nets into and
+   over the tiles for edges of about 71 ps, which no limit asks for);
+   ``repair_design`` keeps every Liberty limit. One ``HB4xp67`` is the only
+   delay cell of hold repair. Each group has its spare flop, joined to a
+   leaf after the tree and then marked; the tree builder refused none.
+   Each tie drives at most five inputs.
+2. Tried and not kept: earlier clock taps for the input-port registers
+   (the need moves to the next stage), port wires of 10 um (about 2 ps at
+   FF), larger clock-tree leaf clusters (a later tree, -27 ps of setup),
+   power recovery after global routing (more logic area, hold under the
+   margin).
+3. Not built: layer assignment of feeders, returns and LLR buses to M4 to
+   M6 with repeater sites; a clock tree sized from its measured power; the
+   free gates' pins kept clear of other wiring. Hold cells behind input
+   ports stay at 1,344 against the target of at most 697.
