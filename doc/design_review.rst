@@ -302,10 +302,10 @@ interface (interface). A state stays open until a named run shows the fix.
        wire, and only then by hold cells, each counted. The target is at
        most half of release 1.3's measured count (spec 13.2, 13.3).
      - Sign-off ``clocks`` and ``slack`` of ``sdm_top_sg12_r2`` at SS and
-       FF, ``sdm_top_sg12_r2`` sign-off run 1 (run record 029). The hold
+       FF, ``sdm_top_sg12_r2`` sign-off run 2 (run record 030). The hold
        cells behind input ports of release 1.3 and of the new top,
        classification tables, run record 029.
-     - Open
+     - Open: 1,344 hold cells behind input ports against the target of 697 after three attempts (one ``HB4xp67`` a port, earlier taps, port wires; run record 030, section 2); the taps move the need into the next stage
    * - DR-13 The named means do not reach the first draft's power goal
      - The first draft set ``power_mw`` at most 199.5 mW, 2.02 mW under
        release 1.3's 201.52 mW (run 027). From the kit's TT Liberty a port
@@ -319,10 +319,10 @@ interface (interface). A state stays open until a named run shows the fix.
        is a means, its buffers sized from its measured power (spec 13.2,
        13.3).
      - Sign-off ``power`` and ``goals`` of ``sdm_top_sg12_r2``,
-       ``sdm_top_sg12_r2`` sign-off run 1 (run record 029). Power by group
+       ``sdm_top_sg12_r2`` sign-off run 2 (run record 030). Power by group
        of release 1.3 and of the new top, classification tables, run
        record 029.
-     - Open
+     - Closed for the goal: 200.38 mW (sign-off run 2, run record 030), by the repair buffers; the clock tree was not sized from its power (one trial, not kept), an open item
    * - DR-14 Spare flops refused, off the chains, on the wrong clock
      - A flop marked ``set_dont_touch`` before the tree is built stops the
        tree builder, which is why release 1.2 has no spare flop. With SI
@@ -338,8 +338,8 @@ interface (interface). A state stays open until a named run shows the fix.
        flush are updated (spec 13.4).
      - Scan flush of the new top; sign-off ``crossings``, ``clocks`` and
        ``structure``; the spare check with the flops listed;
-       ``sdm_top_sg12_r2`` sign-off run 1 (run record 029).
-     - Open
+       ``sdm_top_sg12_r2`` sign-off run 2 (run record 030).
+     - Closed: 18 flops on their domains' chains, joined after the tree and then marked; the tree builder refused none; scan flush and spare check pass (run record 030)
    * - DR-15 Released definition of ID[7:0] misstated
      - The interface (section 4.1) of release 1.3 defined ID[7:0] as the
        mask revision, 0x02 for release 1.3's masks. Release 1.4 is a new
@@ -355,7 +355,7 @@ interface (interface). A state stays open until a named run shows the fix.
        sign-off run 1 (run record 029). The revision table (interface
        4.1), the release table (spec 12.1) and the mask set line of release
        1.4's hand-off manifest.
-     - Open
+     - Closed: interface 4.1 and specification 12.4; ``id_rev`` in sign-off run 2; manifest line in ``build/handoff_sg12_r2`` (run record 030)
    * - DR-16 Base figures taken from release 1.0
      - The first draft's base, about 6,100 repair buffers, 1,860 hold
        cells, 1,470 of them behind input ports, and 476 clock tree cells,
@@ -371,4 +371,4 @@ interface (interface). A state stays open until a named run shows the fix.
        (spec 13.2).
      - Classification and power by group of release 1.3 and of the new
        top, classification tables, run record 029.
-     - Open
+     - Closed: release 1.3 classified and split by group (run record 029), and the new top (run record 030)

@@ -1041,19 +1041,19 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
        behind input ports.
      - 13.2, 13.3
      - Sign-off ``clocks`` and ``slack`` of ``sdm_top_sg12_r2`` at SS and
-       FF, ``sdm_top_sg12_r2`` sign-off run 1 (run record 029); hold cells
+       FF, ``sdm_top_sg12_r2`` sign-off run 2 (run record 030); hold cells
        behind input ports before and after, classification tables, run
        record 029.
-     - Open
+     - Open (run record 030, section 2)
    * - DR-13 The named means do not reach the first draft's power goal
      - ``power_mw`` goal at most 200.5 mW; release 1.3's power measured by
        group first; the clock tree a means, sized from its measured power.
      - 13.2, 13.3
      - Sign-off ``power`` and ``goals`` of ``sdm_top_sg12_r2``,
-       ``sdm_top_sg12_r2`` sign-off run 1 (run record 029); power by group
+       ``sdm_top_sg12_r2`` sign-off run 2 (run record 030); power by group
        of release 1.3 and of the new top, classification tables, run
        record 029.
-     - Open
+     - Closed for the goal; clock tree not sized
    * - DR-14 Spare flops refused, off the chains, on the wrong clock
      - One spare flop per group on its group's domain (``clk_fab`` in
        ``ahb_0`` and ``ahb_1``); clock pin joined after the tree is built,
@@ -1062,8 +1062,8 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
      - 13.4
      - Scan flush of the new top; sign-off ``crossings``, ``clocks`` and
        ``structure``; the spare check with the flops listed;
-       ``sdm_top_sg12_r2`` sign-off run 1 (run record 029).
-     - Open
+       ``sdm_top_sg12_r2`` sign-off run 2 (run record 030).
+     - Closed (run record 030)
    * - DR-15 Released definition of ID[7:0] misstated
      - ID[7:0] is the register-interface revision. Release 1.4 reads
        revision B, as release 1.3. The mask set is named in the hand-off
@@ -1073,7 +1073,7 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
        sign-off run 1 (run record 029); the revision table (interface 4.1)
        and the release table (12.1); the mask set line of release 1.4's
        hand-off manifest.
-     - Open
+     - Closed (run record 030)
    * - DR-16 Base figures taken from release 1.0
      - Every cell that the layout added is classified and power is split
        by group on release 1.3's final database first; the own targets
@@ -1081,7 +1081,7 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
      - 13.2
      - Classification and power by group of release 1.3 and of the new
        top, classification tables, run record 029.
-     - Open
+     - Closed (run records 029, 030)
 
 
 11 Speed grade 1.2 GHz

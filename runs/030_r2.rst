@@ -74,19 +74,19 @@ All at commit ``9a77ca4`` plus the change named, on ECO 2's netlist
 (``build/sdm_top_sg12_r2/synth/sdm_top.v``, equal byte for byte to ECO
 2's synthesis).
 
-=====  ==================================================  ======  =========  =========  ======  =========
-No.    Change                                              Cells   Area um2   Setup ps   Hold ps  Port hold
-=====  ==================================================  ======  =========  =========  ======  =========
-0      release 1.2's stage set, ECO 2's netlist            18,731  n/a        +52.8      +1.4     n/a
-1      0 + ``repair_timing -recover_power 100`` at grt     17,876  2,786.0    +47.5      +1.1     n/a
-2      0 + crosstalk cures off                             12,430  2,333.4    +33.7      +5.2     1,637
-3      2 + one ``HB4xp67`` as the only delay cell          12,307  2,336.5    +38.1      +5.7     1,523
-4      3 + early taps, limit 30 ps at SS, 12 a net         12,293  2,334.1    +37.2      +5.2     1,569
-5      3 + early taps, limit 36.6 ps at SS, 24 a net       12,728  2,368.4    +26.3      +5.4     1,988
-6      3 + spare flops, ties of 2 gates (adopted)          12,105  2,327.1    +41.4      +6.1     1,344
-7      6 + stage A 10 um off its pins in x                 12,539  2,381.6    +36.1      +3.3     1,424
-8      6 + leaf clusters of 24 sinks within 40 um          12,640  2,372.9    +14.5      +5.0     n/a
-=====  ==================================================  ======  =========  =========  ======  =========
+===  ===============================================  ======  ========  ========  =======  =========
+No.  Change                                           Cells   Area um2  Setup ps  Hold ps  Port hold
+===  ===============================================  ======  ========  ========  =======  =========
+0    release 1.2's stage set, ECO 2's netlist         18,731  n/a       +52.8     +1.4     n/a
+1    0 + ``repair_timing -recover_power 100`` at grt  17,876  2,786.0   +47.5     +1.1     n/a
+2    0 + crosstalk cures off                          12,430  2,333.4   +33.7     +5.2     1,637
+3    2 + one ``HB4xp67`` as the only delay cell       12,307  2,336.5   +38.1     +5.7     1,523
+4    3 + early taps, limit 30 ps at SS, 12 a net      12,293  2,334.1   +37.2     +5.2     1,569
+5    3 + early taps, limit 36.6 ps at SS, 24 a net    12,728  2,368.4   +26.3     +5.4     1,988
+6    3 + spare flops, ties of 2 gates (adopted)       12,105  2,327.1   +41.4     +6.1     1,344
+7    6 + stage A 10 um off its pins in x              12,539  2,381.6   +36.1     +3.3     1,424
+8    6 + leaf clusters of 24 sinks within 40 um       12,640  2,372.9   +14.5     +5.0     n/a
+===  ===============================================  ======  ========  ========  =======  =========
 
 Port hold counts of attempts 2 to 5 and 7 are the quick count of hold
 cells reached from input ports through buffers (``/tmp`` probe, the same

@@ -105,3 +105,19 @@ sdm_top_sg12_eco2,setup_slack_ns,0.047414
 sdm_top_sg12_eco2,synth_cells,8213
 sdm_top_sg12_eco2,timed_endpoints,19067
 sdm_top_sg12_eco2,wire_length_um,352257
+sdm_top_sg12_r2,bench_decision_latency_cycles,12
+sdm_top_sg12_r2,bench_llrs_per_cycle,56
+sdm_top_sg12_r2,bench_symbols_per_cycle,8
+sdm_top_sg12_r2,cell_area_um2,2327.06
+sdm_top_sg12_r2,core_area_um2,78123.1
+sdm_top_sg12_r2,die_area_um2,78123.1
+sdm_top_sg12_r2,excepted_endpoints,2332
+sdm_top_sg12_r2,exceptions,10
+sdm_top_sg12_r2,hold_slack_ns,0.005065
+sdm_top_sg12_r2,max_delays_ns,2.83333
+sdm_top_sg12_r2,period_ns,0.833333
+sdm_top_sg12_r2,power_mw,200.377
+sdm_top_sg12_r2,setup_slack_ns,0.054153
+sdm_top_sg12_r2,synth_cells,8213
+sdm_top_sg12_r2,timed_endpoints,19102
+sdm_top_sg12_r2,wire_length_um,350153

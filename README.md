@@ -12,6 +12,61 @@ pass-through bus.
 
 <img src="doc/images/sdm_top_final.png" width="480" alt="Routed sdm_top: eight tiles, the LLR slot with six SRAMs, bands and channels">
 
+## Release 1.4: the speed grade's top implemented anew
+
+Release 1.4 is a new all-layer implementation of the speed grade's top,
+`sdm_top_sg12_r2`, with release 1.3's function (register interface
+revision B, ID 32'h5344_4D02), on `sdm_tile_sg12`'s views unchanged. It
+recovers the cells and power that release 1.2's layout spent on repair
+buffers and delay cells, and gives each spare group a flop. Stage scripts
+`flow/sdm_top_sg12_r2`, make rules `flow/r2.mk` and `flow/r2_measure.mk`,
+configuration `signoff/sdm_top_sg12_r2.toml`, build folder
+`build/sdm_top_sg12_r2`. Releases 1.0 to 1.3 keep their scripts.
+
+1. Measure first (run record 029): every cell that release 1.3's layout
+   added, by stage, cause and net class (`scripts/r2/classify_cells.tcl`,
+   9,406 cells, 1,394 hold cells behind input ports), and sign-off's power
+   by group (`scripts/r2/power_groups.py`, 201.519 mW; the top's own cells
+   20.33 mW). Both refuse a bad input (`tests/run_classify_check.sh`,
+   `tests/run_power_groups_check.sh`).
+2. Means (run record 030): laypnr's crosstalk cures off, which had buffered
+   3,016 nets into and over the tiles for edges that no limit asks for;
+   one `HB4xp67` as the only delay cell; one spare flop a group, joined to a
+   clock leaf after the tree and only then marked; ties of two gates. Eight
+   attempts are recorded, five not kept.
+3. Drop-in: floorplan, pins and grid are release 1.2's; the LEF abstract
+   equals release 1.2's byte for byte; `frozen` holds ports, pins, pin
+   order and outline against release 1.3's DEF.
+
+| Figure | Target | Release 1.3 | Release 1.4 | Source |
+|---|---|---|---|---|
+| `cell_area_um2` (goal) | at most 2,590 um² | 2,729.8 um² | 2,327.1 um² | sign-off run 2 |
+| `power_mw` (goal) | at most 200.5 mW | 201.52 mW | 200.38 mW | sign-off run 2 |
+| Top cells | at most 15,000 | 17,609 | 12,105 | `make check-cells-top-r2` |
+| Hold cells behind input ports | at most 697 (half of 1,394) | 1,394 | 1,344 (miss) | classification, run records 029, 030 |
+| Setup at SS, sign-off | at least +27.5 ps | +47.414 ps | +54.153 ps | sign-off run 2 |
+| Hold at FF, sign-off (flow margin 5 ps) | met | +6.233 ps | +5.065 ps | sign-off run 2 |
+| Flat hold at FF | at least +2.03 ps | +2.60 ps | not yet run | `make r2-flat-timing` |
+| Clock-tree cells | sized from measured power | 497, 1.61 mW in buffers | 625, 1.61 mW in buffers (not sized) | classification, power by group |
+| Power of the top's own cells | none | 20.33 mW | 19.09 mW | power by group |
+| Spare flops | one a group, on its domain's chain | none | 18 | spare check, scan flush |
+
+Sign-off run 1 of `sdm_top_sg12_r2` (working build at `90074ec`) passed 30
+checks and failed `levels` (it read a tile run of an earlier session whose
+`frozen` start file was then missing) and `record` (no recorded run yet).
+Sign-off run 2 (working build at commit `27fffe3`, layout of `90074ec`,
+`--record`; `runs/excerpts/sdm_top_sg12_r2_signoff_run2.txt`), after the
+tile's own run again in this build (SIGNOFF PASS, 30 checks): SIGNOFF PASS,
+31 checks, both goals met, `frozen`, `faults` (`id_rev`), `levels`, `drc`
+among them. Seeded DRC draws 1 and 2 ran beside it.
+
+Release 1.4 runs as the third chain, `make release-1.4`, beside `make
+release-1.1` and `make release-1.3`, each in a clean clone of the release
+commit beside the locked limits with `build/` empty; `make release` runs
+all three one after the other.
+
+<img src="doc/images/sdm_top_sg12_r2_final.png" width="720" alt="Routed sdm_top_sg12_r2 with its spare groups by name">
+
 ## ECO 2: register interface revision B (release 1.3)
 
 Release 1.3 is the speed grade with ECO 2, the block's first metal-only
