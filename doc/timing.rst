@@ -499,3 +499,37 @@ commit ``06793f4``, on sign-off's parasitics of each level).
 3. Clocks: the tiles' mean register arrival lies 5.12, 5.51 and 5.81 ps
    before the top's at SS, TT and FF, flat; boundary registers lie within
    20.23, 14.57 and 15.12 ps of their tile's mean, as in release 1.2.
+
+7 Release 1.4
+=============
+
+Release 1.4 (the specification, section 13) lays the speed grade's top out
+anew on the sg12 tiles' views. ``make r2-flat-timing`` and ``make
+r2-clock-report`` time the sg12 tiles with the new top, both modes, SS and
+FF, as section 5 does for release 1.2 (working build at commit
+``dc88140``, on sign-off's parasitics of each level: tile sign-off run of
+this build, top sign-off run 2).
+
+1. Worst slack, flat on sign-off's parasitics: setup +27.16 ps at SS (the
+   tile's own worst class, as release 1.2), hold +5.06 ps at FF, against
+   +2.03 ps in release 1.2 and +2.60 ps in release 1.3. The new top alone
+   has +54.15 ps of setup and +5.07 ps of hold in sign-off.
+2. Port registers, sign-off ``clocks`` (run 2), largest offset from the
+   mean of the ``clk_core`` registers against the bound of 41.67 ps:
+   22.24 ps at SS, 14.98 ps at TT, 11.75 ps at FF (release 1.3: 23.10,
+   17.30 and 14.62 ps). The mean lies at 362.1, 270.5 and 218.6 ps
+   (release 1.3: 399.3, 296.8 and 239.0 ps): the new tree is 37 ps
+   earlier at SS. ``clk_fab``'s port registers lie within 9.92, 6.96 and
+   6.46 ps of their mean (bound 125 ps).
+3. Input-port registers: stage A lay 8.0 ps before the mean at SS on
+   average (18.8 ps at most), 2.7 ps at FF, and the west band's symbol
+   registers 3.6 ps after it at SS, on the flow's extraction of attempt 2
+   (run record 030, section 1). Earlier taps within the bound were tried and
+   not kept (run record 030, section 2).
+4. Clocks, flat on sign-off's parasitics: the tiles' mean register arrival
+   lies 0.96, 1.63 and 2.07 ps before the top's at SS, TT and FF (release
+   1.2: 5.00, 5.44 and 5.76 ps); boundary registers lie within 15.64, 15.23
+   and 14.81 ps of their tile's mean, against the bound of 30 ps of review
+   row R-3 (release 1.2: 20.23, 14.57 and 15.12 ps). The tree has 625 cells
+   (release 1.3: 497), with 1.61 mW in its buffers and 2.16 mW in the clock
+   nets they drive (run record 030); it was not sized from that power.

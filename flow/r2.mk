@@ -95,3 +95,20 @@ sdm_top_sg12_r2-picture: $(R2_TOP)/finish.odb
 	  PICTURE_MARK=$(R2_TOP)/reports/spares.txt PICTURE_AREA="150 186 190 197.64" \
 	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/sdm_top_sg12_r2/picture.tcl \
 	  > $(R2_TOP)/logs/picture_north.log 2>&1 || { tail -10 $(R2_TOP)/logs/picture_north.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# DRC windows
+# -----------------------------------------------------------------------------
+# Windows that sign-off's own draw and the seeded draws checked
+# (signoff run signoff/sdm_top_sg12_r2.toml --only drc --seed N --out
+# build/drc_seeds_sg12_r2/seedN), and which of the target windows (north
+# band, west band, spare groups) they hold.
+R2_DRC_DRAWS ?= build/signoff/sdm_top_sg12_r2 $(sort $(wildcard build/drc_seeds_sg12_r2/seed*/drc))
+.PHONY: r2-drc-windows
+r2-drc-windows:
+	@mkdir -p $(R2_TOP)/reports
+	$(PYTHON_EXE) scripts/drc_windows.py 395.28 197.64 40 20 $(patsubst %/drc,%,$(R2_DRC_DRAWS)) \
+	  > $(R2_TOP)/reports/drc_windows.txt
+	$(PYTHON_EXE) scripts/r2/drc_window_targets.py $(R2_TOP)/reports/drc_windows.txt \
+	  $(R2_TOP)/reports/spares_plan.txt > $(R2_TOP)/reports/drc_window_targets.txt
+	@head -1 $(R2_TOP)/reports/drc_window_targets.txt

@@ -46,7 +46,7 @@ configuration `signoff/sdm_top_sg12_r2.toml`, build folder
 | Hold cells behind input ports | at most 697 (half of 1,394) | 1,394 | 1,344 (miss) | classification, run records 029, 030 |
 | Setup at SS, sign-off | at least +27.5 ps | +47.414 ps | +54.153 ps | sign-off run 2 |
 | Hold at FF, sign-off (flow margin 5 ps) | met | +6.233 ps | +5.065 ps | sign-off run 2 |
-| Flat hold at FF | at least +2.03 ps | +2.60 ps | not yet run | `make r2-flat-timing` |
+| Flat hold at FF | at least +2.03 ps | +2.60 ps | +5.06 ps | `make r2-flat-timing` |
 | Clock-tree cells | sized from measured power | 497, 1.61 mW in buffers | 625, 1.61 mW in buffers (not sized) | classification, power by group |
 | Power of the top's own cells | none | 20.33 mW | 19.09 mW | power by group |
 | Spare flops | one a group, on its domain's chain | none | 18 | spare check, scan flush |
@@ -412,8 +412,8 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 
 ## Open items
 
-No target or check misses in any of the seven configurations, so
-`signoff/pending` is empty. The following weaknesses stay open, each with
+No sign-off check misses in any of the eight configurations, so
+`signoff/pending` is empty; release 1.4 misses one own target (item 15). The following weaknesses stay open, each with
 its figure and the run that gave it.
 
 1. Cells against the plan's estimates: the tile's 20,641 placed cells are
@@ -491,6 +491,37 @@ its figure and the run that gave it.
     data phase at offset 0 writes nothing and returns no data; only the
     equivalence check covers `data_phase_valid` (Rigaudon-SDM verification,
     section 6.2).
+15. Release 1.4, hold cells behind input ports: 1,344 against the own
+    target of at most 697, half of release 1.3's 1,394 (run record 030,
+    section 2). Three attempts: one `HB4xp67` a port (1,523 to 1,344 with
+    the rest of the flow), earlier clock taps for the input-port registers
+    (the hold need moves into stage B and the west band's logic: 1,988),
+    port wires of 10 um (about 2 ps at FF: 1,424, 434 cells more elsewhere).
+    The cause: with the reference register at the mean, the 5% derates on
+    some 230 ps of tree at FF ask about 31.5 ps of data delay with the 5 ps
+    margin, one delay cell gives at most 29.5 ps, and sign-off's 41.67 ps
+    bound on port registers leaves the stage A registers about 11.5 ps of
+    earlier tap at FF.
+16. Release 1.4, clock tree: not sized from its measured power (review row
+    DR-13). The tree has 625 cells against release 1.3's 497 and the same
+    1.61 mW in its buffers; one trial with larger leaf clusters gave a later
+    tree and 27 ps less setup and was not kept. The power goal is met by the
+    repair buffers alone, with 0.12 mW to spare (200.38 mW against 200.5
+    mW).
+17. Release 1.4, long nets: no layer assignment of feeders, returns and LLR
+    buses to M4 to M6 and no planned repeater sites; laypnr's own repair
+    places the 870 slew buffers that remain.
+18. Release 1.4, crosstalk: laypnr's cures against coupling from switching
+    neighbours are off, as no limit of the specification and no check of
+    sign-off asks for them (checks not run, item 5); nets into and over the
+    tiles now keep Liberty's slew limit only.
+19. Release 1.4, spare pins: no step keeps other nets' wires off the free
+    spares' pins; pin access is found only by routing to a spare.
+20. Release 1.4, release run: only the chain of release 1.4 (`make
+    release-1.4`) ran at the release commit; the chains of releases 1.0 to
+    1.3 were not run again after this release's changes to shared files
+    (`scripts/check_spares.tcl`, which reads a flop line only where a plan
+    has one, `flow/layout.mk`'s level list and the Makefile's targets).
 
 ## Checks not run
 
