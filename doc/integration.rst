@@ -264,6 +264,33 @@ same names, with the differences below.
 5. The 12 SDC files are the speed grade's, written and checked on the ECO
    top's netlist and SPEF as section 3 describes.
 
+1.7 Release 1.4 folder
+----------------------
+
+Release 1.4 (the speed grade's top implemented anew, register interface
+revision B) has a fifth hand-off folder, ``build/handoff_sg12_r2/``. ``make
+r2-handoff`` builds it from ``build/sdm_tile_sg12`` and
+``build/sdm_top_sg12_r2``, and ``make signoff-1.4`` and ``make
+release-1.4`` run it after the new top's sign-off. It holds the files of
+section 1.5 under the same names, with the differences below.
+
+1. The tile's files are release 1.2's: release 1.4 changes no tile.
+2. ``sdm_top.gds``, ``sdm_top.v``, ``sdm_top.spef``, the top's Liberty
+   views and its scan chain record come from the new layout; every mask
+   is new. The top's LEF abstract equals release 1.2's byte for byte
+   (``make sdm_top_sg12_r2-check-abstract``), so a chip floorplan built on
+   release 1.2 or 1.3 takes release 1.4 in the same place.
+3. ``manifest.txt`` names the mask set in its line ``# mask set
+   sdm_top_sg12_r2 (release 1.4), all layers`` (``MANIFEST_MASK_SET``;
+   the interface, section 4.1, on the register-interface revision).
+4. ``sdm_top_spares.txt`` lists the 180 spare gates and the 18 spare
+   flops (``spare_GROUP_10``, ``SDFHx1``) with master, site and group; all
+   are free. Each flop's clock comes from its group's domain, and the flop
+   lies on that domain's scan chain.
+5. The 12 SDC files are the speed grade's, written and checked on the new
+   top's netlist and SPEF as section 3 describes (working build at commit
+   ``dc88140``: 12 cases equal, the wrong views refused).
+
 2 Constraints
 =============
 

@@ -42,6 +42,8 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 025 sg12 top         top     signed     +45.0 (s)   0     +6.2 (s)    0         0    17,609   n/a
 026 release 1.2      both    signed     +27.2 (s)   0     +6.2 (s)    0         0    n/a      n/a
 027 ECO 2            top     signed     +47.4 (s)   0     +6.2 (s)    0         0    17,609   n/a
+029 r2 measure       top     measured   n/a         n/a   n/a         n/a       n/a  17,609   n/a
+030 release 1.4 top  top     signed     +54.2 (s)   0     +5.1 (s)    0         0    12,105   n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -141,3 +143,10 @@ ECO 2's top (run record 027) was signed off in the working build at commit
 macros, drc, rebuilt and levels, which wrote its figures with
 ``--record``; its drc ran as seeded draws 1 to 4. Release run R6 is
 release 1.3 (run record 028).
+
+Release 1.4's top (run record 030) had sign-off run 1 in the working build
+at commit ``90074ec`` (30 checks passed; ``levels`` read a tile report of
+an earlier session, ``record`` had no row) and run 2 at ``27fffe3`` with
+``--record``: SIGNOFF PASS, 31 checks
+(``excerpts/sdm_top_sg12_r2_signoff_run2.txt``), after the tile's run
+again in the same build (SIGNOFF PASS, 30 checks).
