@@ -169,8 +169,10 @@ signoff-top-eco2: signoff-top-sg12 synth-top-eco2 sdm_top_sg12_eco2-layout eco2-
 	$(MAKE) eco2-flat-timing eco2-clock-report eco2-compare
 
 # Release 1.4: the new top on the sg12 tile's views and sign-off run, with
-# its own checks, flat timing and clock report
-signoff-top-r2: signoff-tile-sg12 synth-top-r2 sdm_top_sg12_r2-handoff r2-checks
+# its own checks, flat timing and clock report. Its drop-in checks read
+# release 1.2's abstract and release 1.3's final DEF, whose layouts (not
+# their sign-off runs) this chain builds.
+signoff-top-r2: signoff-tile-sg12 synth-top-r2 sdm_top_sg12_eco2-layout sdm_top_sg12_r2-handoff r2-checks
 	$(SIGNOFF) run signoff/sdm_top_sg12_r2.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 	$(MAKE) r2-flat-timing r2-clock-report
 

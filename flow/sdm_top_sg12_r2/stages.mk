@@ -113,7 +113,7 @@ build/sdm_top_sg12_r2/views/sdm_top.lef: build/sdm_top_sg12_r2/finish.odb
 	VIEW=lef VIEW_SOURCE=final $(PNR) flow/sdm_top_sg12_r2/views.tcl > build/sdm_top_sg12_r2/logs/views_lef.log 2>&1 \
 	  || { tail -20 build/sdm_top_sg12_r2/logs/views_lef.log; exit 1; }
 
-sdm_top_sg12_r2-check-abstract: $(R2_TOP_LEF)
+sdm_top_sg12_r2-check-abstract: $(R2_TOP_LEF) $(R2_RELEASE_TOP_LEF)
 	@test -s $(R2_RELEASE_TOP_LEF) || { echo "r2: no release 1.2 top abstract at $(R2_RELEASE_TOP_LEF)"; exit 1; }
 	@test -s $(R2_TOP_LEF) || { echo "r2: no top abstract at $(R2_TOP_LEF)"; exit 1; }
 	@cmp $(R2_RELEASE_TOP_LEF) $(R2_TOP_LEF) \
