@@ -593,6 +593,23 @@ on the bus. None is decided while the snapshot toggles alone show the
 wait, which only the random traffic may reach. The slave decides the
 ERROR ahead of any wait, so the outcome is the same.
 
+6.3 Release 1.4
+---------------
+
+Release 1.4 (``sdm_top_sg12_r2``) has release 1.3's function: its RTL is
+ECO 2's patched copy, synthesised anew, and its bench is ECO 2's top bench
+unchanged (``designs/sdm_top_sg12_r2.json``). Sign-off run 2 of the level
+(run record 030) ran all seven bench runs, ``id_rev`` among them, with
+100% of lines and branches covered, 28 of 30 mutants caught (the same
+survivors 8 and 17 as releases 1.0 to 1.3) and 20 of 20 in control logic;
+the fault ``eco/eco2_fault_id_okay.patch`` failed ``id_rev``; equivalence
+proved the routed netlist equal to the synthesised one with ``scan_en`` at
+0. The 18 spare flops are added by the layout: their D is tied and their
+QN feeds the next flop's scan input only, so the equivalence check, which
+compares with ``scan_en`` at 0, sees no change; the scan flush of the 8
+chains shifts through them (``make sdm_top_sg12_r2-check-scan``). No new
+bench test was written for this release.
+
 7 Not run
 =========
 

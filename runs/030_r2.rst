@@ -144,3 +144,35 @@ start file was missing then; ``record`` needs a first run with
 ``--record``. Figures: cell area 2,327.1 um2 (goal at most 2,590), 200.38
 mW (goal at most 200.5), setup +54.153 ps at SS, hold +5.065 ps at FF,
 12,105 placed cells.
+
+Sign-off run 2 (``signoff run signoff/sdm_top_sg12_r2.toml --record -j
+6``, working build at ``27fffe3``, layout of ``90074ec``), after the tile's
+own sign-off run again in this build (SIGNOFF PASS, 30 checks): SIGNOFF
+PASS, 31 checks (``excerpts/sdm_top_sg12_r2_signoff_run2.txt``): cell
+area 2,327.1 um2, 200.38 mW, setup +54.153 ps, hold +5.065 ps, the same
+figures as run 1; ``levels``, ``frozen``, ``faults`` (ECO 2's fault fails
+``id_rev``), ``drc``, ``goals`` among the checks; ``record`` wrote the
+level's first rows to ``runs/signoff.csv``.
+
+Power by group (``make r2-power`` on run 2's power folder, excerpt
+``excerpts/r2_power.txt``), against release 1.3 (run record 029): the
+top's own cells draw 19.09 mW against 20.33 mW. Slew and wire-length
+buffers 0.53 mW against 1.44 mW (internal and leakage, their nets counted
+as wires), registers 6.07 mW against 6.50 mW (fewer upsized flops), hold
+cells 0.28 mW against 0.35 mW, other logic 1.09 mW against 0.68 mW (its
+drivers now drive the long nets), signal wires 7.55 mW against 7.70 mW,
+clock tree buffers 1.61 mW and clock nets 2.16 mW against 1.61 and 2.19
+mW.
+
+4 Own checks after sign-off
+===========================
+
+1. Flat timing (``make r2-flat-timing``, working build at ``dc88140``,
+   excerpt ``excerpts/sdm_top_sg12_r2_flat_clock.txt``): setup +27.16 ps
+   at SS, hold +5.06 ps at FF, on sign-off's parasitics, both modes.
+2. Clock report (``make r2-clock-report``): boundary registers within
+   15.64, 15.23 and 14.81 ps of their tile's mean at SS, TT and FF, flat;
+   the tiles' mean 0.96 to 2.07 ps before the top's.
+3. Hand-off folder (``make r2-handoff``, working build): 12 SDCs equal to
+   the source constraints, the wrong views refused, the manifest's line
+   ``# mask set sdm_top_sg12_r2 (release 1.4), all layers``.
