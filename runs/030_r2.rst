@@ -176,3 +176,14 @@ mW.
 3. Hand-off folder (``make r2-handoff``, working build): 12 SDCs equal to
    the source constraints, the wrong views refused, the manifest's line
    ``# mask set sdm_top_sg12_r2 (release 1.4), all layers``.
+4. DRC (``make r2-drc-windows``, excerpt
+   ``excerpts/sdm_top_sg12_r2_drc_windows.txt``): sign-off run 2's own draw
+   and seeded draws 1 to 3 (``--only drc --seed N``, ``-j 2`` or ``-j 3``
+   beside other runs, 1,963 s and 2,715 s for draws 2 and 3) each passed
+   ``drc``: no marker beyond the rules that stock blocks break. Together
+   they checked 336 of the top's 800 windows (release 1.2: 329). Of the
+   target windows: the north band's (stage A's input registers) 38 of 40,
+   the west band's (symbol input registers) 28 of 60, and the spare groups'
+   36 of 41; the draws are sign-off's sampling, so the rest are unchecked
+   and listed by window in the excerpt. No repeater site was planned, so
+   no window holds a changed one.

@@ -207,8 +207,11 @@ top `4808911c...`, run record 021).
 
 ## Status
 
-All seven configurations are signed off at the requirements' targets and
-under the release bars (release runs R6 and R7; run record 028). Release 1.0's layouts are tile layout run 010 and
+Releases 1.0 to 1.3 (seven configurations) are signed off at the
+requirements' targets and under the release bars (release runs R6 and R7;
+run record 028). Release 1.4's top, the eighth, is signed off in the
+working build (sign-off run 2, run record 030); its release run is given in
+the release 1.4 section above. Release 1.0's layouts are tile layout run 010 and
 top layout run 019; ECO 1's are the ECO stages of run 022 on them. RTL is
 frozen at commit `a09d30e`; ECO 1's RTL is that RTL with `eco/eco1.patch`.
 At RTL freeze the tile's cell area of 3,141.5 um² gives, at 58% utilization,
