@@ -50,6 +50,8 @@ configuration `signoff/sdm_top_sg12_r2.toml`, build folder
 | Clock-tree cells | sized from measured power | 497, 1.61 mW in buffers | 625, 1.61 mW in buffers (not sized) | classification, power by group |
 | Power of the top's own cells | none | 20.33 mW | 19.09 mW | power by group |
 | Spare flops | one a group, on its domain's chain | none | 18 | spare check, scan flush |
+| DRC windows checked | at least 329 of 800, no marker beyond stock rules | 329 (release 1.2) | 336 | sign-off run 2 and seeds 1 to 3 |
+| Port-register offset from the mean | at most 41.67 ps | 23.10 / 17.30 / 14.62 ps | 22.24 / 14.98 / 11.75 ps | sign-off `clocks` (SS/TT/FF) |
 
 Sign-off run 1 of `sdm_top_sg12_r2` (working build at `90074ec`) passed 30
 checks and failed `levels` (it read a tile run of an earlier session whose
