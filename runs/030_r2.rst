@@ -89,7 +89,7 @@ No.  Change                                           Cells   Area um2  Setup ps
 ===  ===============================================  ======  ========  ========  =======  =========
 
 Port hold counts of attempts 2 to 5 and 7 are the quick count of hold
-cells reached from input ports through buffers (``/tmp`` probe, the same
+cells reached from input ports through buffers (a probe script run in the session and not kept in the repository, the same
 rule as the classification's); attempt 6's is the classification's
 (``scripts/r2/classify_cells.tcl``). Area n/a: not read for that attempt.
 
