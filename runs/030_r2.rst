@@ -88,9 +88,11 @@ No.  Change                                           Cells   Area um2  Setup ps
 8    6 + leaf clusters of 24 sinks within 40 um       12,640  2,372.9   +14.5     +5.0     n/a
 ===  ===============================================  ======  ========  ========  =======  =========
 
-Port hold counts of attempts 2 to 5 and 7 are the quick count of hold
-cells reached from input ports through buffers (a probe script run in the session and not kept in the repository, the same
-rule as the classification's); attempt 6's is the classification's
+Port hold counts of attempts 2 to 5 and 7 are a quick count of the cells
+named ``hold`` that an input port reaches through buffers and delay cells
+alone (a probe script run in the session and not kept in the repository;
+the classification also follows logic gates, so the two differ a little);
+attempt 6's is the classification's
 (``scripts/r2/classify_cells.tcl``). Area n/a: not read for that attempt.
 
 1. Attempt 1: power recovery after the global route's repair swapped
