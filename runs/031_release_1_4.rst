@@ -32,8 +32,10 @@ new top's own checks, flat timing and clock report, and builds
    ``1cad9c3d``, equal to the working build's, and its DEF equal byte for
    byte. Release 1.0's and release 1.2's top GDS are not built by this
    chain.
-4. R8 then ran ``make r2-flat-timing``, ``make r2-clock-report`` and
-   ``make r2-handoff``; section 5 gives their end.
+4. R8 then passed ``make r2-flat-timing`` (setup +27.16 ps at SS, hold
+   +5.06 ps at FF on sign-off's parasitics, the working build's figures)
+   and went on to ``make r2-clock-report`` and ``make r2-handoff``, which
+   were still running when this record was written.
 
 CI (``.ci/run`` with an empty HOME, clean clone of ``771141c``): passed in
 1,757 s, with the new top's lock, design, bench, coverage, mutants and
