@@ -34,8 +34,11 @@ new top's own checks, flat timing and clock report, and builds
    chain.
 4. R8 then passed ``make r2-flat-timing`` (setup +27.16 ps at SS, hold
    +5.06 ps at FF on sign-off's parasitics, the working build's figures)
-   and went on to ``make r2-clock-report`` and ``make r2-handoff``, which
-   were still running when this record was written.
+   ``make r2-clock-report`` (boundary registers within 15.64, 15.23 and
+   14.81 ps of their tile's mean, flat) and ``make r2-handoff``
+   (``build/handoff_sg12_r2``: 12 SDCs equal, the wrong views refused,
+   manifest line ``# mask set sdm_top_sg12_r2 (release 1.4), all
+   layers``), and ended with exit 0 after 5,101 s.
 
 CI (``.ci/run`` with an empty HOME, clean clone of ``771141c``): passed in
 1,757 s, with the new top's lock, design, bench, coverage, mutants and

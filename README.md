@@ -71,7 +71,7 @@ run R8 (`make release-1.4` at `194a89f`, run record 031): `sdm_tile_sg12`
 SIGNOFF PASS under `--release`; the clean build rebuilt ECO 1's, the sg12
 tile's and ECO 2's GDS with SHA-256 unchanged (`1f394545...`,
 `28a5de8e...`, `ac2c9003...`, `511d9cff...`) and the new top's equal to
-the working build's (`1cad9c3d...`). R8 then ran the new top's flat timing, clock report and hand-off folder (run record 031). CI (`.ci/run`, empty HOME) passed at `771141c` in 29 min 17 s. The chains of releases 1.0
+the working build's (`1cad9c3d...`). R8 then passed the new top's flat timing (setup +27.16 ps, hold +5.06 ps), clock report and hand-off folder `build/handoff_sg12_r2` (12 SDCs equal, mask-set line in the manifest), and ended with exit 0 in 1 h 25 min. CI (`.ci/run`, empty HOME) passed at `771141c` in 29 min 17 s. The chains of releases 1.0
 to 1.3 were not run again at `194a89f` (open item 20).
 
 <img src="doc/images/sdm_top_sg12_r2_final.png" width="720" alt="Routed sdm_top_sg12_r2 with its spare groups by name">
