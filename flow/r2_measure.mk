@@ -80,3 +80,33 @@ r2-classify-check:
 # classification lacks, and an SRAM addition that misses sign-off's total
 r2-power-check:
 	PYTHON=$(PYTHON) POWER_CELLS=$(MEASURE_OUT_1_3) POWER_FOLDER=$(MEASURE_POWER_1_3) tests/run_power_groups_check.sh
+
+# -----------------------------------------------------------------------------
+# Free spare pins against other nets' wiring
+# -----------------------------------------------------------------------------
+# Counts, for each signal pin of each free spare gate, other nets' M2 and V1
+# shapes over its M1 shapes and its free access points. The target fails
+# while any pin has other wiring over it: release 1.4's top does (a listed
+# miss), so neither 'make signoff' nor CI runs it.
+# $(call measure_clearance,DB,SPARES,OUT)
+define measure_clearance
+	@mkdir -p $(dir $(3))
+	CLEAR_DB=$(1) CLEAR_SPARES=$(2) CLEAR_OUT=$(3) \
+	  $(PNR) scripts/r2/spare_pin_clearance.tcl > $(3).log 2>&1; \
+	  status=$$?; grep -E "^(spare pins|PASS|FAIL)" $(3).log; exit $$status
+endef
+
+.PHONY: r2-spare-clearance r2-spare-clearance-1.3 r2-spare-clearance-check
+
+r2-spare-clearance:
+	$(call measure_clearance,build/sdm_top_sg12_r2/final/sdm_top.odb,build/sdm_top_sg12_r2/reports/spares.txt,$(MEASURE_DIR)/r2/spare_clearance.txt)
+
+# Release 1.3: ECO 2's database with release 1.2's spare list (ECO 2 used
+# some of its gates, which the check then finds driving a load)
+r2-spare-clearance-1.3:
+	$(call measure_clearance,build/sdm_top_sg12_eco2/final/sdm_top.odb,build/sdm_top_sg12/reports/spares.txt,$(MEASURE_DIR)/rel13/spare_clearance.txt)
+
+# The check must pass a gate that it found clear and refuse a crossed gate,
+# a missing spare and an unparsed list line
+r2-spare-clearance-check:
+	PNR="$(PNR)" tests/run_spare_clearance_check.sh
