@@ -668,8 +668,20 @@ The 18 groups stand at release 1.2's places, made by the same script.
    that the tree builder never meets a marked flop. The spare check
    (``scripts/check_spares.tcl``) judges each flop's D, clock, SE, SI and
    QN; the scan flush passes with the flops on the 8 chains.
-3. Free pins: no step keeps other nets' wires off the free spares' pins;
-   whether a pin has access is found only by routing to it (open item).
+3. Free pins: no step keeps other nets' wires off the free spares' pins
+   (open item). ``make r2-spare-clearance``
+   (``scripts/r2/spare_pin_clearance.tcl``) measures them on the routed
+   database: of the 558 signal pins of the 180 free gates, 241 have no M2
+   or V1 shape of another net over their M1 shapes, 435 none but other
+   spares' tie nets, and 554 keep at least one M2 track position with room
+   for a V1; the 4 without one are outputs in ``format_sync``. Design nets
+   cross nearly every pin in ``ahb_0``, ``ahb_1`` and ``format_sync``, where
+   the groups stand in the south band under the AHB and format wiring, and
+   14 of 31 pins in ``broadcast_0``. Release 1.3's free gates: 309 of 511
+   clear, 398 clear of design nets, 4 without access. The ties of two gates
+   put more tie wiring over neighbouring gates than release 1.2's ties of
+   five. Figures from the working build at ``8dc0189``
+   (``runs/excerpts/r2_spare_clearance.txt``).
 
 ``doc/images/sdm_top_sg12_r2_final.png`` shows the routed top with the
 spare groups by name; ``doc/images/sdm_top_sg12_r2_north_band.png`` is a

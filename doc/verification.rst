@@ -610,6 +610,14 @@ compares with ``scan_en`` at 0, sees no change; the scan flush of the 8
 chains shifts through them (``make sdm_top_sg12_r2-check-scan``). No new
 bench test was written for this release.
 
+The spare-pin clearance check (``scripts/r2/spare_pin_clearance.tcl``) has
+four cases in ``tests/run_spare_clearance_check.sh``, cut from a whole run
+on the routed top: one gate that the whole run found clear passes; one
+gate with another net's wiring over a pin, a spare name that the database
+lacks and a list line with a field missing are refused. The cases passed
+on the working build at ``8dc0189``. The whole run on release 1.4's top
+fails (317 of 558 pins crossed), a listed miss (README, open items).
+
 7 Not run
 =========
 

@@ -44,6 +44,7 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 027 ECO 2            top     signed     +47.4 (s)   0     +6.2 (s)    0         0    17,609   n/a
 029 r2 measure       top     measured   n/a         n/a   n/a         n/a       n/a  17,609   n/a
 030 release 1.4 top  top     signed     +54.2 (s)   0     +5.1 (s)    0         0    12,105   n/a
+032 release all      both    signed     +27.2 (s)   0     +4.2 (s)    0         0    n/a      n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -150,3 +151,11 @@ an earlier session, ``record`` had no row) and run 2 at ``27fffe3`` with
 ``--record``: SIGNOFF PASS, 31 checks
 (``excerpts/sdm_top_sg12_r2_signoff_run2.txt``), after the tile's run
 again in the same build (SIGNOFF PASS, 30 checks).
+
+Release run R9 (run record 032) ran ``make release`` as its three chains
+side by side, each in a clean clone of commit ``8dc0189`` beside the
+locked limits with ``build/`` empty: all eight configurations SIGNOFF PASS
+under ``--release`` with ``record`` compared, every rebuilt GDS unchanged,
+five hand-off folders built, and ``make sg12-compare`` after both earlier
+chains. Its row gives the worst setup and hold over the eight
+configurations (the sg12 tile; the tops of releases 1.0 and 1.1).

@@ -62,17 +62,35 @@ tile's own run again in this build (SIGNOFF PASS, 30 checks): SIGNOFF PASS,
 31 checks, both goals met, `frozen`, `faults` (`id_rev`), `levels`, `drc`
 among them. Seeded DRC draws 1 and 2 ran beside it.
 
-Release 1.4 runs as the third chain, `make release-1.4`, beside `make
-release-1.1` and `make release-1.3`, each in a clean clone of the release
-commit beside the locked limits with `build/` empty; `make release` runs
-all three one after the other. Release 1.4 is commit `194a89f`. Release
-run R8 (`make release-1.4` at `194a89f`, run record 031): `sdm_tile_sg12`
-(30 checks) and `sdm_top_sg12_r2` (32 checks, `record` compared) ended in
-SIGNOFF PASS under `--release`; the clean build rebuilt ECO 1's, the sg12
-tile's and ECO 2's GDS with SHA-256 unchanged (`1f394545...`,
-`28a5de8e...`, `ac2c9003...`, `511d9cff...`) and the new top's equal to
-the working build's (`1cad9c3d...`). R8 then passed the new top's flat timing (setup +27.16 ps, hold +5.06 ps), clock report and hand-off folder `build/handoff_sg12_r2` (12 SDCs equal, mask-set line in the manifest), and ended with exit 0 in 1 h 25 min. CI (`.ci/run`, empty HOME) passed at `771141c` in 29 min 17 s. The chains of releases 1.0
-to 1.3 were not run again at `194a89f` (open item 20).
+Release 1.4 is commit `194a89f`; commit `8dc0189` adds documents only.
+`make release` runs three chains one after the other; for a release they
+run side by side, each in a clean clone of the release commit beside the
+locked limits with `build/` empty:
+
+1. `make release-1.1`: releases 1.0 and 1.1 (`sdm_tile`, `sdm_top`,
+   `sdm_tile_eco1`, `sdm_top_eco1`), hand-off folders `build/handoff` and
+   `build/handoff_eco1`.
+2. `make release-1.3`: releases 1.2 and 1.3 (`sdm_tile_sg12`,
+   `sdm_top_sg12`, `sdm_top_sg12_eco2`), `build/handoff_sg12` and
+   `build/handoff_sg12_eco2`.
+3. `make release-1.4`: `sdm_tile_sg12` and `sdm_top_sg12_r2`,
+   `build/handoff_sg12_r2`.
+4. `make sg12-compare`, the last step of `make release`, reads sign-off
+   runs of chains 1 and 2, so it runs after both, in chain 2's clone with
+   chain 1's `build/signoff/sdm_tile_eco1` and `build/signoff/sdm_top_eco1`
+   copied in.
+
+Release run R9 (run record 032) ran the three chains at `8dc0189` from
+18:20 UTC: exit 0 in 2 h 37 min, 2 h 41 min and 1 h 28 min. All eight
+configurations ended in SIGNOFF PASS under `--release` with `record`
+compared, with the figures of release runs R6 to R8; every rebuilt GDS kept
+its SHA-256 (release 1.0 `f05e82e7...`, `4808911c...`; release 1.1
+`1f394545...`, `28a5de8e...`; release 1.2 `ac2c9003...`, `7960b764...`;
+release 1.3 `511d9cff...`; release 1.4 `1cad9c3d...`); flat timing, clock
+report and the five hand-off folders passed (12 SDCs equal in each, wrong
+views refused), and `make sg12-compare` passed after both chains. Release
+run R8 (`make release-1.4` at `194a89f`, run record 031) gave the same
+figures. CI (`.ci/run`, empty HOME) passed at `771141c` in 29 min 17 s.
 
 <img src="doc/images/sdm_top_sg12_r2_final.png" width="720" alt="Routed sdm_top_sg12_r2 with its spare groups by name">
 
@@ -528,13 +546,17 @@ its figure and the run that gave it.
     sign-off asks for them (checks not run, item 5); nets into and over the
     tiles now keep Liberty's slew limit only.
 19. Release 1.4, spare pins: no step keeps other nets' wires off the free
-    spares' pins; pin access is found only by routing to a spare.
-20. Release 1.4, release run: only the chain of release 1.4 (`make
-    release-1.4`) ran at the release commit; the chains of releases 1.0 to
-    1.3 were not run again after this release's changes to shared files
-    (`scripts/check_spares.tcl`, which reads a flop line only where a plan
-    has one, `flow/layout.mk`'s level list and the Makefile's targets).
-
+    spares' pins. `make r2-spare-clearance` (`scripts/r2/spare_pin_clearance.tcl`,
+    working build at `8dc0189`) counts other nets' M2 and V1 shapes over
+    the M1 shapes of each signal pin of each free spare gate: 241 of 558
+    pins clear, 435 clear of all but other spares' tie nets, 554 with at
+    least one free V1 access point, 4 with none (all outputs in
+    `format_sync`); release 1.3: 309 of 511 clear, 398 clear of design
+    nets, 4 with none. The groups `ahb_0`, `ahb_1`, `format_sync` and
+    `broadcast_0` have design nets over nearly every pin. The target
+    fails and stays out of `make signoff` and CI; its cases pass
+    (`make r2-spare-clearance-check`). Excerpt
+    `runs/excerpts/r2_spare_clearance.txt`.
 ## Checks not run
 
 1. LVS at device level: the kit has no LVS deck, so sign-off traces the
