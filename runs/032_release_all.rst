@@ -81,7 +81,14 @@ equal to its release's:
    ``sdm_top_eco1`` copied in, and passed in 89 s
    (``excerpts/sg12_compare_release9.txt``).
 
-4 What this run does not show
+4 CI
+====
+
+``.ci/run`` with an empty HOME in a clean clone of ``f09e0d0`` (which adds
+the spare-pin clearance measurement and its cases, run by neither CI nor
+``make signoff``) passed in 1,612 s.
+
+5 What this run does not show
 =============================
 
 1. ``make release`` as one serial command did not run; its three chains

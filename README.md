@@ -90,7 +90,8 @@ release 1.3 `511d9cff...`; release 1.4 `1cad9c3d...`); flat timing, clock
 report and the five hand-off folders passed (12 SDCs equal in each, wrong
 views refused), and `make sg12-compare` passed after both chains. Release
 run R8 (`make release-1.4` at `194a89f`, run record 031) gave the same
-figures. CI (`.ci/run`, empty HOME) passed at `771141c` in 29 min 17 s.
+figures. CI (`.ci/run`, empty HOME, clean clone) passed at `f09e0d0` in
+26 min 52 s; later commits change documents only.
 
 <img src="doc/images/sdm_top_sg12_r2_final.png" width="720" alt="Routed sdm_top_sg12_r2 with its spare groups by name">
 
