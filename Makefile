@@ -46,6 +46,9 @@ check-signoff-home:
 -include flow/r2.mk
 -include flow/r2_measure.mk
 
+# The block's own crosstalk analysis of every current release
+-include flow/xtalk.mk
+
 .PHONY: all
 all: test
 
