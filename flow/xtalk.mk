@@ -249,3 +249,14 @@ $(foreach analysis,$(XT_ANALYSES),$(eval $(call xt_analysis,$(analysis))))
 
 .PHONY: xtalk-released
 xtalk-released: $(addprefix xtalk-,$(XT_ANALYSES))
+
+# -----------------------------------------------------------------------------
+# Cases that the analysis must refuse (make ci)
+# -----------------------------------------------------------------------------
+# The bound: a planted coupling on a data path and one whose victim is a
+# capture clock each fail, a small coupling passes.
+XT_TESTS := tests/run_xtalk_bound_check.sh
+
+.PHONY: test-xtalk
+test-xtalk: check-signoff-home
+	@for test in $(XT_TESTS); do PYTHON=$(XT_PYTHON) $$test || exit 1; done

@@ -143,6 +143,8 @@ def parse(path):
             if section == "header":
                 if key == "*NAME_MAP":
                     section = "map"
+                elif key in ("*PORTS", "*POWER_NETS", "*GROUND_NETS"):
+                    section = "ports"
                 elif key == "*DESIGN":
                     spef.design = line.split('"')[1] if '"' in line else words[1]
                 elif key == "*C_UNIT":
@@ -277,3 +279,23 @@ def _write_net(spef, block, factor, cache, out):
         lines.append(raw)
     out.write(f"*D_NET {words[1]} {total:.6g}\n")
     out.writelines(lines)
+
+
+def check_sections(path):
+    """Raises SpefError where a net section opens before the last one ended.
+
+    parse() starts a new net at each *D_NET, so a file with an *END cut
+    out would read as whole; this pass refuses it."""
+    open_net = None
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            if raw.startswith("*D_NET"):
+                if open_net is not None:
+                    raise SpefError(f"{path}:{number}: *D_NET before the *END of the net opened on line {open_net}")
+                open_net = number
+            elif raw.startswith("*END"):
+                if open_net is None:
+                    raise SpefError(f"{path}:{number}: *END outside a net")
+                open_net = None
+    if open_net is not None:
+        raise SpefError(f"{path}: the net opened on line {open_net} has no *END")
