@@ -98,6 +98,10 @@ SIGNOFF_FLAGS ?=
 # the run's time, not its figures.
 SIGNOFF_JOBS ?=
 
+# The crosstalk analysis of each release runs in its chain, beside flat
+# timing (flow/xtalk.mk): two timer sessions side by side, two threads each.
+XT_CHAIN_JOBS ?= -j 2 XT_THREADS=2
+
 .PHONY: signoff signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1 release
 .PHONY: signoff-tile-sg12 signoff-top-sg12 signoff-top-eco2 signoff-top-r2 signoff-1.1 signoff-1.3 signoff-1.4
 
@@ -154,6 +158,7 @@ signoff-tile-eco1: signoff-top synth-tile-eco1 build/sdm_tile_eco1/final/sdm_til
 signoff-top-eco1: signoff-tile-eco1 eco1-layout eco1-checks sdm_top_eco1-start
 	$(SIGNOFF) run signoff/sdm_top_eco1.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 	$(MAKE) eco1-flat-timing eco1-clock-report
+	$(MAKE) $(XT_CHAIN_JOBS) xtalk-tile_eco1 xtalk-rel11
 
 # The speed grade: each level's layout, views and checks (flow/sg12_checks.mk).
 # Its drop-in checks read ECO 1's layouts and views, not its sign-off runs.
@@ -170,6 +175,7 @@ signoff-top-sg12: signoff-tile-sg12 sdm_top_sg12-handoff check-cells-top-sg12 sg
 signoff-top-eco2: signoff-top-sg12 synth-top-eco2 sdm_top_sg12_eco2-layout eco2-checks
 	$(SIGNOFF) run signoff/sdm_top_sg12_eco2.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 	$(MAKE) eco2-flat-timing eco2-clock-report eco2-compare
+	$(MAKE) $(XT_CHAIN_JOBS) xtalk-tile_sg12 xtalk-rel13
 
 # Release 1.4: the new top on the sg12 tile's views and sign-off run, with
 # its own checks, flat timing and clock report. Its drop-in checks read
@@ -178,6 +184,7 @@ signoff-top-eco2: signoff-top-sg12 synth-top-eco2 sdm_top_sg12_eco2-layout eco2-
 signoff-top-r2: signoff-tile-sg12 synth-top-r2 sdm_top_sg12_eco2-layout sdm_top_sg12_r2-handoff r2-checks
 	$(SIGNOFF) run signoff/sdm_top_sg12_r2.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 	$(MAKE) r2-flat-timing r2-clock-report
+	$(MAKE) $(XT_CHAIN_JOBS) xtalk-rel14
 
 # The cell and SLVT check and the abstract check on small cases: the good
 # ones pass, the bad ones must fail

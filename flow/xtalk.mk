@@ -140,16 +140,16 @@ $(XT_DIR)/$(1)/merged/merged.spef: $(XT_DIR)/stamps/$(1)/merged.stamp
 	  || { tail -5 $$(dir $$@)extract.log; exit 1; }
 	@mv -f $$@.part $$@
 
-$(XT_DIR)/$(1)/merged/level_diff.txt: $(XT_DIR)/$(1)/merged/merged.spef \
+$(XT_DIR)/$(1)/merged/level_diff.txt: $(XT_DIR)/$(1)/merged/merged.spef $(XT_SCRIPTS)/level_diff.py \
     $(XT_DIR)/levels/$(XT_TOP_$(1))/$(XT_TOP_$(1)).spef $(XT_DIR)/levels/$(XT_TILE_$(1))/$(XT_TILE_$(1)).spef
 	@echo "xtalk: level difference $(1)"
 	@$(XT_PYTHON) $(XT_SCRIPTS)/level_diff.py --merged $(XT_DIR)/$(1)/merged/merged.spef \
-	  --top $(XT_DIR)/levels/$(XT_TOP_$(1))/$(XT_TOP_$(1)).spef \
-	  --tile $(XT_DIR)/levels/$(XT_TILE_$(1))/$(XT_TILE_$(1)).spef \
-	  --merged-def $(XT_DIR)/$(1)/merged/merged.def --top-def $(call xt_def,$(XT_TOP_$(1))) \
-	  --out $$@.part > $(XT_DIR)/$(1)/merged/level_diff.log 2>&1 \
+	  --top-spef $(XT_DIR)/levels/$(XT_TOP_$(1))/$(XT_TOP_$(1)).spef \
+	  --tile-spef $(XT_DIR)/levels/$(XT_TILE_$(1))/$(XT_TILE_$(1)).spef \
+	  --top-def $(call xt_def,$(XT_TOP_$(1))) --tile-def $(call xt_def,$(XT_TILE_$(1))) \
+	  --out $(XT_DIR)/$(1)/merged/level_diff > $(XT_DIR)/$(1)/merged/level_diff.log 2>&1 \
 	  || { tail -5 $(XT_DIR)/$(1)/merged/level_diff.log; exit 1; }
-	@mv -f $$@.part $$@
+	@test -s $$@
 endef
 
 # The SPEF that the bound reads: the tile's own, or the merged layout's
@@ -256,6 +256,14 @@ xtalk-released: $(addprefix xtalk-,$(XT_ANALYSES))
 # The bound: a planted coupling on a data path and one whose victim is a
 # capture clock each fail, a small coupling passes.
 XT_TESTS := tests/run_xtalk_bound_check.sh
+
+# The same extraction, agreement and merge cases on release 1.4's routed
+# layouts and sign-off parasitics, which CI does not build: a total that
+# disagrees with sign-off's, a missing or garbled parasitics line, and a
+# layout without merged tiles each fail.
+.PHONY: test-xtalk-layouts
+test-xtalk-layouts:
+	tests/run_xtalk_levels_check.sh
 
 .PHONY: test-xtalk
 test-xtalk: check-signoff-home

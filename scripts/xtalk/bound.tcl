@@ -130,7 +130,13 @@ proc arrival_windows {object} {
     if {$line eq ""} {
       continue
     }
-    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge r0 r1 f0 f1]} {
+    # An arrival that no clock launches (a constant's, or an input's
+    # without a clock) is kept under the name 'unclocked', which overlaps
+    # every other window.
+    if {[regexp {^r (\S+):(\S+) f (\S+):(\S+)$} $line -> r0 r1 f0 f1]} {
+      set clock unclocked
+      set edge ^
+    } elseif {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge r0 r1 f0 f1]} {
       error "arrival line not understood: $line"
     }
     foreach {tag low high} [list r $r0 $r1 f $f0 $f1] {

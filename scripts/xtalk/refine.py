@@ -128,7 +128,7 @@ class Windows:
             state = states.pop() if len(states) == 1 else "switching"
             self.nets[net.name] = (state, dict(spans))
         for clock in {clock for _, spans in self.nets.values() for clock in spans}:
-            if clock not in periods:
+            if clock != "unclocked" and clock not in periods:
                 raise SystemExit(f"refine: clock {clock} has no period in the constraints")
 
     def reason(self, victim, aggressor):
@@ -141,7 +141,7 @@ class Windows:
         own = self.nets.get(victim)
         if own is None or not own[1] or not other[1]:
             return None
-        if set(own[1]) != set(other[1]) or len(own[1]) != 1:
+        if set(own[1]) != set(other[1]) or len(own[1]) != 1 or "unclocked" in own[1]:
             return None
         clock = next(iter(own[1]))
         period = self.periods[clock]

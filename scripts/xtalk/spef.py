@@ -299,3 +299,34 @@ def check_sections(path):
                 open_net = None
     if open_net is not None:
         raise SpefError(f"{path}: the net opened on line {open_net} has no *END")
+
+
+def split_nets(spef):
+    """Nets whose resistors leave a pin apart from the others.
+
+    Each pin of a routed net is reached from every other through the net's
+    resistors; a cut resistor line or wiring that the extractor did not
+    join leaves the net in pieces. Returns (net, pins apart) pairs."""
+    split = []
+    for net in spef.nets.values():
+        if len(net.pins) < 2 or not net.resistors:
+            continue
+        parent = {}
+
+        def root(node):
+            parent.setdefault(node, node)
+            while parent[node] != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        for first, second, _ in net.resistors:
+            parent[root(first)] = root(second)
+        pins = [pin for _, pin, _, _ in net.pins]
+        groups = {}
+        for pin in pins:
+            groups.setdefault(root(pin), []).append(pin)
+        if len(groups) > 1:
+            largest = max(groups.values(), key=len)
+            split.append((net.name, [pin for pin in pins if pin not in largest]))
+    return split
