@@ -64,7 +64,7 @@ PYTHON  ?= python3
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early
 
-ci-function: test-model eco1-src eco1-test-model xcheck eco1-xcheck eco2-src eco2-xcheck test-checks
+ci-function: test-model eco1-src eco1-test-model xcheck eco1-xcheck eco2-src eco2-xcheck test-checks test-xtalk
 	$(SIGNOFF) run signoff/sdm_tile.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/sdm_top.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/sdm_tile_eco1.toml --only lock,design,bench,coverage,mutants

@@ -533,3 +533,93 @@ this build, top sign-off run 2).
    row R-3 (release 1.2: 20.23, 14.57 and 15.12 ps). The tree has 625 cells
    (release 1.3: 497), with 1.61 mW in its buffers and 2.16 mW in the clock
    nets they drive (run record 030); it was not sized from that power.
+
+8 Crosstalk analysis
+--------------------
+
+Sign-off judges no crosstalk. The block therefore has its own crosstalk
+analysis (the specification, section 14; the architecture of release 1.5),
+with make targets in ``flow/xtalk.mk`` and scripts in ``scripts/xtalk``. It
+is the project's check, not sign-off's, and it is seen to fail on bad
+inputs (``make test-xtalk``, ``make test-xtalk-layouts``).
+
+8.1 Method
+~~~~~~~~~~
+
+1. Extraction. Each routed level is extracted with its coupling
+   capacitances in ``openroad`` (``extract.tcl``): the kit's
+   ``rcx_patterns.rules``, each cut layer's resistance from the kit's
+   ``setRC.tcl`` (V9, which that file leaves out, takes V8's 6.3 ohm), and
+   the extractor's default options, as sign-off extracts. ``laypnr``'s own
+   extraction differs from sign-off's by 18% on average and is not used.
+2. Agreement (``agree.py``). Each net's total capacitance must equal
+   sign-off's parasitics of the same level within 0.1% or 0.01 fF,
+   whichever is larger. A net missing on either side, a stated total that
+   is not the sum of its capacitances, a net whose resistors leave a pin
+   apart, or a line that the reader does not understand fails the analysis.
+3. Nets across the levels (review row DR-18). A top is merged with its
+   tiles into one flat layout (``merge_def.py``): each tile instance's
+   cells and routed wiring are moved to its place, and each of the 840
+   nets that cross a tile's edge is joined with the tile's net on that pin.
+   The merged layout is extracted as one, and the timer reads its SPEF
+   with the hierarchical netlists (``annotation.tcl`` checks that every
+   loaded driver is annotated). ``level_diff.py`` gives, for the nets that
+   cross a tile's edge or run over or within 2 um of its outline, the
+   difference from the per-level extraction.
+4. Delay bound (review row DR-17, ``bound.tcl``, ``refine.py``). Two
+   parasitics sets are written from the extraction: every coupling at
+   twice its value (late) and at zero (early). The timer reads them as its
+   maximum and minimum parasitics, so the launch clock and data of a setup
+   check are late and its capture clock early, and the reverse for hold;
+   common-path pessimism removal credits the shared clock path alone. The
+   specification's uncertainties and the flow's derates come from the SDC
+   unchanged. Tiles alone are timed in tile scope, tops flat with the eight
+   tiles. Every mode (``func``, ``shift``) and corner (SS, FF) is timed for
+   setup and hold; the criterion is slack at least 0 after refinement.
+5. Refinement, from the unrefined bound's own timing (pass 0), applied
+   once (pass 1). A coupling becomes a capacitance to ground (x1 in both
+   sets) where its aggressor cannot switch with the victim:
+   a. the mode's case analysis holds the aggressor at 0 or 1
+      (``scan_en``, ``test_mode`` and the nets behind them);
+   b. in ``func``, the aggressor carries scan data only: the scan input
+      ports and the buffers and inverters behind them;
+   c. within one clock, the aggressor's switching window does not overlap
+      the victim's. A window runs from the earliest to the latest arrival
+      after each clock edge, widened on both sides by the net's slowest
+      transition, and repeats with the clock's period. Nets of different
+      clocks always overlap (``clk_core`` and ``clk_fab`` are
+      asynchronous), as do nets with no window and nets that no clock
+      launches. Format nets keep their windows from timing: they are not
+      held quiet.
+   Pass 0's early arrivals are the earliest and its late arrivals the
+   latest that any refinement can give, so windows only narrow after it,
+   and an aggressor dropped by its window stays apart. Each dropped pair is
+   listed with its reason (``pass1/MODE_CORNER/dropped.tsv.gz``).
+6. Glitch (``glitch.py``, ``margin.py``): section 8.2.
+7. Summary (``summary.py``) by level and net class. Net classes
+   (``classes.py``): clock (from the timer's clock network), feeders,
+   returns, LLR write, LLR read, pass-through, format, scan, reset, the
+   tiles' own logic, and other, by the rules of the cell classification of
+   run record 029.
+
+On released layouts (releases 1.1, 1.3 and 1.4) the analysis is a report
+(review row DR-19): it fails only when a step cannot run or the agreement
+fails, and its misses are listed in the README's open items. On the new
+layouts of release 1.5 it is a gate.
+
+What the analysis leaves out:
+
+1. Couplings under 0.1 fF. The extractor, with sign-off's settings, writes
+   each coupling below 0.1 fF as a capacitance to ground. Between a top
+   wire and a tile wire beneath it every coupling is below that, so the
+   merged extraction of release 1.4 shows 0.001 pF of coupling across the
+   levels and +1.425 pF (+5.10%) of ground capacitance on the 2,720 nets
+   that border a tile, which the bound takes at x1. With a threshold of
+   0.001 fF the coupling across the levels is 0.300 pF, 0.227 pF of it on
+   the pass-through bus; the per-level totals then no longer agree with
+   sign-off's (tile 18.298 pF against 18.073 pF), so the analysis keeps
+   sign-off's setting.
+2. Inductance, and the transistor-level waveform of a coupled transition:
+   the delay bound is the capacitance bound above, not a simulation.
+3. Timing windows from refined timing (a second pass) and logic
+   correlation between aggressors: both could only drop more aggressors.

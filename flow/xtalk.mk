@@ -91,6 +91,17 @@ XT_TILE_tile_r3       := sdm_tile_sg12_r3
 XT_TILE_SDC_tile_r3   := constraints/sdm_tile_sg12.sdc
 XT_GATE_tile_r3       := 1
 
+# Release 1.5's top, flat with its tiles: sdm_tile_sg12_r3 where the tile
+# is laid out anew (XT_R3_TILE), sdm_tile_sg12 until then.
+XT_R3_TILE            ?= sdm_tile_sg12_r3
+XT_TILE_OF_sdm_top_sg12_r3 := $(XT_R3_TILE)
+XT_SCOPE_rel15        := flat
+XT_TILE_rel15         := $(XT_R3_TILE)
+XT_TOP_rel15          := sdm_top_sg12_r3
+XT_TILE_SDC_rel15     := constraints/sdm_tile_sg12.sdc
+XT_TOP_SDC_rel15      := constraints/sdm_top_sg12.sdc
+XT_GATE_rel15         := 1
+
 # -----------------------------------------------------------------------------
 # 1. Extraction of each level and its agreement with sign-off
 # -----------------------------------------------------------------------------
@@ -187,7 +198,7 @@ $(XT_DIR)/$(1)/pass1/$(2)_$(3)/sets.txt: $(XT_DIR)/$(1)/pass0/$(2)_$(3)/done $(X
 	@cd $(XT_SCRIPTS) && $(XT_PYTHON) refine.py --spef $(CURDIR)/$(call xt_spef,$(1)) \
 	  --drivers $(CURDIR)/$(XT_DIR)/$(1)/pass0/$(2)_$(3)/drivers.tsv --sdc $(CURDIR)/$(XT_DIR)/$(1)/pass0/$(2)_$(3)/effective.sdc \
 	  --late $(CURDIR)/$(XT_DIR)/$(1)/pass1/$(2)_$(3)/late.spef --early $(CURDIR)/$(XT_DIR)/$(1)/pass1/$(2)_$(3)/early.spef \
-	  --dropped $(CURDIR)/$(XT_DIR)/$(1)/pass1/$(2)_$(3)/dropped.tsv.gz --summary $(CURDIR)/$$@.part > /dev/null
+	  --dropped $(CURDIR)/$(XT_DIR)/$(1)/pass1/$(2)_$(3)/dropped.tsv.gz --mode $(2) --summary $(CURDIR)/$$@.part > /dev/null
 	@mv -f $$@.part $$@
 
 $(XT_DIR)/$(1)/pass1/$(2)_$(3)/done: $(XT_DIR)/$(1)/pass1/$(2)_$(3)/sets.txt $(XT_SCRIPTS)/bound.tcl
@@ -254,8 +265,11 @@ xtalk-released: $(addprefix xtalk-,$(XT_ANALYSES))
 # Cases that the analysis must refuse (make ci)
 # -----------------------------------------------------------------------------
 # The bound: a planted coupling on a data path and one whose victim is a
-# capture clock each fail, a small coupling passes.
-XT_TESTS := tests/run_xtalk_bound_check.sh
+# capture clock each fail, a small coupling passes. Extraction, agreement
+# and merge on small hand-written layouts: a total that disagrees with
+# sign-off's, a missing or garbled parasitics line, and a layout without
+# merged tiles each fail.
+XT_TESTS := tests/run_xtalk_bound_check.sh tests/run_xtalk_levels_ci.sh
 
 # The same extraction, agreement and merge cases on release 1.4's routed
 # layouts and sign-off parasitics, which CI does not build: a total that

@@ -32,7 +32,7 @@ bound() {
   (cd scripts/xtalk && $PYTHON refine.py --spef "$OLDPWD/$work/case.spef" \
      --drivers "$OLDPWD/$work/pass0_$corner/drivers.tsv" --sdc "$OLDPWD/$work/pass0_$corner/effective.sdc" \
      --late "$OLDPWD/$work/late1_$corner.spef" --early "$OLDPWD/$work/early1_$corner.spef" \
-     --dropped "$OLDPWD/$work/dropped_$corner.tsv.gz" --summary "$OLDPWD/$work/sets1_$corner.txt") > /dev/null || return 2
+     --dropped "$OLDPWD/$work/dropped_$corner.tsv.gz" --mode func --summary "$OLDPWD/$work/sets1_$corner.txt") > /dev/null || return 2
   session "$work/pass1_$corner" "$work/late1_$corner.spef" "$work/early1_$corner.spef" "$corner"
 }
 

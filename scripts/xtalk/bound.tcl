@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # bound.tcl : crosstalk delay bound, one timer session a mode and corner
 # -----------------------------------------------------------------------------
-# Usage (from the project's root, SIGNOFF_HOME set for the SDC's helper):
+# Usage (from the project's root, SIGNOFF_HOME set for the SDC's sdc.tcl):
 #   XT_SCOPE=tile|flat SIGNOFF_MODE=func|shift XT_CORNER=SS|FF \
 #   XT_LATE=late.spef XT_EARLY=early.spef XT_WORK=DIR \
 #   TILE_NETLIST=... TILE_SDC=... [TOP_NETLIST=... TOP_SDC=...] \

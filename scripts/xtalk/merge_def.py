@@ -420,14 +420,15 @@ def merge(top_path, tile_path, out_path):
         for raw in top.header:
             out.write(raw)
 
-        out.write(f"VIAS {len(vias)} ;\n")
-        for _, raw in vias.values():
-            out.writelines(raw)
-        out.write("END VIAS\n")
-        out.write(f"NONDEFAULTRULES {len(rules)} ;\n")
-        for _, raw in rules.values():
-            out.writelines(raw)
-        out.write("END NONDEFAULTRULES\n")
+        # The extractor's DEF reader refuses an empty NONDEFAULTRULES
+        # section, so a section without definitions is left out.
+        for section, named in (("VIAS", vias), ("NONDEFAULTRULES", rules)):
+            if not named:
+                continue
+            out.write(f"{section} {len(named)} ;\n")
+            for _, raw in named.values():
+                out.writelines(raw)
+            out.write(f"END {section}\n")
 
         # Components: the top's without the tiles, then each tile's, moved
         total = len(top.sections["COMPONENTS"]) - len(instances) + len(instances) * len(tile.components)

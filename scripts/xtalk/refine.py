@@ -3,7 +3,7 @@
 
 Usage:
   refine.py --spef S.spef --late L.spef --early E.spef --summary OUT.txt
-            [--drivers drivers.tsv --sdc effective.sdc --dropped OUT.tsv.gz]
+            [--drivers drivers.tsv --sdc effective.sdc --dropped OUT.tsv.gz --mode func|shift]
 
 Without --drivers it writes the unrefined sets of the delay bound (the
 architecture, section 12, item 3): every coupling at twice its value in the
@@ -15,7 +15,12 @@ that the same timing shows (section 12, item 4):
   1. Quiet aggressor: a net whose driver the mode's case analysis holds at 0
      or 1 cannot switch; its coupling is a capacitance to ground (x1 in both
      sets).
-  2. Windows apart: within one clock, an aggressor whose switching window
+  2. Scan-only net in func: the scan input ports and the buffers and
+     inverters behind them carry only scan data, which the tester does not
+     apply in the functional mode; with --mode func such a net is quiet as
+     well (x1 in both sets). A net that any functional source also drives
+     is not.
+  3. Windows apart: within one clock, an aggressor whose switching window
      does not overlap the victim's cannot switch while the victim does; its
      coupling is x1 in both sets. A window runs from the earliest to the
      latest arrival after each clock edge, widened on both sides by the
@@ -34,6 +39,7 @@ without a period, or a net of the table missing from the SPEF.
 
 import argparse
 import collections
+import fnmatch
 import gzip
 import re
 import sys
@@ -106,11 +112,38 @@ def apart(first, second, period):
     return not (offset <= length_a or offset + length_b >= period)
 
 
+SCAN_PORTS = "scan_in*"
+REPEATERS = re.compile(r"^(BUF|INV|HB|CKINV)")
+
+
+def scan_only_nets(spef):
+    """Nets that only the scan input ports drive, through buffers and inverters."""
+    output_net = {}
+    for net in spef.nets.values():
+        for kind, pin, _, _ in net.drivers():
+            if kind == "I":
+                output_net[pin.rpartition(":")[0]] = net.name
+    found = set()
+    queue = [net.name for net in spef.nets.values()
+             if any(kind == "P" and fnmatch.fnmatchcase(plain(pin), SCAN_PORTS) for kind, pin, _, _ in net.drivers())]
+    while queue:
+        name = queue.pop()
+        if name in found:
+            continue
+        found.add(name)
+        for kind, pin, _, cell in spef.nets[name].loads():
+            inst = pin.rpartition(":")[0]
+            if kind == "I" and REPEATERS.match(cell or "") and inst in output_net:
+                queue.append(output_net[inst])
+    return found
+
+
 class Windows:
     """Each net's state and widened windows, keyed by the SPEF's net name."""
 
-    def __init__(self, spef, drivers, periods):
+    def __init__(self, spef, drivers, periods, scan_only):
         self.periods = periods
+        self.scan_only = scan_only
         self.nets = {}
         self.missing = 0
         for net in spef.nets.values():
@@ -133,6 +166,8 @@ class Windows:
 
     def reason(self, victim, aggressor):
         """Why a coupling drops out, or None when it stays."""
+        if aggressor in self.scan_only:
+            return "scan-only"
         other = self.nets.get(aggressor)
         if other is None:
             return None
@@ -161,6 +196,7 @@ def main():
     parser.add_argument("--drivers")
     parser.add_argument("--sdc")
     parser.add_argument("--dropped")
+    parser.add_argument("--mode", choices=["func", "shift"])
     args = parser.parse_args()
 
     try:
@@ -176,11 +212,13 @@ def main():
         write_summary(args.summary, lines)
         return 0
 
-    if not (args.sdc and args.dropped):
-        raise SystemExit("refine: --drivers needs --sdc and --dropped")
+    if not (args.sdc and args.dropped and args.mode):
+        raise SystemExit("refine: --drivers needs --sdc, --dropped and --mode")
     periods = read_periods(args.sdc)
     drivers = read_drivers(args.drivers)
-    windows = Windows(spef, drivers, periods)
+    scan_only = scan_only_nets(spef) if args.mode == "func" else set()
+    windows = Windows(spef, drivers, periods, scan_only)
+    lines.append(f"mode {args.mode}: {len(scan_only)} scan-only nets quiet")
     lines.append(f"driver table {args.drivers}: {len(drivers)} drivers; "
                  f"SPEF nets without a driver row: {windows.missing} (kept x2/x0)")
     lines.append("clock periods (ps): " + ", ".join(f"{clock} {period:g}" for clock, period in sorted(periods.items())))
@@ -212,7 +250,7 @@ def main():
     spef_module.write_scaled(spef, args.late, factor(True))
     spef_module.write_scaled(spef, args.early, factor(False))
     total = sum(capacitance.values())
-    for reason in ("kept", "quiet", "windows"):
+    for reason in ("kept", "quiet", "scan-only", "windows"):
         share = 100.0 * capacitance[reason] / total if total else 0.0
         lines.append(f"couplings {reason:8s} {counts[reason]:9d}  {capacitance[reason]:12.2f} fF  {share:6.2f}%")
     write_summary(args.summary, lines)
