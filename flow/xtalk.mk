@@ -174,6 +174,14 @@ xt_env = XT_SCOPE=$(XT_SCOPE_$(1)) SIGNOFF_MODE=$(2) XT_CORNER=$(3) \
   XT_WORK=$(XT_DIR)/$(1)/$(4)/$(2)_$(3) TILE_NETLIST=$(call xt_netlist,$(XT_TILE_$(1))) \
   TILE_SDC=$(XT_TILE_SDC_$(1)) $(if $(XT_TOP_$(1)),TOP_NETLIST=$(call xt_netlist,$(XT_TOP_$(1))) TOP_SDC=$(XT_TOP_SDC_$(1)))
 
+# Liberty that the glitch check reads: the kit's libraries of the corner
+# in every flavour the netlists use, and the SRAM's view in flat scope.
+# $(call xt_libs,CORNER,SCOPE)
+XT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+xt_libs = $(foreach flavour,LVT SLVT RVT,$(foreach group,AO OA SIMPLE,$(XT_NLDM)/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_211120.lib.gz) \
+  $(XT_NLDM)/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz $(XT_NLDM)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) \
+  $(if $(filter flat,$(2)),$(XT_NLDM)/fakeregfile_128x64.lib)
+
 # -----------------------------------------------------------------------------
 # 3. and 4. Bound, refinement and glitch of one analysis
 # -----------------------------------------------------------------------------
@@ -215,14 +223,17 @@ $(XT_DIR)/$(1)/pass1/$(2)_$(3)/nets.tsv: $(XT_DIR)/$(1)/pass1/$(2)_$(3)/done $(X
 	@cd $(XT_SCRIPTS) && $(XT_PYTHON) classes.py --spef $(CURDIR)/$(call xt_spef,$(1)) --scope $(XT_SCOPE_$(1)) \
 	  --drivers $(CURDIR)/$(XT_DIR)/$(1)/pass1/$(2)_$(3)/drivers.tsv --out $(CURDIR)/$$@ > $(CURDIR)/$$(dir $$@)classes.txt
 
-$(XT_DIR)/$(1)/pass1/$(2)_$(3)/glitch.done: $(XT_DIR)/$(1)/pass1/$(2)_$(3)/nets.tsv $(XT_SCRIPTS)/glitch.py $(XT_SCRIPTS)/margins.tsv
+$(XT_DIR)/$(1)/pass1/$(2)_$(3)/glitch.done: $(XT_DIR)/$(1)/pass1/$(2)_$(3)/nets.tsv $(XT_SCRIPTS)/glitch.py \
+    $(XT_SCRIPTS)/liberty.py $(XT_SCRIPTS)/margins.tsv
 	@echo "xtalk: $(1) glitch $(2) $(3)"
-	@rm -f $$@
+	@rm -f $$@ $$(dir $$@)glitch.rpt
 	@$(XT_PYTHON) $(XT_SCRIPTS)/glitch.py --spef $(call xt_spef,$(1)) --nets $$(dir $$@)nets.tsv \
-	  --margins $(XT_SCRIPTS)/margins.tsv --corner $(3) --report $$(dir $$@)glitch.rpt \
-	  > $$(dir $$@)glitch.log 2>&1; status=$$$$?; \
-	  if [ $$$$status -ge 2 ]; then tail -5 $$(dir $$@)glitch.log; exit 1; fi
-	@test -s $$(dir $$@)glitch.rpt
+	  --margins $(XT_SCRIPTS)/margins.tsv --corner $(3) $$(addprefix --liberty ,$$(call xt_libs,$(3),$(XT_SCOPE_$(1)))) \
+	  --periods $$$$(awk '/^create_clock/ { for (i = 1; i <= NF; i++) { if ($$$$i == "-name") n = $$$$(i+1); if ($$$$i == "-period") p = $$$$(i+1) } \
+	    printf "%s%s=%s", sep, n, p; sep = "," }' $$(dir $$@)effective.sdc) \
+	  --out $$(dir $$@)glitch > $$(dir $$@)glitch.log 2>&1; \
+	  test -s $$(dir $$@)glitch.rpt || { tail -5 $$(dir $$@)glitch.log; exit 1; }
+	@head -1 $$(dir $$@)glitch.rpt
 	@touch $$@
 
 XT_RESULTS_$(1) += $(XT_DIR)/$(1)/pass1/$(2)_$(3)/done $(XT_DIR)/$(1)/pass1/$(2)_$(3)/glitch.done
@@ -269,7 +280,7 @@ xtalk-released: $(addprefix xtalk-,$(XT_ANALYSES))
 # and merge on small hand-written layouts: a total that disagrees with
 # sign-off's, a missing or garbled parasitics line, and a layout without
 # merged tiles each fail.
-XT_TESTS := tests/run_xtalk_bound_check.sh tests/run_xtalk_levels_ci.sh
+XT_TESTS := tests/run_xtalk_bound_check.sh tests/run_xtalk_levels_ci.sh tests/run_glitch_check.sh
 
 # The same extraction, agreement and merge cases on release 1.4's routed
 # layouts and sign-off parasitics, which CI does not build: a total that

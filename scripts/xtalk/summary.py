@@ -58,15 +58,16 @@ def bound_report(work, problems):
 
 
 def glitch_verdict(work, problems):
+    """The glitch report's first line, 'glitch check: PASS|FAIL: ...'."""
     text = read_text(os.path.join(work, "glitch.rpt"), problems)
     if text is None:
-        return "missing", []
-    lines = text.strip().splitlines()
-    verdicts = [line for line in lines if line.startswith(("PASS", "FAIL"))]
-    if not verdicts:
-        problems.append(f"{work}/glitch.rpt: no verdict line")
-        return "unread", []
-    return verdicts[-1], [line for line in lines if line.startswith("figure ")][:12]
+        return "missing"
+    first = text.splitlines()[0] if text.strip() else ""
+    match = re.match(r"^glitch check: (PASS|FAIL): (.*)$", first)
+    if not match or "cannot run" in first:
+        problems.append(f"{work}/glitch.rpt: verdict line not understood ({first[:60]})")
+        return "unread"
+    return f"{match.group(1)} {match.group(2)}"
 
 
 def main():
@@ -146,9 +147,8 @@ def main():
     out.append("== glitch")
     for mode in args.modes.split():
         for corner in args.corners.split():
-            verdict, figures = glitch_verdict(os.path.join(args.dir, "pass1", f"{mode}_{corner}"), problems)
+            verdict = glitch_verdict(os.path.join(args.dir, "pass1", f"{mode}_{corner}"), problems)
             out.append(f"{mode:6s} {corner:6s} {verdict}")
-            out.extend(f"{'':14s}{line}" for line in figures)
             if verdict.startswith("FAIL"):
                 misses.append(f"{mode} {corner} glitch: {verdict}")
 
