@@ -5,9 +5,10 @@ Usage:
   classes.py --spef S.spef --drivers drivers.tsv --scope tile|flat --out nets.tsv
 
 Every net of the SPEF gets one class, for the reports by net class that the
-architecture asks for (section 12, item 6): clock, feeders, returns, LLR
-write, LLR read, pass-through, format, scan, reset, tile (a tile's own
-logic, in flat scope and in tile scope) and other. The rules follow the
+architecture asks for (section 12, item 6): clock, feeders, returns,
+llr_write, llr_read, pass_through, format, scan, reset, tile (a tile's own
+logic, in flat scope and in tile scope) and other. Class names are single
+words, since the glitch check reads them as such. The rules follow the
 classification of release 1.3's cells (run record 029): first the clock
 network (from the timer), then ports, tile pins and SRAM pins that the net
 touches, then the registers that drive or receive it, by unit and register
@@ -33,33 +34,33 @@ from refine import plain, timer_pin
 # First match wins (run record 029, register rules)
 REGISTER_RULES = [
     ("spare_*", "other"),
-    ("u_tx_stage_a.*", "pass-through"), ("u_tx_stage_b.*", "pass-through"),
+    ("u_tx_stage_a.*", "pass_through"), ("u_tx_stage_b.*", "pass_through"),
     ("u_west.g_lane*.r1_*", "feeders"), ("u_west.g_lane*.u_r1_gate.*", "feeders"), ("u_west.r1_*", "feeders"),
     ("u_west.g_lane*.r12_*", "returns"), ("u_west.g_lane*.u_r12_gate.*", "returns"), ("u_west.dec_vld*", "returns"),
     ("u_lane*.u_feed.r2_*", "feeders"), ("u_lane*.u_feed.u_r2_gate.*", "feeders"),
     ("u_lane*.u_feed.cfg_*", "format"), ("u_lane*.u_feed.u_cfg_gate.*", "format"),
     ("u_lane*.u_return.r11_*", "returns"), ("u_lane*.u_return.u_r11_gate.*", "returns"),
-    ("u_lane*.u_return.l1_*", "LLR write"), ("u_lane*.u_return.u_l1_gate.*", "LLR write"),
-    ("u_llr_buffer.g_l2*", "LLR write"), ("u_llr_buffer.u_llr_ram*.u_write_gate.*", "LLR write"),
-    ("u_llr_buffer.u_frame.write_*", "LLR write"), ("u_llr_buffer.u_frame.frame_*", "LLR write"),
-    ("u_llr_buffer.u_frame.fill_half*", "LLR write"), ("u_llr_buffer.u_frame.side_*", "LLR write"),
-    ("u_llr_buffer.u_llr_ram*.u_read_gate.*", "LLR read"), ("u_llr_buffer.u_frame.read_*", "LLR read"),
-    ("u_llr_buffer.u_frame.launch_*", "LLR read"), ("u_llr_buffer.u_frame.u_read_gate.*", "LLR read"),
-    ("u_llr_buffer.g_read_register*", "LLR read"), ("u_llr_buffer.read_*", "LLR read"),
-    ("u_llr_out.*", "LLR read"),
+    ("u_lane*.u_return.l1_*", "llr_write"), ("u_lane*.u_return.u_l1_gate.*", "llr_write"),
+    ("u_llr_buffer.g_l2*", "llr_write"), ("u_llr_buffer.u_llr_ram*.u_write_gate.*", "llr_write"),
+    ("u_llr_buffer.u_frame.write_*", "llr_write"), ("u_llr_buffer.u_frame.frame_*", "llr_write"),
+    ("u_llr_buffer.u_frame.fill_half*", "llr_write"), ("u_llr_buffer.u_frame.side_*", "llr_write"),
+    ("u_llr_buffer.u_llr_ram*.u_read_gate.*", "llr_read"), ("u_llr_buffer.u_frame.read_*", "llr_read"),
+    ("u_llr_buffer.u_frame.launch_*", "llr_read"), ("u_llr_buffer.u_frame.u_read_gate.*", "llr_read"),
+    ("u_llr_buffer.g_read_register*", "llr_read"), ("u_llr_buffer.read_*", "llr_read"),
+    ("u_llr_out.*", "llr_read"),
     ("u_format.*", "format"), ("u_broadcast.*", "format"),
     ("u_reset.*", "reset"),
 ]
 PORT_RULES = [
-    ("clk_*", "clock"), ("sym_*", "feeders"), ("dec_*", "returns"), ("llr_*", "LLR read"),
-    ("tx_in*", "pass-through"), ("tx_out*", "pass-through"), ("scan_*", "scan"), ("test_mode", "scan"),
+    ("clk_*", "clock"), ("sym_*", "feeders"), ("dec_*", "returns"), ("llr_*", "llr_read"),
+    ("tx_in*", "pass_through"), ("tx_out*", "pass_through"), ("scan_*", "scan"), ("test_mode", "scan"),
     ("rst_n", "reset"), ("h*", "format"),
 ]
 TILE_PIN_RULES = [
     ("clk_core", "clock"), ("rst_n", "reset"), ("scan_*", "scan"), ("sym_*", "feeders"),
-    ("cfg_*", "format"), ("dec_*", "returns"), ("llr_*", "LLR write"),
+    ("cfg_*", "format"), ("dec_*", "returns"), ("llr_*", "llr_write"),
 ]
-SRAM_PIN_RULES = [("wclk", "clock"), ("rclk", "clock"), ("w*", "LLR write"), ("r*", "LLR read")]
+SRAM_PIN_RULES = [("wclk", "clock"), ("rclk", "clock"), ("w*", "llr_write"), ("r*", "llr_read")]
 SCAN_PINS = {"SI", "SE"}
 TILE = re.compile(r"^u_tile\d+$")
 SRAM = re.compile(r"fakeregfile")

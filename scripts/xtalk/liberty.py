@@ -98,14 +98,33 @@ class Library:
         supply = re.search(r"voltage_map\s*\(\s*VDD\s*,\s*([0-9.]+)\s*\)", head)
         time_unit = re.search(r'time_unit\s*:\s*"?([0-9.]*\s*[a-z]+)"?\s*;', head)
         load_unit = re.search(r"capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*([a-z]+)\s*\)", head)
-        if not supply or not time_unit or not load_unit:
-            raise LibertyError(f"{path}: no VDD voltage_map, time_unit or capacitive_load_unit")
-        if time_unit.group(1).replace(" ", "") != "1ps" or float(load_unit.group(1)) != 1.0 or load_unit.group(2) != "ff":
-            raise LibertyError(f"{path}: units are not 1ps and 1ff")
-        value = float(supply.group(1))
-        if self.supply is not None and abs(self.supply - value) > 1e-9:
-            raise LibertyError(f"{path}: VDD {value} V differs from {self.supply} V of the other files")
-        self.supply = value
+        if not time_unit or not load_unit:
+            raise LibertyError(f"{path}: no time_unit or capacitive_load_unit")
+        units = (time_unit.group(1).replace(" ", ""), float(load_unit.group(1)), load_unit.group(2))
+        # A macro's view (the SRAM's, typical only) states ns and pF and a
+        # nominal voltage without a voltage map. Its table slopes (ns/pF)
+        # equal those in ps/fF; its pin capacitances are scaled to fF, and
+        # its voltage does not set the corner's supply.
+        if units == ("1ps", 1.0, "ff") and supply:
+            cap_scale = 1.0
+            value = float(supply.group(1))
+            if self.supply is not None and abs(self.supply - value) > 1e-9:
+                raise LibertyError(f"{path}: VDD {value} V differs from {self.supply} V of the other files")
+            self.supply = value
+        elif units == ("1ns", 1.0, "pf") and not supply and re.search(r"nom_voltage\s*:", head):
+            cap_scale = 1000.0
+        else:
+            raise LibertyError(f"{path}: no VDD voltage_map, or units other than 1ps and 1ff (1ns and 1pf for a macro)")
+
+        # Bus types (the SRAM's address and data buses): name -> bit range
+        self.bus_types = getattr(self, "bus_types", {})
+        for match in re.finditer(r"\btype\s*\(\s*(\w+)\s*\)\s*\{([^}]*)\}", head):
+            low = re.search(r"bit_from\s*:\s*(\d+)", match.group(2))
+            high = re.search(r"bit_to\s*:\s*(\d+)", match.group(2))
+            if not low or not high:
+                raise LibertyError(f"{path}: bus type {match.group(1)} without bit_from and bit_to")
+            first, last = int(low.group(1)), int(high.group(1))
+            self.bus_types[match.group(1)] = range(min(first, last), max(first, last) + 1)
 
         for match in re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)", head):
             end = _block(text, match.end(), path)
@@ -122,27 +141,37 @@ class Library:
             tokens = TOKEN.findall(text[text.index("{", match.end()) + 1:end])
             group, _ = _parse_group(tokens, 0, path)
             group.kind, group.args = "cell", [name]
-            self.cells[name] = Cell(name, group, self.templates, path)
+            self.cells[name] = Cell(name, group, self.templates, path, cap_scale, self.bus_types)
 
 
 class Cell:
-    def __init__(self, name, group, templates, path):
+    def __init__(self, name, group, templates, path, cap_scale=1.0, bus_types=None):
         self.name = name
-        self.sequential = bool(group.find("ff") or group.find("latch") or group.find("statetable"))
+        self.sequential = bool(group.find("ff") or group.find("latch") or group.find("statetable")
+                               or group.find("memory"))
         self.gate = "clock_gating_integrated_cell" in group.attributes
         self.pins = {}
         for pin in group.find("pin"):
             for pin_name in pin.args:
-                self.pins[pin_name] = Pin(pin_name, pin, templates, path, name)
+                self.pins[pin_name] = Pin(pin_name, pin, templates, path, name, cap_scale)
+        # Each bit of a bus is a pin of its own, with the bus's attributes.
+        for bus in group.find("bus"):
+            kind = bus.attributes.get("bus_type", "")
+            if not bus_types or kind not in bus_types:
+                raise LibertyError(f"{path}: bus {bus.args} of {name} has no known bus_type '{kind}'")
+            for bus_name in bus.args:
+                for bit in bus_types[kind]:
+                    pin_name = f"{bus_name}[{bit}]"
+                    self.pins[pin_name] = Pin(pin_name, bus, templates, path, name, cap_scale)
 
 
 class Pin:
-    def __init__(self, name, group, templates, path, cell):
+    def __init__(self, name, group, templates, path, cell, cap_scale=1.0):
         self.name = name
         self.direction = group.attributes.get("direction", "")
         values = [float(group.attributes[key]) for key in ("capacitance", "rise_capacitance", "fall_capacitance")
                   if key in group.attributes]
-        self.capacitance = max(values) if values else 0.0
+        self.capacitance = cap_scale * max(values) if values else 0.0
         self.clock = group.attributes.get("clock") == "true"
         self.gate_enable = group.attributes.get("clock_gate_enable_pin") == "true"
         self.gate_test = group.attributes.get("clock_gate_test_pin") == "true"
@@ -165,6 +194,11 @@ def _table(group, templates, path, where):
     first = _numbers(" ".join(index_1[0]))
     second = _numbers(" ".join(index_2[0]))
     rows = [_numbers(" ".join([row])) for row in group.complex.get("values", [[]])[0]]
+    # A one-dimensional table against load alone (the SRAM's output
+    # transitions) stands as one row at a single input slew of 0.
+    if (not second and len(rows) == 1 and len(rows[0]) == len(first)
+            and template.get("variable_1") == "total_output_net_capacitance" and not template.get("variable_2")):
+        return [0.0], first, rows
     if not first or not second or len(rows) != len(first) or any(len(row) != len(second) for row in rows):
         raise LibertyError(f"{path}: table of {where} not understood")
     variable_1 = template.get("variable_1", "input_net_transition")
