@@ -49,6 +49,9 @@ check-signoff-home:
 # The block's own crosstalk analysis of every current release
 -include flow/xtalk.mk
 
+# Release 1.5: the speed grade's tile laid out anew for crosstalk
+-include flow/tile_r3.mk
+
 .PHONY: all
 all: test
 
@@ -123,6 +126,10 @@ signoff-1.3: signoff-tile-sg12 signoff-top-sg12 signoff-top-eco2
 signoff-1.4: signoff-top-r2
 	$(MAKE) r2-handoff
 
+# Release 1.5 (in progress): the tile laid out anew for crosstalk, signed
+# off and gated by the crosstalk analysis
+signoff-1.5: signoff-tile-r3
+
 # 'make release' runs both chains one after the other. One after the
 # other, seven configurations with their flat timing come to about five
 # and a half hours (run record 028), so the chains also run as targets of
@@ -185,6 +192,14 @@ signoff-top-r2: signoff-tile-sg12 synth-top-r2 sdm_top_sg12_eco2-layout sdm_top_
 	$(SIGNOFF) run signoff/sdm_top_sg12_r2.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
 	$(MAKE) r2-flat-timing r2-clock-report
 	$(MAKE) $(XT_CHAIN_JOBS) xtalk-rel14
+
+# Release 1.5's tile: the released tile's netlist, its layout with the
+# crosstalk edits, views and checks, then sign-off and the analysis, which
+# gates it
+.PHONY: signoff-tile-r3 signoff-1.5
+signoff-tile-r3: signoff-tile-sg12 sdm_tile_sg12_r3-handoff r3-tile-checks
+	$(SIGNOFF) run signoff/sdm_tile_sg12_r3.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
+	$(MAKE) $(XT_CHAIN_JOBS) xtalk-tile_r3 XT_LEVELS=sdm_tile_sg12_r3
 
 # The cell and SLVT check and the abstract check on small cases: the good
 # ones pass, the bad ones must fail

@@ -14,7 +14,10 @@ report of the layout. Row E-1 is the change made as ECO 1. Rows DR-9 and DR-10
 are findings of the review of the 1.2 GHz speed grade's plan. Row DR-11 is
 the finding of the review of ECO 2's plan, and row E-2 is the change made
 as ECO 2. Rows DR-12 to DR-16 are findings of the review of the plan of
-release 1.4, the speed grade's top implemented anew. Section numbers
+release 1.4, the speed grade's top implemented anew. Rows DR-17 to DR-21
+are findings of the review of the plan of release 1.5, the block's
+crosstalk analysis and the speed grade's top laid out anew for signal
+integrity. Section numbers
 refer to the Rigaudon-SDM specification (spec), whose section 10 repeats each
 row's fix, test and state as the review table, and to the Rigaudon-SDM
 interface (interface). A state stays open until a named run shows the fix.
@@ -372,3 +375,87 @@ interface (interface). A state stays open until a named run shows the fix.
      - Classification and power by group of release 1.3 and of the new
        top, classification tables, run record 029.
      - Closed: release 1.3 classified and split by group (run record 029), and the new top (run record 030)
+   * - DR-17 The delay bound credits the clock paths
+     - A coupling factor read for a whole parasitics file applies to the
+       capture clock as to the data. With couplings at zero for hold at FF
+       the capture clock arrives early, a credit on the very paths between
+       two clock branches that hold flat hold at +5.06 ps; with couplings
+       doubled for setup at SS the launch and capture branches slow
+       together and cancel. The first draft checked setup only at SS and
+       hold only at FF.
+     - High
+     - Late arrivals take couplings at x2 and early arrivals at x0, on clock
+       and data paths alike, as the timer's maximum and minimum parasitics,
+       with credit on the common clock path only; setup and hold at SS and
+       FF; windows for refinement from the same timing (spec 14.3, timing
+       8.1).
+     - ``tests/run_xtalk_bound_check.sh`` (``make test-xtalk``): a planted
+       coupling on the capture clock fails hold at FF (-59.66 ps), one on
+       the data path fails setup at SS; SS and FF reports of every layout
+       (run record 033).
+     - Closed: bound cases and the reports of releases 1.1, 1.3 and 1.4 (run record 033)
+   * - DR-18 No extraction holds the couplings across the levels
+     - The flat timing reads the top's extraction over the tiles' abstracts
+       and each tile's own, so neither holds the couplings between the
+       448 pass-through wires and the clock on M7 and the tiles' wiring on
+       M1 to M6. Agreement with sign-off cannot show it, since sign-off
+       also extracts the top over abstracts.
+     - High
+     - The top's nets that cross or border a tile are extracted from a
+       merged layout in which each tile instance carries its routed wiring;
+       both sides are victims and aggressors; the difference from the
+       per-level extraction is reported (spec 14.3, timing 8.1).
+     - Merged extraction and level difference of releases 1.1, 1.3 and 1.4
+       (run record 033); ``tests/run_xtalk_levels_ci.sh`` refuses a layout
+       without merged tiles.
+     - Closed for the released layouts (run record 033). At sign-off's
+       0.1 fF coupling threshold the couplings across the levels are
+       written as ground capacitance (timing 8.1, item 1 of what the
+       analysis leaves out).
+   * - DR-19 The unchanged tile decides the new top's verdict
+     - The flat analysis holds eight ``sdm_tile_sg12``, whose +27.16 ps at
+       SS is the block's least slack; a tile failure would leave release
+       1.5 missing its target with no means in the job, and a gating
+       analysis of the frozen releases would fail every release run or
+       have to be made lenient.
+     - High
+     - The released tile is analysed first and, failing after refinement,
+       laid out anew as the drop-in ``sdm_tile_sg12_r3`` with fixes per
+       net; on released layouts the analysis is a report that fails only
+       when it cannot run or its agreement fails; on the new layouts it is
+       a gate (spec 14.1, 14.3).
+     - The tile's analysis before the top's layout (run record 033); the
+       new tile's attempts (run record 034); ``make release`` with the
+       analysis of every current release.
+     - Open: the tile decision is made (run record 033) and the analysis
+       runs in each release chain's make target, but ``make release`` has
+       not run with it
+   * - DR-20 laypnr's cures cannot be confined to failing nets
+     - ``set_signoff_parts -noise_cures`` is one switch for the whole
+       design. Without the aim it runs only the blanket cures (18,731
+       cells against 12,430, 201.52 mW against 200.38 mW); under the aim
+       every step takes the aim's factors.
+     - Medium
+     - The cures are not a means; each failing net is mended by an edit on
+       that net alone, counted against release 1.4's room of 2,895 cells,
+       263 um² and 0.12 mW (spec 14.4).
+     - The new top's cell count, sign-off ``goals`` and the classification
+       beside release 1.4's.
+     - Open: no attempt of the new top uses the cures (run record 035);
+       its sign-off and classification have not run
+   * - DR-21 The clock rule was booked as a power cut
+     - Release 1.4 keeps 0.12 mW under the power goal, and a clock net
+       charges its whole capacitance each cycle (about 0.059 mW per 100 fF
+       at 0.7 V and 1.2 GHz). A shield beside a trunk adds load where the
+       tracks were empty, and the tree builder already applies its default
+       rule to part of each tree.
+     - Medium
+     - The rule is priced first from release 1.4's extracted clock nets
+       with the rules they carry; spacing where neighbours are close,
+       shields only on trunk spans that the analysis names; power checked
+       after each attempt with sign-off's power check alone (spec 14.4).
+     - Sign-off ``power`` after each attempt, and the power-by-group table
+       of the new top beside release 1.4's.
+     - Open: the clock nets of release 1.4 are priced and each attempt's
+       power was checked alone (run record 035); no layout of the new top
+       passes the analysis

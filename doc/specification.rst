@@ -1402,3 +1402,104 @@ means of sections 13.3 and 13.4 the layout carries.
    M6 with repeater sites; a clock tree sized from its measured power; the
    free gates' pins kept clear of other wiring. Hold cells behind input
    ports stay at 1,344 against the target of at most 697.
+
+14 Release 1.5: signal integrity of the speed grade's top
+=========================================================
+
+14.1 Scope
+----------
+
+Release 1.4 turned laypnr's crosstalk cures off, and the sign-off command
+judges no crosstalk, so no released layout carries a statement on
+crosstalk. Release 1.5 gives the block its own crosstalk analysis, runs it
+on every current release, and lays the speed grade's top out anew as
+``sdm_top_sg12_r3`` so that it passes the analysis by design. The tile is
+analysed first; where it fails after refinement it is laid out anew as
+``sdm_tile_sg12_r3`` (review row DR-19).
+
+Function is release 1.4's: the top is built from ECO 2's patched copy with
+a synthesis equal to release 1.4's, ID reads 32'h5344_4D02, and ECO 2's
+fault fails ``id_rev``. Both new levels are drop-ins: the top's LEF abstract
+equals release 1.2's byte for byte and ``[frozen]`` holds ports, pins, pin
+order and outline against release 1.4's final DEF; the tile keeps the
+pinned core, pins, pin order and abstract of ``sdm_tile_sg12``, its function
+and bit-slice placement, within the 58% budget. The benches, ECO 1's patch
+and ECO 2's patch do not change. The register interface stays revision B.
+
+14.2 Limits and targets
+-----------------------
+
+The limits of ``sdm_top_sg12_r3`` are ``sdm_top_sg12_r2``'s, the recovery
+goals included (``cell_area_um2`` at most 2,590 um², ``power_mw`` at most
+200.5 mW); those of ``sdm_tile_sg12_r3`` are ``sdm_tile_sg12``'s.
+
+=================================  =====================  ==============================================
+Figure                             Target                 Base
+=================================  =====================  ==============================================
+Crosstalk analysis (section 14.3)  passes flat, ``func``  released layouts: a report (review row DR-19)
+                                   and ``shift``, SS and
+                                   FF, after refinement
+Setup at SS, sign-off              at least +27.5 ps      review row DR-10
+Hold margin of the flow            5 ps, kept             release 1.2's flow settings
+Flat hold at FF                    at least +2.03 ps      release 1.2 (run 025)
+Top cells                          at most 15,000         release 1.4: 12,105 (run 030)
+Hold cells behind input ports      at most 1,344          release 1.4 (run 030)
+Power by group                     beside release 1.4's   release 1.4 (run 030)
+=================================  =====================  ==============================================
+
+Every means is priced against release 1.4's room: 2,895 cells under the
+15,000 target, 263 um² under the area goal and 0.12 mW under the power
+goal. A target missed after three different, well-founded attempts stays a
+listed miss with its best figure and its cause.
+
+14.3 Crosstalk analysis
+-----------------------
+
+The analysis is the project's own check (sign-off has none). Its method,
+bounds, margins and omissions are in the timing document, section 8. In
+short:
+
+1. Each layout is extracted with its couplings on sign-off's rules, and each
+   net's total must agree with sign-off's parasitics within 0.1% or
+   0.01 fF, or the analysis fails.
+2. The top's nets that cross or border a tile are extracted from a merged
+   layout in which each tile instance carries its routed wiring (review
+   row DR-18).
+3. Delay bound (review row DR-17): late arrivals take couplings at x2 and
+   early arrivals at x0, on clock and data paths alike, with credit on the
+   common clock path only; flat, ``func`` and ``shift``, SS and FF, setup
+   and hold; slack at least 0.
+4. Refinement only by what the same timing shows: quiet nets by the mode's
+   case analysis and scan-only nets in ``func``; switching windows within a
+   clock. ``clk_core`` and ``clk_fab`` always overlap; format nets switch.
+5. Glitch: each net's peak against the receivers' noise margin at the
+   corner, from the kit's cells by ngspice (``scripts/xtalk/margins.tsv``).
+6. On releases 1.1, 1.3 and 1.4 the analysis is a report whose misses are
+   listed; on the new layouts it is a gate. It runs in each release chain
+   beside flat timing.
+
+14.4 Means
+----------
+
+Each means comes from the analysis of release 1.4. None eases a budget,
+uncertainty, derate, margin, slew or fanout limit, and laypnr's crosstalk
+cures are not a means (review row DR-20): they are one switch for the
+whole design.
+
+1. Clock nets (review row DR-21): a spacing rule priced first from release
+   1.4's extracted clock nets with the rules they already carry; spacing
+   where neighbours are close; shields only on trunk spans that the
+   analysis names.
+2. Long nets by plan: feeders, returns, LLR buses and the pass-through bus
+   on named layers, with spacing where the analysis names victims;
+   repeaters from the nets' lengths.
+3. Each net that still fails is mended by an edit on that net alone: a rule
+   or layer range, a placed repeater, or a resized driver.
+4. Power is checked after each attempt with sign-off's power check alone.
+
+14.5 Spare cells
+----------------
+
+Release 1.4's 18 groups stay, each with its flop, at the same places. Each
+free gate's pin is kept clear of design nets and has a free access point,
+measured by the spare-pin clearance check on the new top.
