@@ -199,7 +199,7 @@ signoff-top-r2: signoff-tile-sg12 synth-top-r2 sdm_top_sg12_eco2-layout sdm_top_
 .PHONY: signoff-tile-r3 signoff-1.5
 signoff-tile-r3: signoff-tile-sg12 sdm_tile_sg12_r3-handoff r3-tile-checks
 	$(SIGNOFF) run signoff/sdm_tile_sg12_r3.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
-	$(MAKE) $(XT_CHAIN_JOBS) xtalk-tile_r3 XT_LEVELS=sdm_tile_sg12_r3
+	$(MAKE) $(XT_CHAIN_JOBS) xtalk-tile_r3
 
 # The cell and SLVT check and the abstract check on small cases: the good
 # ones pass, the bad ones must fail

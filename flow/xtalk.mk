@@ -39,7 +39,8 @@ XT_CELL_LEFS := $(XT_KIT_LEF)/asap7_tech_1x_201209.lef $(XT_KIT_LEF)/asap7sc7p5t
 # -----------------------------------------------------------------------------
 # A level is a routed layout with a sign-off run of the same name. A top
 # level names the tile level whose abstract it reads.
-XT_LEVELS ?= sdm_tile_eco1 sdm_top_eco1 sdm_tile_sg12 sdm_top_sg12_eco2 sdm_top_sg12_r2
+XT_LEVELS ?= sdm_tile_eco1 sdm_top_eco1 sdm_tile_sg12 sdm_top_sg12_eco2 sdm_top_sg12_r2 \
+             sdm_tile_sg12_r3 sdm_top_sg12_r3
 XT_TILE_OF_sdm_top_eco1      := sdm_tile_eco1
 XT_TILE_OF_sdm_top_sg12_eco2 := sdm_tile_sg12
 XT_TILE_OF_sdm_top_sg12_r2   := sdm_tile_sg12
@@ -51,7 +52,9 @@ xt_lefs   = $(XT_CELL_LEFS) $(if $(XT_TILE_OF_$(1)),build/$(XT_TILE_OF_$(1))/vie
 
 # Analyses: scope, levels, constraints and whether a miss fails the make.
 # Release 1.1, 1.3 and 1.4 are reports (design review DR-19).
-XT_ANALYSES ?= tile_eco1 tile_sg12 rel11 rel13 rel14
+XT_RELEASED ?= tile_eco1 tile_sg12 rel11 rel13 rel14
+XT_NEW      ?= tile_r3 rel15
+XT_ANALYSES := $(XT_RELEASED) $(XT_NEW)
 
 XT_SCOPE_tile_eco1    := tile
 XT_TILE_tile_eco1     := sdm_tile_eco1
@@ -270,7 +273,7 @@ $(foreach analysis,$(XT_ANALYSES),$(eval $(call xt_analysis,$(analysis))))
 # after the other unless make gets -j; each timer session takes XT_THREADS.
 
 .PHONY: xtalk-released
-xtalk-released: $(addprefix xtalk-,$(XT_ANALYSES))
+xtalk-released: $(addprefix xtalk-,$(XT_RELEASED))
 
 # -----------------------------------------------------------------------------
 # Cases that the analysis must refuse (make ci)

@@ -45,6 +45,7 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 029 r2 measure       top     measured   n/a         n/a   n/a         n/a       n/a  17,609   n/a
 030 release 1.4 top  top     signed     +54.2 (s)   0     +5.1 (s)    0         0    12,105   n/a
 032 release all      both    signed     +27.2 (s)   0     +4.2 (s)    0         0    n/a      n/a
+033 xtalk releases   both    bound      -28.4 (x)   453   -62.9 (x)   199       n/a  n/a      n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -159,3 +160,10 @@ under ``--release`` with ``record`` compared, every rebuilt GDS unchanged,
 five hand-off folders built, and ``make sg12-compare`` after both earlier
 chains. Its row gives the worst setup and hold over the eight
 configurations (the sg12 tile; the tops of releases 1.0 and 1.1).
+
+Run 033 (run record 033) is the crosstalk analysis of releases 1.1, 1.3
+and 1.4, a report on layouts that do not change. Its row gives the worst
+slack of the delay bound after refinement, marked (x), over the five
+analyses (setup: release 1.1 flat at func SS, 453 endpoints; hold: release
+1.4 flat at func SS, 199 endpoints); it is not a sign-off figure.
+
