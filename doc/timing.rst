@@ -623,3 +623,67 @@ What the analysis leaves out:
    the delay bound is the capacitance bound above, not a simulation.
 3. Timing windows from refined timing (a second pass) and logic
    correlation between aggressors: both could only drop more aggressors.
+
+8.2 Glitch and the noise margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The margin comes from the kit's cells (``scripts/xtalk/margin.py``, table
+``scripts/xtalk/margins.tsv``, committed with its generator). Source: the
+transistor netlists ``$PDK_ROOT/asap7/netlist/asap7sc7p5t_28_L.cdl`` and
+``_SL.cdl``, the BSIM-CMG models ``bsimcmg.osdi`` with ``7nm_SS.pm``,
+``7nm_TT.pm`` and ``7nm_FF.pm``, at each corner's supply and temperature
+(SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C) in ngspice. Method: each
+input of each receiving cell is traced to its first stage; for every
+combination of the other inputs the DC transfer of that stage is swept in
+1 mV steps (or a ramp of 1 mV per 0.1 ns where the sweep does not finish);
+NML = VIL and NMH = VDD - VIH at the outermost unity-gain points. A class's
+margin is the lowest over its cells and pins. Clock pins take the same DC
+margin, on the argument that a narrower glitch moves a stage less; no
+transient check of a clock pin was run. Not analysed: ``DFFASRHQNx1``
+(the simulator stops where its latch flips; its pins take the lowest margin
+of all classes) and ``OA332x1``/``OA331x1`` (their smaller relatives of the
+same structure stand for them).
+
+======================  ===============  ===============  ===============
+Receiver class          SS NML / NMH     TT NML / NMH     FF NML / NMH
+                        (mV)             (mV)             (mV)
+======================  ===============  ===============  ===============
+register data input     211.9 / 244.5    236.6 / 274.8    248.5 / 285.7
+scan input (SI)         209.6 / 260.6    236.1 / 293.7    250.6 / 310.9
+scan enable (SE)        193.1 / 271.7    216.0 / 303.2    223.1 / 319.5
+clock pin               226.8 / 275.2    256.1 / 312.3    281.0 / 338.7
+clock-gate enable       206.0 / 282.9    229.9 / 321.2    241.0 / 350.4
+reset receiver          208.8 / 234.3    232.8 / 270.6    244.1 / 290.5
+combinational input     188.5 / 227.4    212.1 / 261.2    220.0 / 275.2
+======================  ===============  ===============  ===============
+
+The check (``scripts/xtalk/glitch.py``) takes every net with a receiver as
+a victim held by its driver, low and high. The holding resistance is the
+largest slope of the driver's Liberty output tables at the smallest input
+slew (delay slope / ln 2 or transition slope / ln 9), plus the net's whole
+wire resistance as a bound; a tie cell, which has no such table, takes the
+largest resistance of the layout's drivers. Each aggressor that can switch
+(not held by case analysis) gives Vp = VDD x R Cc / tr x (1 - exp(-tr /
+(R Ctot))) for a ramp of its fastest edge (tr = slew / 0.8); aggressors
+whose windows meet at one instant add, and clock domains add. The peak is
+checked against the margin of every receiving pin's class at the corner.
+Clock, reset, ``scan_en``, clock-gate enable and register data inputs are
+all checked. Not modelled: a glitch passed on through the receiving gate,
+and the victim's own window. The method is a bound: the switching tables
+give more resistance than a held output has, and the ties' resistance is
+the largest of the layout's.
+
+8.3 Results
+~~~~~~~~~~~
+
+Run record 033 gives the analysis of releases 1.1, 1.3 and 1.4 (a report),
+run record 034 the new tile's, and run record 035 the new top's attempts.
+In short (after refinement):
+
+1. Every released layout fails the bound: setup inside the tiles at func
+   SS (release 1.4 flat -21.02 ps), hold at the tops (release 1.4 flat
+   -62.92 ps at func SS), and the glitch check (release 1.4 flat: 4,444
+   held levels over their margin at func SS).
+2. ``sdm_tile_sg12_r3`` passes the bound in both modes at both corners
+   (func SS setup +11.51 ps, func FF hold +4.87 ps) and fails the glitch
+   check (96 held levels at func SS, worst ratio 1.253).

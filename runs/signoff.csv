@@ -41,6 +41,20 @@ sdm_tile_sg12,setup_slack_ns,0.027164
 sdm_tile_sg12,synth_cells,19049
 sdm_tile_sg12,timed_endpoints,14038
 sdm_tile_sg12,wire_length_um,104175
+sdm_tile_sg12_r3,bench_llrs_per_cycle,7
+sdm_tile_sg12_r3,bench_symbols_per_cycle,1
+sdm_tile_sg12_r3,cell_area_um2,3159.05
+sdm_tile_sg12_r3,core_area_um2,5447.73
+sdm_tile_sg12_r3,die_area_um2,5715.94
+sdm_tile_sg12_r3,excepted_endpoints,0
+sdm_tile_sg12_r3,exceptions,2
+sdm_tile_sg12_r3,hold_slack_ns,0.007359
+sdm_tile_sg12_r3,period_ns,0.833333
+sdm_tile_sg12_r3,power_mw,16.2534
+sdm_tile_sg12_r3,setup_slack_ns,0.030497
+sdm_tile_sg12_r3,synth_cells,19049
+sdm_tile_sg12_r3,timed_endpoints,14038
+sdm_tile_sg12_r3,wire_length_um,104842
 sdm_top,bench_decision_latency_cycles,12
 sdm_top,bench_llrs_per_cycle,56
 sdm_top,bench_symbols_per_cycle,8

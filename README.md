@@ -12,6 +12,74 @@ pass-through bus.
 
 <img src="doc/images/sdm_top_final.png" width="480" alt="Routed sdm_top: eight tiles, the LLR slot with six SRAMs, bands and channels">
 
+## Release 1.5 (in progress): crosstalk analysis and the speed grade's tile and top for signal integrity
+
+Sign-off judges no crosstalk, so the block now has its own crosstalk
+analysis (`scripts/xtalk`, make rules `flow/xtalk.mk`; method in
+Rigaudon-SDM timing across the levels, section 8; plan in the
+specification, section 14). It is the project's own check, not sign-off's.
+Release 1.5 is not released: no new top passes the analysis yet (open
+items 20 to 25).
+
+1. The analysis (`make xtalk-released`, or `make xtalk-NAME` for one of
+   `tile_eco1`, `tile_sg12`, `rel11`, `rel13`, `rel14`; `tile_r3` and
+   `rel15` for the new levels):
+   - extraction of each routed level in `openroad` on sign-off's rules, and
+     each net's total held against sign-off's parasitics within 0.1% or
+     0.01 fF (`agree.py`);
+   - for a top, a merged flat layout in which every tile instance carries
+     its routed wiring, extracted as one, with its difference from the
+     per-level extraction (`merge_def.py`, `level_diff.py`);
+   - the delay bound: couplings at x2 for late and x0 for early arrivals,
+     on clock and data paths alike, as the timer's maximum and minimum
+     parasitics, with credit on the common clock path only; `func` and
+     `shift`, SS and FF, setup and hold (`bound.tcl`);
+   - refinement by quiet nets (case analysis; scan-only nets in `func`)
+     and switching windows from the same timing (`refine.py`);
+   - the glitch check of every net against its receivers' noise margin,
+     derived from the kit's cells in ngspice (`glitch.py`, `margin.py`,
+     `margins.tsv`);
+   - a summary by level and net class (`summary.py`, `release_tables.py`).
+   On released layouts it is a report that fails only when it cannot run
+   or the agreement fails; on the new layouts it is a gate. Its refusing
+   cases are in `make ci` (`make test-xtalk`: a planted coupling on a
+   capture clock and one on a data path, a glitch over the margin, a total
+   that disagrees with sign-off's, a missing or garbled parasitics line, a
+   layout without merged tiles); `make test-xtalk-layouts` runs the same
+   extraction cases on release 1.4's routed layouts.
+2. Releases 1.1, 1.3 and 1.4 on the analysis (run record 033, working
+   build): the agreement is exact on all five levels; every layout fails
+   the bound after refinement and the glitch check. Figures, after
+   refinement, worst of the modes:
+
+   | Layout | Setup SS | Hold SS | Hold FF | Glitch, func SS (held levels over margin) |
+   |---|---|---|---|---|
+   | `sdm_tile_eco1` alone | -28.17 ps | +0.81 ps | -2.70 ps | 89 of 44,605 |
+   | `sdm_tile_sg12` alone | -22.21 ps | +6.69 ps | -0.36 ps | 120 of 44,784 |
+   | release 1.1, flat, merged | -28.38 ps | -30.06 ps | -11.23 ps | 5,684 |
+   | release 1.3, flat, merged | -21.94 ps | -32.90 ps | -9.06 ps | 6,683 |
+   | release 1.4, flat, merged | -21.02 ps | -62.92 ps | -15.56 ps | 4,444 |
+
+   Setup misses lie inside the tiles; the tops' own misses are hold, from
+   the clock (capture late at x2 against launch or reference early at x0
+   on the unshared tree). Tables: `runs/excerpts/xtalk_released.txt`.
+3. The tile first (review row DR-19): `sdm_tile_sg12` fails after
+   refinement, so it is laid out anew as the drop-in `sdm_tile_sg12_r3`
+   (`flow/sdm_tile_sg12_r3`, `flow/tile_r3.mk`,
+   `signoff/sdm_tile_sg12_r3.toml`; run record 034): the released netlist
+   and placement, and per-net edits from the bound (3x spacing on 242 clock
+   nets, 131 drivers up a size, 807 LVT drivers to SLVT, 146 glitch drivers
+   sized, 154 hold repeaters). Abstract equal to `sdm_tile_sg12`'s byte
+   for byte; utilization 58.41%. The bound passes in both modes at both
+   corners (func SS setup +11.51 ps, func FF hold +4.87 ps after
+   refinement); the glitch check fails (96 held levels at func SS, worst
+   ratio 1.253); power is 0.208 mW a tile over the released tile's.
+   Sign-off: see the status below.
+4. The new top `sdm_top_sg12_r3` (`flow/sdm_top_sg12_r3`, `flow/r3.mk`,
+   `signoff/sdm_top_sg12_r3.toml`; run record 035): synthesis equal to
+   release 1.4's, abstract equal to release 1.2's; attempts with clock
+   spacing rules and hold repair did not pass the bound (open item 21).
+
 ## Release 1.4: the speed grade's top implemented anew
 
 Release 1.4 is a new all-layer implementation of the speed grade's top,
@@ -569,8 +637,10 @@ its figure and the run that gave it.
    as empty cells, LVS takes them as black boxes, and their paths are
    estimates at every corner.
 4. DRC outside the drawn windows (open item 4).
-5. Crosstalk and glitch power: no limit asks for them; timing uses flat
-   derates, and power takes its activity from a simulation without delays.
+5. Crosstalk in sign-off: the sign-off command has no crosstalk check.
+   The project's own analysis stands in (release 1.5 section; timing
+   across the levels, section 8); it is not sign-off's. Glitch power is not
+   counted: power takes its activity from a simulation without delays.
 6. Release 1.0's configurations freeze nothing and plant no fault, so their
    `frozen` and `faults` are N/A; ECO 1's top and the speed grade's top
    plant no fault either, since their own logic is release 1.0's. No rebuilt view is listed, so `rebuilt` is
