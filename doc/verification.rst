@@ -618,6 +618,40 @@ lacks and a list line with a field missing are refused. The cases passed
 on the working build at ``8dc0189``. The whole run on release 1.4's top
 fails (317 of 558 pins crossed), a listed miss (README, open items).
 
+6.4 Release 1.5: the crosstalk analysis
+---------------------------------------
+
+The analysis is the project's own check (Rigaudon-SDM timing across the
+levels, section 8). Each part is seen to refuse a bad input, in ``make
+test-xtalk``, which ``make ci`` runs:
+
+1. ``tests/run_xtalk_bound_check.sh``, a small hand-written design with
+   parasitics run through the whole bound (unrefined sets, pass 0,
+   refinement, pass 1): a 0.2 fF coupling passes at SS and FF; a 40 fF
+   coupling planted on the data path fails setup at SS (-290.79 ps); a
+   40 fF coupling planted on the capture clock branch, from an aggressor of
+   the other, asynchronous clock, fails hold at FF (-59.66 ps).
+2. ``tests/run_xtalk_levels_ci.sh``, small hand-written tile and top
+   layouts (21 cases): extraction and agreement pass on the good inputs; a
+   raised net total, a cut capacitance, resistance or ``*END`` line and a
+   garbled value are refused by the agreement; a top without tile
+   instances, a tile in orientation FN, a tile pin without a net and a
+   garbled routing line are refused by the merge; the timer's annotation
+   check and the level difference refuse a SPEF whose tiles were not
+   merged.
+3. ``tests/run_glitch_check.sh`` (7 cases): a victim with a small coupling
+   to a switching net passes; the same coupling raised 40 times is
+   refused; a held aggressor made switching is refused, which shows that
+   the quiet-net rule is what lets the good case pass; a net missing from
+   the timing table, an unparsed line, a missing SPEF and a margin table
+   without the data class stop the check.
+
+``make test-xtalk-layouts`` (``tests/run_xtalk_levels_check.sh``) runs the
+extraction cases on release 1.4's routed layouts and sign-off parasitics,
+which CI does not build; its 20 steps passed on the working build at commit ``be29b8e``. The noise-margin generator (``margin.py``) was
+seen to fail on a wrong ``PDK_ROOT`` and on an unknown corner; those two
+cases are not in a test script.
+
 7 Not run
 =========
 
