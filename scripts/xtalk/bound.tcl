@@ -20,7 +20,8 @@
 # design (the merged layout, design review DR-18), read without -path. In
 # tile scope they are the tile's own.
 #
-# Outputs in XT_WORK: bound.rpt (or bound.rpt.failed), effective.sdc, and
+# Outputs in XT_WORK: bound.rpt (or bound.rpt.failed), effective.sdc,
+# failing.tsv (every endpoint with a negative slack, for mends), and
 # drivers.tsv: for every driving pin and input port, its net, cell, clock
 # network flag, logic state under the mode's case analysis, switching
 # windows by clock edge and its fastest and slowest transition. The
@@ -287,6 +288,30 @@ proc write_drivers {path effective} {
 }
 
 # -----------------------------------------------------------------------------
+# Failing endpoints
+# -----------------------------------------------------------------------------
+# Every endpoint whose worst setup or hold slack under the bound is
+# negative, with its startpoint, so that a mend can be aimed at that pin.
+
+proc write_failing {path} {
+  set handle [open $path.part w]
+  puts $handle [join {check endpoint startpoint slack_ps} \t]
+  set count 0
+  foreach {check delay} {setup max hold min} {
+    foreach path_end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 \
+                        -endpoint_path_count 1] {
+      puts $handle [join [list $check [get_full_name [get_property $path_end endpoint]] \
+                            [get_full_name [get_property $path_end startpoint]] \
+                            [format %.2f [get_property $path_end slack]]] \t]
+      incr count
+    }
+  }
+  close $handle
+  file rename -force $path.part $path
+  figure failing_endpoints_listed $count
+}
+
+# -----------------------------------------------------------------------------
 # Session
 # -----------------------------------------------------------------------------
 
@@ -313,6 +338,7 @@ proc bound_session {} {
     section paths
     report_class_paths setup $setup
     report_class_paths hold $hold
+    write_failing [file join $work_dir failing.tsv]
     write_drivers [file join $work_dir drivers.tsv] [file join $work_dir effective.sdc]
   } message]} {
     fail "session stopped: $message"
