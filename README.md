@@ -511,8 +511,10 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 
 ## Open items
 
-No sign-off check misses in any of the eight configurations, so
-`signoff/pending` is empty; release 1.4 misses one own target (item 15). The following weaknesses stay open, each with
+No sign-off check misses in any of the nine configurations (the eight
+released and `sdm_tile_sg12_r3`), so `signoff/pending` is empty; release
+1.4 misses one own target (item 15), and the project's crosstalk analysis
+lists misses on every layout (items 20 to 24). The following weaknesses stay open, each with
 its figure and the run that gave it.
 
 1. Cells against the plan's estimates: the tile's 20,641 placed cells are
@@ -626,6 +628,36 @@ its figure and the run that gave it.
     fails and stays out of `make signoff` and CI; its cases pass
     (`make r2-spare-clearance-check`). Excerpt
     `runs/excerpts/r2_spare_clearance.txt`.
+20. Crosstalk, released layouts (run record 033): releases 1.1, 1.3 and
+    1.4 fail the project's delay bound after refinement (setup inside the
+    tiles at func SS, -28.38, -21.94 and -21.02 ps; hold at the tops, down
+    to -62.92 ps at func SS in release 1.4) and the glitch check (release
+    1.4 flat: 4,444 held levels over their margin at func SS, worst ratio
+    2.359). The released layouts do not change; the analysis reports them
+    and passes as a report.
+21. Release 1.5's top `sdm_top_sg12_r3` passes no layout through the
+    analysis (run record 035): its hold misses come from the clock's
+    coupling on the unshared tree and from long feeder nets whose early
+    delay falls with their coupling, and the glitch misses from long top
+    nets with weak drivers. Release 1.5 is not released.
+22. `sdm_tile_sg12_r3` fails the glitch check (func SS 96 held levels over
+    the margin, worst ratio 1.253; func FF 117, 1.372) after three rounds of
+    driver sizing; the third broke the 58% budget (run record 034).
+23. `sdm_tile_sg12_r3` draws 0.208 mW more than `sdm_tile_sg12` (807 SLVT
+    swaps +0.105 mW, 154 hold repeaters +0.048 mW): 1.66 mW for eight
+    tiles, against 0.12 mW of room under the new top's power goal of
+    200.5 mW (run record 034, section 3).
+24. The analysis's limits (timing across the levels, section 8.1): at
+    sign-off's 0.1 fF coupling threshold the couplings between the top's
+    wires and the tiles' are written as ground capacitance, so the bound
+    takes them at x1 (0.300 pF of such coupling in release 1.4 at a
+    0.001 fF threshold); the glitch check gives tie cells the largest
+    holding resistance of the layout and lumps each net's whole wire
+    resistance at its driver; no transient check of a clock pin's margin
+    was run.
+25. `make release` with the analysis in each chain (review row DR-19) has
+    not run; the analyses of run record 033 ran in the working build.
+
 ## Checks not run
 
 1. LVS at device level: the kit has no LVS deck, so sign-off traces the
