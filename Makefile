@@ -49,8 +49,9 @@ check-signoff-home:
 # The block's own crosstalk analysis of every current release
 -include flow/xtalk.mk
 
-# Release 1.5: the speed grade's tile laid out anew for crosstalk
+# Release 1.5: the speed grade's tile and top laid out anew for crosstalk
 -include flow/tile_r3.mk
+-include flow/r3.mk
 
 .PHONY: all
 all: test

@@ -10,7 +10,7 @@ ifndef PNR
 include tools/pnr/pnr.mk
 endif
 
-LAYOUT_LEVELS ?= sdm_tile sdm_top sdm_tile_sg12 sdm_top_sg12 sdm_top_sg12_r2 sdm_tile_sg12_r3
+LAYOUT_LEVELS ?= sdm_tile sdm_top sdm_tile_sg12 sdm_top_sg12 sdm_top_sg12_r2 sdm_tile_sg12_r3 sdm_top_sg12_r3
 -include $(foreach level,$(LAYOUT_LEVELS),flow/$(level)/stages.mk)
 
 KIT_DIR     := $(FLOW_HOME)/platforms/asap7

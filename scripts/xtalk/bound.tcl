@@ -351,6 +351,9 @@ proc bound_session {} {
 # Exit 0 when every slack holds, 1 when the session ran and a slack or
 # check failed, 2 when it could not run to its end (the refinement then has
 # no driver table to read).
-set ::stopped 0
-set ok [bound_session]
-exit [expr {$::stopped ? 2 : ($ok ? 0 : 1)}]
+# Another script may source this file for its procedures alone.
+if {![info exists ::bound_procs_only]} {
+  set ::stopped 0
+  set ok [bound_session]
+  exit [expr {$::stopped ? 2 : ($ok ? 0 : 1)}]
+}
