@@ -115,3 +115,25 @@ r3-xtalk-delay-pins:
 	  --hold SS:$(R3_PATHS_DIR)/func_SS/hold_pins_hold.rpt --hold FF:$(R3_PATHS_DIR)/func_FF/hold_pins_hold.rpt \
 	  --hold SS:$(R3_PATHS_DIR)/shift_SS/hold_pins_hold.rpt --hold FF:$(R3_PATHS_DIR)/shift_FF/hold_pins_hold.rpt \
 	  --setup $(R3_PATHS_DIR)/func_SS/all_setup.rpt --out flow/sdm_top_sg12_r3/xtalk_delay_pins.tsv
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+# The routed new top with its spare groups, and a close view of a clock
+# trunk span that carries the span rule (clknet_7_6_0_clk_core, four times
+# the spacing on M6 and M7, in the north band).
+R3_PICTURE_SPAN      ?= clknet_7_6_0_clk_core
+R3_PICTURE_SPAN_AREA ?= 226 189 246 197.64
+.PHONY: sdm_top_sg12_r3-picture
+sdm_top_sg12_r3-picture: $(R3_TOP)/finish.odb
+	@mkdir -p $(PICTURE_DIR) $(R3_TOP)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R3_TOP)/final/sdm_top.def \
+	  PICTURE_PNG=$(CURDIR)/$(PICTURE_DIR)/sdm_top_sg12_r3_final.png PICTURE_MODE=routing \
+	  PICTURE_MARK=$(R3_TOP)/reports/spares.txt \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/sdm_top_sg12_r3/picture.tcl \
+	  > $(R3_TOP)/logs/picture_final.log 2>&1 || { tail -10 $(R3_TOP)/logs/picture_final.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R3_TOP)/final/sdm_top.def \
+	  PICTURE_PNG=$(CURDIR)/$(PICTURE_DIR)/sdm_top_sg12_r3_clock_span.png PICTURE_MODE=routing \
+	  PICTURE_NETS="$(R3_PICTURE_SPAN)" PICTURE_AREA="$(R3_PICTURE_SPAN_AREA)" \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/sdm_top_sg12_r3/picture.tcl \
+	  > $(R3_TOP)/logs/picture_span.log 2>&1 || { tail -10 $(R3_TOP)/logs/picture_span.log; exit 1; }

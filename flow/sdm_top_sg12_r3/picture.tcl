@@ -82,6 +82,17 @@ proc draw_picture {} {
     gui::add_label $x $y "\[$group\]" "" yellow 12
   }
   puts "picture: [llength $spare_cells] spare cells in [dict size $centres] groups highlighted"
+  # PICTURE_NETS names nets drawn highlighted (a clock span with its rule);
+  # a name that the DEF lacks stops the picture.
+  if {[info exists ::env(PICTURE_NETS)]} {
+    foreach name $::env(PICTURE_NETS) {
+      if {[$block findNet $name] eq "NULL"} {
+        error "picture: no net $name in $::env(PICTURE_DEF)"
+      }
+      gui::highlight_net $name 1
+    }
+    puts "picture: [llength $::env(PICTURE_NETS)] nets highlighted"
+  }
   # PICTURE_AREA (x0 y0 x1 y1 in um) draws that part of the die alone, where
   # single spare cells can be seen
   if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
