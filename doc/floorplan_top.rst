@@ -688,3 +688,53 @@ spare groups by name; ``doc/images/sdm_top_sg12_r2_north_band.png`` is a
 close view of the north band from x 150 to 190 um: stage A's input
 registers and their hold cells under the ``tx_in`` pins, with the port
 wires.
+
+14 Release 1.5 (in progress): routing rules of ``sdm_top_sg12_r3``
+===================================================================
+
+``sdm_top_sg12_r3`` keeps release 1.4's floorplan, pins, grid, spare groups
+and placement flow, and adds routing rules on the clock nets from the
+crosstalk analysis (the specification, section 14.4; run record 035,
+attempt 6). The rules are non-default rules of laypnr, named on nets in
+``flow/sdm_top_sg12_r3/settings.tcl`` and assigned once the tree is built
+(``clocks.tcl``, ``cts.tcl``):
+
+============================  ==================================  =========================================
+Rule                          Nets                                Spacing (times the layer's minimum)
+============================  ==================================  =========================================
+tree builder's ``CTS_NDR_0``  the 8 nets that reach a tile's      M1 to M7: 2
+                              clock pin
+``CLOCK_TRUNK_SPACING``       the other 312 nets that the tree    M1 to M6: 2; M7: 4
+                              builder gave a rule
+``CLOCK_LEAF_SPACING``        419 leaf nets                       M5 to M7: 2 (M1 to M4 at the minimum)
+``CLOCK_SPAN_SPACING``        11 named ``clk_core`` trunk spans   M1 to M5: 2; M6 and M7: 4
+                              on the capture and reference
+                              branches of the worst hold paths
+============================  ==================================  =========================================
+
+1. Layers. M6 takes four times the spacing only on the eleven named spans:
+   on a 64 nm pitch that rule blocks two tracks each side of a 32 nm wire,
+   which the south band and the channels cannot give (a rule of four on
+   every trunk net left 101 route markers there). M7, beside the 448
+   pass-through wires over the tiles, takes the rule of four on every
+   trunk net with no marker.
+2. Shields. laypnr has no shielding command; the rule of four on the named
+   spans stands in for a shield on them (``clknet_7_6_0_clk_core``: 11.21
+   to 7.09 fF of coupling, 11.50 to 15.18 fF to ground).
+3. Price. On the merged extraction the top's clock nets carry 826.7 fF of
+   coupling and 1,820.9 fF to ground (release 1.4: 922.2 and 1,759.4 fF),
+   1.557 mW at 0.059 mW per 100 fF against 1.577 mW; sign-off's power check
+   gives 200.41 mW for the whole top, 0.09 mW under the goal of 200.5 mW,
+   on the ``sdm_tile_sg12`` views.
+4. Long nets. Feeders, returns, LLR buses and the pass-through bus keep
+   laypnr's layer choice; the analysis of release 1.4 named no setup victim
+   at the top, so no layer range was set (open item of run record 035).
+5. Delay cells. 276 cells on 215 data pins that fail the crosstalk hold
+   bound, placed by the detailed-route stage from
+   ``flow/sdm_top_sg12_r3/xtalk_delay_pins.tsv`` (run record 035).
+
+``doc/images/sdm_top_sg12_r3_final.png`` shows the routed top;
+``doc/images/sdm_top_sg12_r3_clock_span.png`` is a close view of the north
+band from x 226 to 246 um and y 189 to 197.64 um, with the span
+``clknet_7_6_0_clk_core`` (rule ``CLOCK_SPAN_SPACING``) highlighted on M6
+and M7.

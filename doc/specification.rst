@@ -890,7 +890,7 @@ other figure is planned.
 10 Review table
 ===============
 
-Each finding of the Rigaudon-SDM design review (DR-1 to DR-16), each finding
+Each finding of the Rigaudon-SDM design review (DR-1 to DR-21), each finding
 of this project's own (R-1 to R-3) and each change made as an ECO (E-1, E-2) has a
 row below: its fix, the section that states the fix, the test or run that
 shows it, and its state. The failing case and the severity of each finding
@@ -1082,6 +1082,47 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
      - Classification and power by group of release 1.3 and of the new
        top, classification tables, run record 029.
      - Closed (run records 029, 030)
+   * - DR-17 The delay bound credits the clock paths
+     - Late arrivals take couplings at x2 and early arrivals at x0, on clock
+       and data paths alike, with credit on the shared clock path only; setup
+       and hold at SS and FF.
+     - 14.3
+     - ``tests/run_xtalk_bound_check.sh``; SS and FF reports of every layout,
+       run record 033.
+     - Closed (run record 033)
+   * - DR-18 No extraction holds the couplings across the levels
+     - The top's nets that cross or border a tile are extracted from a merged
+       layout with each tile's routed wiring; the difference from the
+       per-level extraction is reported.
+     - 14.3
+     - Merged extraction and level difference of releases 1.1, 1.3 and 1.4,
+       run record 033; ``tests/run_xtalk_levels_ci.sh``.
+     - Closed for the released layouts (run record 033); couplings under
+       0.1 fF are written as ground (timing 8.1)
+   * - DR-19 The unchanged tile decides the new top's verdict
+     - The released tile is analysed first and laid out anew where it fails;
+       the analysis is a report on released layouts and a gate on new ones.
+     - 14.1, 14.3
+     - Tile analysis before the top, run record 033; ``sdm_tile_sg12_r3``,
+       run record 034; ``make release`` with the analysis in each chain.
+     - Open: ``make release`` with the analysis has not run
+   * - DR-20 laypnr's cures cannot be confined to failing nets
+     - The cures are not a means; each failing net is mended alone and
+       priced against release 1.4's room.
+     - 14.4
+     - The new top's cells, sign-off ``goals`` and classification beside
+       release 1.4's.
+     - Open: the cures are off in every attempt (run record 035); the
+       classification stops on the new delay cells
+   * - DR-21 The clock rule was booked as a power cut
+     - The clock rule is priced from release 1.4's clock nets with their
+       rules; spacing where neighbours are close, shields only on named
+       spans; power after each attempt with sign-off's power check alone.
+     - 14.4
+     - Sign-off ``power`` after each attempt; power by group beside release
+       1.4's.
+     - Open: priced and checked on attempts 1c and 6 (run record 035); no
+       layout passes the analysis
 
 
 11 Speed grade 1.2 GHz
@@ -1503,3 +1544,27 @@ whole design.
 Release 1.4's 18 groups stay, each with its flop, at the same places. Each
 free gate's pin is kept clear of design nets and has a free access point,
 measured by the spare-pin clearance check on the new top.
+
+14.6 As built
+-------------
+
+Run records 033 to 035 give the figures; this list says where release 1.5
+stands.
+
+1. Built: the crosstalk analysis with its refusing cases in ``make ci``;
+   its reports on releases 1.1, 1.3 and 1.4, whose misses are listed (run
+   record 033); the decision on the tile (``sdm_tile_sg12`` fails after
+   refinement); the drop-in ``sdm_tile_sg12_r3``, which passes the delay
+   bound in both modes at both corners and sign-off (run record 034).
+2. Not met: ``sdm_tile_sg12_r3`` fails the glitch check (96 held levels over
+   their margin at func SS) and draws 0.208 mW more than ``sdm_tile_sg12``,
+   1.66 mW over eight tiles against the top's 0.12 mW of room.
+3. Not met: no layout of ``sdm_top_sg12_r3`` passes the analysis. Four
+   means were tried (clock leaf spacing, a hold guard on clock pins, trunk
+   and span spacing on M7 and named M6 spans, delay cells on failing data
+   pins); the best (attempt 6) leaves hold misses at ``tx_in`` (-8.78 ps at
+   func SS), two setup misses at the top and about 3,640 of the top's nets
+   over their glitch margin, and misses the target on hold cells behind
+   input ports (1,512 against 1,344).
+4. Not run: ``make release`` with release 1.5's chain, the hand-off folder
+   ``build/handoff_sg12_r3``, and the DRC draws of the new top.

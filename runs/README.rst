@@ -46,6 +46,8 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 030 release 1.4 top  top     signed     +54.2 (s)   0     +5.1 (s)    0         0    12,105   n/a
 032 release all      both    signed     +27.2 (s)   0     +4.2 (s)    0         0    n/a      n/a
 033 xtalk releases   both    bound      -28.4 (x)   453   -62.9 (x)   199       n/a  n/a      n/a
+034 tile r3          tile    signed     +30.5 (s)   0     +7.4 (s)    0         0    20,925   58.41%
+035 top r3           top     bound      -22.1 (x)   n/r   -8.8 (x)    n/r       0    12,433   n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -166,4 +168,9 @@ and 1.4, a report on layouts that do not change. Its row gives the worst
 slack of the delay bound after refinement, marked (x), over the five
 analyses (setup: release 1.1 flat at func SS, 453 endpoints; hold: release
 1.4 flat at func SS, 199 endpoints); it is not a sign-off figure.
+
+Run 034's figures are sign-off's (run 2, ``--record``); the new tile also
+passes the crosstalk bound. Run 035's are the crosstalk bound's after
+refinement on attempt 6, for the top's own paths at func SS; n/r: the
+count over all classes is in the run record's table.
 

@@ -77,8 +77,21 @@ items 20 to 25).
    Sign-off: see the status below.
 4. The new top `sdm_top_sg12_r3` (`flow/sdm_top_sg12_r3`, `flow/r3.mk`,
    `signoff/sdm_top_sg12_r3.toml`; run record 035): synthesis equal to
-   release 1.4's, abstract equal to release 1.2's; attempts with clock
-   spacing rules and hold repair did not pass the bound (open item 21).
+   release 1.4's, abstract equal to release 1.2's, crosstalk cures off.
+   Six attempts; the level stands at attempt 6: clock spacing rules
+   (leaves twice the minimum on M5 to M7, trunk four times on M7, four
+   times on M6 and M7 on eleven named trunk spans in place of shields) and
+   276 delay cells on 215 data pins that fail the hold bound, each bounded
+   by its pin's late setup slack. Against the analysis (merged with
+   `sdm_tile_sg12`): the top's hold misses fall from -62.92 ps to -8.78 ps
+   at func SS (248 `tx_in` paths into stage A, whose setup room cannot
+   carry a delay cell), two setup misses appear at func SS (-22.10 and
+   -11.98 ps), and about 3,640 of the top's nets stay over their glitch
+   margin. 12,433 cells, 200.41 mW on `sdm_tile_sg12`'s views, hold cells
+   behind input ports 1,512 (target at most 1,344). Pictures:
+   `doc/images/sdm_top_sg12_r3_final.png`, and the clock span
+   `clknet_7_6_0_clk_core` with its rule in
+   `doc/images/sdm_top_sg12_r3_clock_span.png`.
 
 ## Release 1.4: the speed grade's top implemented anew
 
@@ -635,11 +648,17 @@ its figure and the run that gave it.
     1.4 flat: 4,444 held levels over their margin at func SS, worst ratio
     2.359). The released layouts do not change; the analysis reports them
     and passes as a report.
-21. Release 1.5's top `sdm_top_sg12_r3` passes no layout through the
-    analysis (run record 035): its hold misses come from the clock's
-    coupling on the unshared tree and from long feeder nets whose early
-    delay falls with their coupling, and the glitch misses from long top
-    nets with weak drivers. Release 1.5 is not released.
+21. Release 1.5's top `sdm_top_sg12_r3`: no layout passes the analysis
+    after four different means (run record 035). Best (attempt 6): hold
+    -8.78 ps at func SS on `tx_in` into stage A (the hold deficit of 0 to
+    9 ps is narrower than the late setup room of 28 to 38 ps less one
+    delay cell), setup -22.10 ps (`sym_vld`) and -11.98 ps (`broadcast` to
+    `cfg_wdata`) at func SS, about 3,640 top nets over their glitch margin,
+    and 1,512 hold cells behind input ports against 1,344. The cause of
+    the hold misses is the clock: about 120 ps separate the reference and
+    capture registers' clock arrivals under the bound, a third of the
+    clock nets' capacitance is coupling, and a four-times rule does not
+    route on M6 in the bands. Release 1.5 is not released.
 22. `sdm_tile_sg12_r3` fails the glitch check (func SS 96 held levels over
     the margin, worst ratio 1.253; func FF 117, 1.372) after three rounds of
     driver sizing; the third broke the 58% budget (run record 034).
