@@ -135,7 +135,17 @@ shift SS hold   port>top -2.52 (3)                                   pass
 shift FF hold   port>top -2.61 (9)                                   -1.19 (16)
 ==============  ===================================================  ===========================
 
-Glitch: about 3,640 of the top's own nets over their margin at func SS
+With ``sdm_tile_sg12_r3``'s routed tile in the merged layout (the pair that
+release 1.5 would be; ``make xtalk-rel15`` steps, working build at commit
+``8dc332e``), the tiles' paths pass and the top's misses remain, after
+refinement: func SS setup -20.55 ps (``sym_vld`` to
+``u_west.r1_frame_start``) and -10.18 ps (``broadcast`` to ``cfg_wdata``);
+func SS hold -5.55 ps (109 endpoints, 108 of them ``tx_in`` into stage A);
+func FF hold -1.13 ps (6); shift SS hold -2.52 ps (3); shift FF hold
+-2.61 ps (10). Glitch: 4,149 held levels over their margin at func SS,
+4,446 at func FF (worst ratio 2.656, ``_07246_``).
+
+With ``sdm_tile_sg12``'s tile, glitch: about 3,640 of the top's own nets over their margin at func SS
 (worst ratio 2.46), none of them a clock net; 737 inside the tiles.
 
 Own targets: top cells 12,433 (at most 15,000, met); power 200.41 mW from
@@ -146,6 +156,15 @@ hold cells behind input ports 1,427 from the flow and 85 of the delay cells
 asks more port hold); ``scripts/r2/classify_cells.tcl`` stops on the 276
 delay cells, for which it has no cause, so the classification beside
 release 1.4's is not complete.
+
+Sign-off run 1 of attempt 6 (working build at commit ``31c87be``, on
+``sdm_tile_sg12``'s views, ``-j 5``, without ``--record``): 31 checks passed,
+``record`` failed as the configuration has no row
+(``excerpts/sdm_top_sg12_r3_signoff_run1.txt``). Setup +47.002 ps at SS,
+hold +5.735 ps at FF, cell area 2,350.1 um² (goal at most 2,590), 200.41 mW
+(goal at most 200.5), ``frozen`` (ports, pins, pin order and outline against
+release 1.4's DEF), ECO 2's fault caught. No row was recorded, since the
+layout does not pass the crosstalk analysis and is not final.
 
 5 Not done
 ==========

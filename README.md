@@ -88,7 +88,13 @@ items 20 to 25).
    carry a delay cell), two setup misses appear at func SS (-22.10 and
    -11.98 ps), and about 3,640 of the top's nets stay over their glitch
    margin. 12,433 cells, 200.41 mW on `sdm_tile_sg12`'s views, hold cells
-   behind input ports 1,512 (target at most 1,344). Pictures:
+   behind input ports 1,512 (target at most 1,344). With
+   `sdm_tile_sg12_r3` in the merged layout the tiles' paths pass and the
+   top's remain (setup -20.55 ps, hold -5.55 ps at func SS; 4,149 held
+   levels over their glitch margin). Sign-off run 1 of attempt 6 (on
+   `sdm_tile_sg12`'s views, no `--record`): 31 checks pass, `record` has
+   no row; setup +47.002 ps, hold +5.735 ps, 2,350.1 um², 200.41 mW
+   (`runs/excerpts/sdm_top_sg12_r3_signoff_run1.txt`). Pictures:
    `doc/images/sdm_top_sg12_r3_final.png`, and the clock span
    `clknet_7_6_0_clk_core` with its rule in
    `doc/images/sdm_top_sg12_r3_clock_span.png`.
