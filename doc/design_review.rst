@@ -441,8 +441,9 @@ interface (interface). A state stays open until a named run shows the fix.
        263 um² and 0.12 mW (spec 14.4).
      - The new top's cell count, sign-off ``goals`` and the classification
        beside release 1.4's.
-     - Open: no attempt of the new top uses the cures (run record 035);
-       its sign-off and classification have not run
+     - Open: no attempt of the new top uses the cures; attempt 6 has 12,433
+       cells and meets both sign-off goals (2,350.1 um², 200.41 mW, run
+       record 035), but the classification stops on its delay cells
    * - DR-21 The clock rule was booked as a power cut
      - Release 1.4 keeps 0.12 mW under the power goal, and a clock net
        charges its whole capacitance each cycle (about 0.059 mW per 100 fF
@@ -456,6 +457,6 @@ interface (interface). A state stays open until a named run shows the fix.
        after each attempt with sign-off's power check alone (spec 14.4).
      - Sign-off ``power`` after each attempt, and the power-by-group table
        of the new top beside release 1.4's.
-     - Open: the clock nets of release 1.4 are priced and each attempt's
-       power was checked alone (run record 035); no layout of the new top
-       passes the analysis
+     - Open: the clock nets of release 1.4 are priced and the power of
+       attempts 1c and 6 was checked with sign-off's power check alone (run
+       record 035); no layout of the new top passes the analysis

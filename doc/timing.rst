@@ -687,3 +687,8 @@ In short (after refinement):
 2. ``sdm_tile_sg12_r3`` passes the bound in both modes at both corners
    (func SS setup +11.51 ps, func FF hold +4.87 ps) and fails the glitch
    check (96 held levels at func SS, worst ratio 1.253).
+3. No layout of ``sdm_top_sg12_r3`` passes. With ``sdm_tile_sg12_r3`` in
+   the merged layout, attempt 6 leaves the top with setup -20.55 ps and
+   hold -5.55 ps at func SS and 4,149 held levels over their glitch margin;
+   the tiles' paths pass.
+

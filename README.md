@@ -322,6 +322,10 @@ top `4808911c...`, run record 021).
 
 ## Status
 
+Release 1.5 is in progress (section above): `sdm_tile_sg12_r3` is signed
+off in the working build (SIGNOFF PASS, 29 checks, run record 034); no
+layout of `sdm_top_sg12_r3` passes the project's crosstalk analysis.
+
 Releases 1.0 to 1.3 (seven configurations) are signed off at the
 requirements' targets and under the release bars (release runs R6 and R7;
 run record 028). Release 1.4's top, the eighth, is signed off in the
