@@ -579,6 +579,7 @@ inputs (``make test-xtalk``, ``make test-xtalk-layouts``).
 5. Refinement, from the unrefined bound's own timing (pass 0), applied
    once (pass 1). A coupling becomes a capacitance to ground (x1 in both
    sets) where its aggressor cannot switch with the victim:
+
    a. the mode's case analysis holds the aggressor at 0 or 1
       (``scan_en``, ``test_mode`` and the nets behind them);
    b. in ``func``, the aggressor carries scan data only: the scan input
@@ -591,6 +592,7 @@ inputs (``make test-xtalk``, ``make test-xtalk-layouts``).
       asynchronous), as do nets with no window and nets that no clock
       launches. Format nets keep their windows from timing: they are not
       held quiet.
+
    Pass 0's early arrivals are the earliest and its late arrivals the
    latest that any refinement can give, so windows only narrow after it,
    and an aggressor dropped by its window stays apart. Each dropped pair is

@@ -55,85 +55,89 @@ analysis point and moved the mean clock arrival (256.41 ps against
 361.23 ps); those figures were discarded, and attempts 1c and 4 to 6 were
 judged on the analysis itself.
 
-===  ==========================================  ======  ========  ========  ============  =====================  ==================
-No.  Change                                      Cells   Area um²  Power mW  Flow SS setup  Bound func SS hold      Bound func FF hold
-                                                                             / FF hold ps   (top)                   (top)
-===  ==========================================  ======  ========  ========  ============  =====================  ==================
-r2   release 1.4 (rel14)                         12,105  2,327.1   200.38    +41.4 / +6.1   -62.92 (199)           -15.56 (101)
-1    leaves 2S on M1-M7, trunk 4S M4-M7          route stopped: 6,810 router violations in the south band
-1b   leaves 2S M5-M7, trunk 2S M1-M5, 4S M6-M7   route: 101 markers, 3 shorts after the final repair
-1c   leaves 2S on M5-M7; trunk keeps the tree    12,078  2,324.7   200.30    +44.9 / +5.5   -52.51 (118)           -17.95 (141)
-     builder's rule
-2    1c + hold guard on 83 clock pins            12,164  2,331.7   200.33    +44.9 / +5.6   judged on the discarded reading only
-3    1c + hold guard on 463 clock pins           13,781  2,488.2   200.75    +2.1 / +6.8    discarded reading: top>top nearly cured;
-                                                                                            setup at the top -160.78; over the power goal
-4    trunk M1-M6 2S, M7 4S (312 nets); leaves    12,050  2,321.9   n/m       +37.2 / +5.3   -63.12 (394)           -19.50 (121)
-     2S M5-M7
-5    4 + 4S on M6-M7 on 11 named trunk spans     12,157  2,330.0   n/m       +33.5 / +5.7   -59.59 (405)           -21.49 (193)
-6    5 + 276 delay cells on 215 failing pins     12,433  2,350.1   200.41    +33.6 / +5.7   -8.78 (248)            -1.13 (4)
-===  ==========================================  ======  ========  ========  ============  =====================  ==================
+::
 
-(n/m: not measured on that layout; 200.28 mW was measured on trial 4g,
-whose layout the merge refused.)
+   ===  ============================::
 
-Readings:
+   ==============  ======  ========  ========  ============  =====================  ==================
+      No.  Change                                      Cells   Area um²  Power mW  Flow SS setup  Bound func SS hold      Bound func FF hold
+                                                                                   / FF hold ps   (top)                   (top)
+      ===  ==========================================  ======  ========  ========  ============  =====================  ==================
+      r2   release 1.4 (rel14)                         12,105  2,327.1   200.38    +41.4 / +6.1   -62.92 (199)           -15.56 (101)
+      1    leaves 2S on M1-M7, trunk 4S M4-M7          route stopped: 6,810 router violations in the south band
+      1b   leaves 2S M5-M7, trunk 2S M1-M5, 4S M6-M7   route: 101 markers, 3 shorts after the final repair
+      1c   leaves 2S on M5-M7; trunk keeps the tree    12,078  2,324.7   200.30    +44.9 / +5.5   -52.51 (118)           -17.95 (141)
+           builder's rule
+      2    1c + hold guard on 83 clock pins            12,164  2,331.7   200.33    +44.9 / +5.6   judged on the discarded reading only
+      3    1c + hold guard on 463 clock pins           13,781  2,488.2   200.75    +2.1 / +6.8    discarded reading: top>top nearly cured;
+                                                                                                  setup at the top -160.78; over the power goal
+      4    trunk M1-M6 2S, M7 4S (312 nets); leaves    12,050  2,321.9   n/m       +37.2 / +5.3   -63.12 (394)           -19.50 (121)
+           2S M5-M7
+      5    4 + 4S on M6-M7 on 11 named trunk spans     12,157  2,330.0   n/m       +33.5 / +5.7   -59.59 (405)           -21.49 (193)
+      6    5 + 276 delay cells on 215 failing pins     12,433  2,350.1   200.41    +33.6 / +5.7   -8.78 (248)            -1.13 (4)
+      ===  ==========================================  ======  ========  ========  ============  =====================  ==================
 
-1. Attempts 1 and 1b: a four-times rule on M6 takes two tracks each side of
-   a clock wire (a 32 nm wire at 128 nm spacing on a 64 nm pitch); the
-   south band's and channels' M6 tracks cannot give that (62 of 97 parsed
-   markers lay in the south band, where the format domain's gated clocks
-   run 50 to 150 um of M6 beside the ``tx_out`` pins). On M7 the same rule
-   routes with no marker beside the 448 pass-through wires. Trials 4a to 4g
-   (attempt 4) traced the shorts to the M6 rule, not to the clock entry;
-   the eight nets that reach a tile's clock pin keep the tree builder's
-   rule, since the merged layout takes one rule a net.
-2. Attempt 3: a hold guard (uncertainty plus the bound's penalty, on the
-   register's clock pin) nearly cured the register-to-register misses but
-   cost 1,713 hold cells, 161 um² and 0.42 mW (over the 200.5 mW goal), took
-   flow setup at SS to +2.1 ps and broke the bound's setup at the top. Not
-   kept. A guard on a clock pin pads every data pin of the register.
-3. Attempts 4 and 5: the clock nets' coupling falls from 922.2 fF (release
-   1.4) to 833.7 and 825.3 fF (a share of 0.315 and 0.312 of their
-   capacitance, against 0.344); ground rises by 53 to 60 fF; the spans'
-   rule takes ``clknet_7_6_0_clk_core`` from 11.21 to 7.09 fF of coupling
-   and off the glitch list. The hold bound does not move: the worst port
-   path's reference register (in a tile, early 323.7 ps) and capture
-   register (late 443 ps) part at ``clkbuf_1_0_0``, and about 120 ps
-   separate them, some 37 ps of it the 5% derates on a 370 ps tree and the
-   rest the couplings along two whole branches. The trunk rule also makes
-   the tree later (mean ``clk_core`` arrival 376.6 ps against 367.2 ps),
-   which costs flow setup and adds port hold cells.
-4. Attempt 6: delay cells on the failing data pins
-   (``flow/sdm_top_sg12_r3/xtalk_delay_pins.tsv``, generated by
-   ``scripts/r3/xtalk_delay_pins.py`` from end reports of attempt 5's pass 1
-   parasitics, ``scripts/r3/xtalk_paths.tcl``; target ``make
-   r3-xtalk-delay-pins``, which was not itself run: the table was made by
-   the same session and generator by hand). Of 479 failing pins, 215 take
-   276 cells (``BUFx2`` chains of one to four, two ``HB4xp67``), each the
-   chain with the least late delay that covers the deficit plus 5 ps at SS
-   and FF within the pin's late setup slack less 5 ps; 243 pins take none,
-   all ``u_tx_stage_a.sample_stage[*]/D`` behind ``tx_in``, whose late
-   setup room (28 to 38 ps) cannot carry one ``BUFx2``; 21 pins lie inside
-   tiles. Rebuilt twice from the working tree: final DEF and netlist equal.
+   (n/m: not measured on that layout; 200.28 mW was measured on trial 4g,
+   whose layout the merge refused.)
 
-4 Attempt 6 against the targets
-===============================
+   Readings:
 
-Bound (``rel15`` with ``sdm_tile_sg12``'s routed tile), after refinement,
-the top's classes apart from the tile's:
+   1. Attempts 1 and 1b: a four-times rule on M6 takes two tracks each side of
+      a clock wire (a 32 nm wire at 128 nm spacing on a 64 nm pitch); the
+      south band's and channels' M6 tracks cannot give that (62 of 97 parsed
+      markers lay in the south band, where the format domain's gated clocks
+      run 50 to 150 um of M6 beside the ``tx_out`` pins). On M7 the same rule
+      routes with no marker beside the 448 pass-through wires. Trials 4a to 4g
+      (attempt 4) traced the shorts to the M6 rule, not to the clock entry;
+      the eight nets that reach a tile's clock pin keep the tree builder's
+      rule, since the merged layout takes one rule a net.
+   2. Attempt 3: a hold guard (uncertainty plus the bound's penalty, on the
+      register's clock pin) nearly cured the register-to-register misses but
+      cost 1,713 hold cells, 161 um² and 0.42 mW (over the 200.5 mW goal), took
+      flow setup at SS to +2.1 ps and broke the bound's setup at the top. Not
+      kept. A guard on a clock pin pads every data pin of the register.
+   3. Attempts 4 and 5: the clock nets' coupling falls from 922.2 fF (release
+      1.4) to 833.7 and 825.3 fF (a share of 0.315 and 0.312 of their
+      capacitance, against 0.344); ground rises by 53 to 60 fF; the spans'
+      rule takes ``clknet_7_6_0_clk_core`` from 11.21 to 7.09 fF of coupling
+      and off the glitch list. The hold bound does not move: the worst port
+      path's reference register (in a tile, early 323.7 ps) and capture
+      register (late 443 ps) part at ``clkbuf_1_0_0``, and about 120 ps
+      separate them, some 37 ps of it the 5% derates on a 370 ps tree and the
+      rest the couplings along two whole branches. The trunk rule also makes
+      the tree later (mean ``clk_core`` arrival 376.6 ps against 367.2 ps),
+      which costs flow setup and adds port hold cells.
+   4. Attempt 6: delay cells on the failing data pins
+      (``flow/sdm_top_sg12_r3/xtalk_delay_pins.tsv``, generated by
+      ``scripts/r3/xtalk_delay_pins.py`` from end reports of attempt 5's pass 1
+      parasitics, ``scripts/r3/xtalk_paths.tcl``; target ``make
+      r3-xtalk-delay-pins``, which was not itself run: the table was made by
+      the same session and generator by hand). Of 479 failing pins, 215 take
+      276 cells (``BUFx2`` chains of one to four, two ``HB4xp67``), each the
+      chain with the least late delay that covers the deficit plus 5 ps at SS
+      and FF within the pin's late setup slack less 5 ps; 243 pins take none,
+      all ``u_tx_stage_a.sample_stage[*]/D`` behind ``tx_in``, whose late
+      setup room (28 to 38 ps) cannot carry one ``BUFx2``; 21 pins lie inside
+      tiles. Rebuilt twice from the working tree: final DEF and netlist equal.
 
-==============  ===================================================  ===========================
-Session         Top                                                  Tile (``sdm_tile_sg12``)
-==============  ===================================================  ===========================
-func SS setup   port>top -22.10 (``sym_vld`` to ``r1_frame_start``),  -20.98 (884)
-                top>top -11.98 (``broadcast_wdata[3]`` to
-                ``cfg_wdata[3]``)
-func SS hold    port>top -8.78 (248, all ``tx_in`` to stage A),       pass
-                port>tile -7.55 (2), top>top -0.28 (1)
-func FF hold    port>top -1.13 (4, ``haddr``/``hwdata`` to format)    -1.55 (19)
-shift SS hold   port>top -2.52 (3)                                   pass
-shift FF hold   port>top -2.61 (9)                                   -1.19 (16)
-==============  ===================================================  ===========================
+   4 Attempt 6 against the targets
+   ===============================
+
+   Bound (``rel15`` with ``sdm_tile_sg12``'s routed tile), after refinement,
+   the top's classes apart from the tile's:
+
+   ==============  ===================================================  ===========================
+   Session         Top                                                  Tile (``sdm_tile_sg12``)
+   ==============  ===================================================  ===========================
+   func SS setup   port>top -22.10 (``sym_vld`` to ``r1_frame_start``),  -20.98 (884)
+                   top>top -11.98 (``broadcast_wdata[3]`` to
+                   ``cfg_wdata[3]``)
+   func SS hold    port>top -8.78 (248, all ``tx_in`` to stage A),       pass
+                   port>tile -7.55 (2), top>top -0.28 (1)
+   func FF hold    port>top -1.13 (4, ``haddr``/``hwdata`` to format)    -1.55 (19)
+   shift SS hold   port>top -2.52 (3)                                   pass
+   shift FF hold   port>top -2.61 (9)                                   -1.19 (16)
+   ==============  ===================================================  ===========================
 
 With ``sdm_tile_sg12_r3``'s routed tile in the merged layout (the pair that
 release 1.5 would be; ``make xtalk-rel15`` steps, working build at commit
