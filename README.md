@@ -99,6 +99,9 @@ items 20 to 25).
    `clknet_7_6_0_clk_core` with its rule in
    `doc/images/sdm_top_sg12_r3_clock_span.png`.
 
+CI (`.ci/run`, empty HOME, clean clone of commit `8dc332e`, whose later
+commits change documents only) passed in 2,166 s with the analysis's cases.
+
 ## Release 1.4: the speed grade's top implemented anew
 
 Release 1.4 is a new all-layer implementation of the speed grade's top,
