@@ -109,12 +109,14 @@ XT_CHAIN_JOBS ?= -j 2 XT_THREADS=2
 .PHONY: signoff signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1 release
 .PHONY: signoff-tile-sg12 signoff-top-sg12 signoff-top-eco2 signoff-top-r2 signoff-1.1 signoff-1.3 signoff-1.4
 
-# Three chains that share only layouts: releases 1.0 and 1.1, releases
-# 1.2 and 1.3, and release 1.4 (the sg12 tile and the new top). Within a
-# chain one sign-off run goes at a time. The speed grade's before/after
-# table reads the first two chains' runs, so it comes last.
+# Four chains that share only layouts: releases 1.0 and 1.1, releases
+# 1.2 and 1.3, release 1.4 (the sg12 tile and the new top), and release
+# 1.5 (the tile and the top laid out anew for crosstalk). Within a chain
+# one sign-off run goes at a time. The speed grade's before/after table
+# reads the first two chains' runs, so it comes after them.
 signoff: signoff-1.1 signoff-1.3 signoff-1.4
 	$(MAKE) sg12-compare
+	$(MAKE) signoff-1.5
 
 signoff-1.1: signoff-tile signoff-top signoff-tile-eco1 signoff-top-eco1
 	$(MAKE) handoff
@@ -127,17 +129,25 @@ signoff-1.3: signoff-tile-sg12 signoff-top-sg12 signoff-top-eco2
 signoff-1.4: signoff-top-r2
 	$(MAKE) r2-handoff
 
-# Release 1.5 (in progress): the tile laid out anew for crosstalk, signed
-# off and gated by the crosstalk analysis
+# Release 1.5: the tile laid out anew for crosstalk and signed off, then
+# its crosstalk analysis (a gate), the new top on it and the hand-off
+# folder. Each step after the tile runs even when one before it fails, so
+# that every result of the release is built; the chain then fails, naming
+# each step that failed.
 signoff-1.5: signoff-tile-r3
+	@status=0; \
+	$(MAKE) --no-print-directory $(XT_CHAIN_JOBS) xtalk-tile_r3 || { echo "release 1.5: crosstalk analysis tile_r3 failed"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-top-r3 || { echo "release 1.5: signoff-top-r3 failed"; status=1; }; \
+	$(MAKE) --no-print-directory r3-handoff || { echo "release 1.5: r3-handoff failed"; status=1; }; \
+	exit $$status
 
-# 'make release' runs both chains one after the other. One after the
-# other, seven configurations with their flat timing come to about five
-# and a half hours (run record 028), so the chains also run as targets of
-# their own, each in a clean clone of its own, side by side:
-# 'make release-1.1' and 'make release-1.3'. sg12-compare, which reads
-# both, then runs in neither.
-.PHONY: release-1.1 release-1.3 release-1.4
+# 'make release' runs the chains one after the other. One after the
+# other, they come to about seven hours (run record 032, before the
+# crosstalk analyses joined them), so each chain also runs as a target of
+# its own, each in a clean clone of its own, side by side: 'make
+# release-1.1', 'release-1.3', 'release-1.4' and 'release-1.5'.
+# sg12-compare, which reads the first two, then runs in neither.
+.PHONY: release-1.1 release-1.3 release-1.4 release-1.5
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
@@ -149,6 +159,9 @@ release-1.3:
 
 release-1.4:
 	$(MAKE) signoff-1.4 SIGNOFF_FLAGS=--release
+
+release-1.5:
+	$(MAKE) signoff-1.5 SIGNOFF_FLAGS=--release
 
 signoff-tile: sdm_tile-handoff check-cells-tile
 	$(SIGNOFF) run signoff/sdm_tile.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
@@ -195,12 +208,30 @@ signoff-top-r2: signoff-tile-sg12 synth-top-r2 sdm_top_sg12_eco2-layout sdm_top_
 	$(MAKE) $(XT_CHAIN_JOBS) xtalk-rel14
 
 # Release 1.5's tile: the released tile's netlist, its layout with the
-# crosstalk edits, views and checks, then sign-off and the analysis, which
-# gates it
+# crosstalk edits, views and checks, then sign-off. The crosstalk analysis
+# of the tile alone, which gates it, runs in signoff-1.5.
 .PHONY: signoff-tile-r3 signoff-1.5
 signoff-tile-r3: signoff-tile-sg12 sdm_tile_sg12_r3-handoff r3-tile-checks
 	$(SIGNOFF) run signoff/sdm_tile_sg12_r3.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS)
-	$(MAKE) $(XT_CHAIN_JOBS) xtalk-tile_r3
+
+# Release 1.5's top: its synthesis (equal to release 1.4's), layout, views
+# and checks, on the tile above. Its drop-in checks read release 1.2's
+# abstract and release 1.4's final DEF and netlist, whose layouts (not
+# their sign-off runs) this chain builds. Sign-off, the power table by
+# group, the spare-pin clearance, flat timing, the clock report and the crosstalk analysis of the
+# pair (a gate) each run even when one before them fails; the target then
+# fails, naming each step that failed.
+.PHONY: signoff-top-r3
+signoff-top-r3: signoff-tile-r3 synth-top-r2 synth-top-r3 sdm_top_sg12_eco2-layout sdm_top_sg12_r2-layout \
+    sdm_top_sg12_r3-handoff r3-checks
+	@status=0; \
+	$(SIGNOFF) run signoff/sdm_top_sg12_r3.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS) \
+	  || { echo "release 1.5: sign-off of sdm_top_sg12_r3 failed"; status=1; }; \
+	$(MAKE) --no-print-directory r3-power || { echo "release 1.5: r3-power failed"; status=1; }; \
+	$(MAKE) --no-print-directory r3-spare-clearance || { echo "release 1.5: r3-spare-clearance failed"; status=1; }; \
+	$(MAKE) --no-print-directory r3-flat-timing r3-clock-report || { echo "release 1.5: flat timing failed"; status=1; }; \
+	$(MAKE) --no-print-directory $(XT_CHAIN_JOBS) xtalk-rel15 || { echo "release 1.5: crosstalk analysis rel15 failed"; status=1; }; \
+	exit $$status
 
 # The cell and SLVT check and the abstract check on small cases: the good
 # ones pass, the bad ones must fail

@@ -45,15 +45,23 @@ check-synth-r3: $(R3_TOP)/synth/sdm_top.v
 	@echo "r3: the synthesised netlist equals release 1.4's"
 
 # -----------------------------------------------------------------------------
+# Tile of release 1.5
+# -----------------------------------------------------------------------------
+# The GDS merge reads release 1.5's tile abstract and layout, so it waits
+# for the tile's views (flow/tile_r3.mk).
+$(R3_TOP)/final/sdm_top.gds: $(R3_TILE_VIEW_LIB)
+
+# -----------------------------------------------------------------------------
 # Own checks
 # -----------------------------------------------------------------------------
-# The level's checks from stages.mk, the equal synthesis, and cells and
-# SLVT share against the top's cell target of 15,000.
+# The level's checks from stages.mk, the equal synthesis, cells and SLVT
+# share against the top's cell target of 15,000, and the classification of
+# added cells (below).
 .PHONY: check-cells-top-r3 r3-checks
 check-cells-top-r3: $(R3_TOP)/finish.odb
 	$(PYTHON) scripts/check_cells.py $(R3_TOP)/final/sdm_top.def 15000 28
 
-r3-checks: $(addprefix sdm_top_sg12_r3-,$(sdm_top_sg12_r3_HANDOFF_CHECKS)) check-cells-top-r3 check-synth-r3
+r3-checks: $(addprefix sdm_top_sg12_r3-,$(sdm_top_sg12_r3_HANDOFF_CHECKS)) check-cells-top-r3 check-synth-r3 r3-classify
 
 # -----------------------------------------------------------------------------
 # Classification, power by group and spare pins
@@ -68,6 +76,8 @@ R3_POWER   ?= build/signoff/sdm_top_sg12_r3/power
 r3-classify: $(R3_TOP)/finish.odb
 	$(call measure_classify,$(R3_TOP),$(R3_TOP)/final/sdm_top.odb,$(R3_MEASURE))
 
+# Each tile counts with release 1.5's tile run, as the top's sign-off does.
+r3-power: MEASURE_TILE_REPORT := build/signoff/sdm_tile_sg12_r3/report.json
 r3-power:
 	$(call measure_power,$(R3_MEASURE),$(R3_POWER),signoff/sdm_top_sg12_r3.limits.toml)
 
@@ -77,9 +87,9 @@ r3-spare-clearance: $(R3_TOP)/finish.odb
 # -----------------------------------------------------------------------------
 # Flat timing and clock report of the pair
 # -----------------------------------------------------------------------------
-# The sg12 tiles with the new top, on the speed grade's constraints.
-R3_FLAT_VARS := FLAT_DIR=build/flat_sg12_r3 FLAT_TILE_BUILD=$(SG12_TILE) FLAT_TOP_BUILD=$(R3_TOP) \
-                FLAT_SIGNOFF_TILE=sdm_tile_sg12 FLAT_SIGNOFF_TOP=sdm_top_sg12_r3 \
+# Release 1.5's tiles with the new top, on the speed grade's constraints.
+R3_FLAT_VARS := FLAT_DIR=build/flat_sg12_r3 FLAT_TILE_BUILD=$(R3_TILE) FLAT_TOP_BUILD=$(R3_TOP) \
+                FLAT_SIGNOFF_TILE=sdm_tile_sg12_r3 FLAT_SIGNOFF_TOP=sdm_top_sg12_r3 \
                 FLAT_TILE_SDC=$(SG12_TILE_SDC) FLAT_TOP_SDC=$(SG12_TOP_SDC)
 
 .PHONY: r3-flat-timing r3-clock-report
@@ -88,6 +98,32 @@ r3-flat-timing:
 
 r3-clock-report:
 	@$(MAKE) --no-print-directory clock-report $(R3_FLAT_VARS)
+
+# -----------------------------------------------------------------------------
+# Hand-off folder of release 1.5
+# -----------------------------------------------------------------------------
+# Release 1.5's tile and the new top, with the spare list, the crosstalk
+# analysis's reports of the tile alone and of the pair flat, and a
+# manifest that names the mask set. The reports are those of the last
+# run of xtalk-tile_r3 and xtalk-rel15; the folder refuses to build
+# without them.
+R3_HANDOFF_VARS := HANDOFF_DIR=build/handoff_sg12_r3 HANDOFF_WORK=$(R3_TOP)/handoff_work \
+                   HANDOFF_TILE_BUILD=$(R3_TILE) HANDOFF_TOP_BUILD=$(R3_TOP) \
+                   HANDOFF_TILE_FLOW=flow/sdm_tile_sg12_r3 \
+                   HANDOFF_TILE_SDC=$(SG12_TILE_SDC) HANDOFF_TOP_SDC=$(SG12_TOP_SDC) \
+                   HANDOFF_EXTRA_COPIES="sdm_top_spares.txt:$(R3_TOP)/reports/spares.txt \
+                     sdm_tile_crosstalk.txt:$(XT_DIR)/tile_r3/summary.txt \
+                     sdm_top_crosstalk.txt:$(XT_DIR)/rel15/summary.txt" \
+                   TILE_SDC=$(SG12_TILE_SDC) TOP_SDC=$(SG12_TOP_SDC) \
+                   MANIFEST_MASK_SET="sdm_top_sg12_r3 with sdm_tile_sg12_r3 (release 1.5), all layers"
+
+.PHONY: r3-handoff
+r3-handoff: sdm_tile_sg12_r3-handoff sdm_top_sg12_r3-handoff r3-checks
+	@for report in $(XT_DIR)/tile_r3/summary.txt $(XT_DIR)/rel15/summary.txt; do \
+	  test -s $$report || { echo "r3: no crosstalk report $$report; make xtalk-tile_r3 xtalk-rel15"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory handoff-folder $(R3_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-check-bad-views $(R3_HANDOFF_VARS)
 
 # -----------------------------------------------------------------------------
 # Delay cells against the crosstalk hold bound
@@ -137,3 +173,25 @@ sdm_top_sg12_r3-picture: $(R3_TOP)/finish.odb
 	  PICTURE_NETS="$(R3_PICTURE_SPAN)" PICTURE_AREA="$(R3_PICTURE_SPAN_AREA)" \
 	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/sdm_top_sg12_r3/picture.tcl \
 	  > $(R3_TOP)/logs/picture_span.log 2>&1 || { tail -10 $(R3_TOP)/logs/picture_span.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# DRC windows
+# -----------------------------------------------------------------------------
+# Windows that sign-off's own draw and the seeded draws checked
+# (signoff run signoff/sdm_top_sg12_r3.toml --only drc --seed N --out
+# build/drc_seeds_sg12_r3/seedN), which of release 1.4's target windows
+# (north band, west band, spare groups) they hold, and which of the windows
+# that carry the new clock rules (span and trunk wires on the layers where
+# the rules differ from the tree builder's).
+R3_DRC_DRAWS ?= build/signoff/sdm_top_sg12_r3 $(sort $(wildcard build/drc_seeds_sg12_r3/seed*/drc))
+.PHONY: r3-drc-windows
+r3-drc-windows:
+	@mkdir -p $(R3_TOP)/reports
+	$(PYTHON_EXE) scripts/drc_windows.py 395.28 197.64 40 20 $(patsubst %/drc,%,$(R3_DRC_DRAWS)) \
+	  > $(R3_TOP)/reports/drc_windows.txt
+	$(PYTHON_EXE) scripts/r2/drc_window_targets.py $(R3_TOP)/reports/drc_windows.txt \
+	  $(R3_TOP)/reports/spares_plan.txt > $(R3_TOP)/reports/drc_window_targets.txt
+	$(PYTHON_EXE) scripts/r3/drc_window_targets.py $(R3_TOP)/reports/drc_windows.txt \
+	  $(R3_TOP)/final/sdm_top.def > $(R3_TOP)/reports/drc_window_clock_rules.txt
+	@head -1 $(R3_TOP)/reports/drc_window_targets.txt
+	@grep -v "^  unchecked" $(R3_TOP)/reports/drc_window_clock_rules.txt

@@ -112,3 +112,14 @@ r3-tile-nets: check-signoff-home
 	$(PYTHON) scripts/xtalk/tile_nets.py --spef $(R3_NETS_SIGNOFF)/parasitics/SS.spef \
 	  --guard $(R3_NETS_GUARD) --resize $(R3_NETS_RESIZE) --vt $(R3_NETS_VT) --hold $(R3_NETS_HOLD) \
 	  $(addprefix --glitch ,$(R3_NETS_GLITCH)) --glitch-ratio $(R3_NETS_GLITCH_RATIO) --out $(R3_NETS_FILE) $(R3_NETS_REPORTS)
+
+# -----------------------------------------------------------------------------
+# Views for the top
+# -----------------------------------------------------------------------------
+# Release 1.5's top reads this tile's abstract and timing views. They come
+# from the routed tile, each view in a session of its own, so that the fast
+# view holds the fast corner's delays only.
+R3_TILE_VIEW_LIB := $(R3_TILE)/views/sdm_tile_ss.lib
+$(R3_TILE_VIEW_LIB): $(R3_TILE)/finish.odb
+	$(MAKE) --no-print-directory sdm_tile_sg12_r3-views
+	@test -s $@ || { echo "r3: sdm_tile_sg12_r3-views wrote no $@"; exit 1; }

@@ -135,3 +135,19 @@ sdm_top_sg12_r2,setup_slack_ns,0.054153
 sdm_top_sg12_r2,synth_cells,8213
 sdm_top_sg12_r2,timed_endpoints,19102
 sdm_top_sg12_r2,wire_length_um,350153
+sdm_top_sg12_r3,bench_decision_latency_cycles,12
+sdm_top_sg12_r3,bench_llrs_per_cycle,56
+sdm_top_sg12_r3,bench_symbols_per_cycle,8
+sdm_top_sg12_r3,cell_area_um2,2350.14
+sdm_top_sg12_r3,core_area_um2,78123.1
+sdm_top_sg12_r3,die_area_um2,78123.1
+sdm_top_sg12_r3,excepted_endpoints,2332
+sdm_top_sg12_r3,exceptions,10
+sdm_top_sg12_r3,hold_slack_ns,0.005735
+sdm_top_sg12_r3,max_delays_ns,2.83333
+sdm_top_sg12_r3,period_ns,0.833333
+sdm_top_sg12_r3,power_mw,202.076
+sdm_top_sg12_r3,setup_slack_ns,0.047002
+sdm_top_sg12_r3,synth_cells,8213
+sdm_top_sg12_r3,timed_endpoints,19102
+sdm_top_sg12_r3,wire_length_um,349771

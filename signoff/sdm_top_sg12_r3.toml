@@ -5,12 +5,14 @@
 # release 1.4's function and synthesis (register interface revision B).
 # The limits are sdm_top_sg12_r2's, recovery goals included; the settings
 # are the speed grade's, since the crossings and the registers are
-# release 1.4's. The tiles are sdm_tile_sg12's, views and run unchanged.
+# release 1.4's. The tiles are release 1.5's sdm_tile_sg12_r3, whose
+# abstract equals sdm_tile_sg12's byte for byte: its views, layout and
+# sign-off run.
 include = ["signoff/sdm_top_sg12_r3.limits.toml", "signoff/sdm_top_sg12.common.toml"]
 design  = "designs/sdm_top_sg12_r3.json"
 
 [vars]
-tile_views = "build/sdm_tile_sg12/views"
+tile_views = "build/sdm_tile_sg12_r3/views"
 
 # The netlist that equivalence compares the layout with is ECO 2's RTL
 # synthesised for this level, equal to release 1.4's.
@@ -25,9 +27,9 @@ gds   = "build/sdm_top_sg12_r3/final/sdm_top.gds"
 [[macro]]
 name   = "sdm_tile"
 lef    = "$tile_views/sdm_tile.lef"
-gds    = "build/sdm_tile_sg12/final/sdm_tile.gds"
+gds    = "build/sdm_tile_sg12_r3/final/sdm_tile.gds"
 lib    = { slow = "$tile_views/sdm_tile_ss.lib", typical = "$tile_views/sdm_tile_tt.lib", fast = "$tile_views/sdm_tile_ff.lib" }
-report = "build/signoff/sdm_tile_sg12/report.json"
+report = "build/signoff/sdm_tile_sg12_r3/report.json"
 
 # -----------------------------------------------------------------------------
 # Fault

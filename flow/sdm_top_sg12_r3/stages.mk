@@ -2,8 +2,11 @@
 # stages.mk : sdm_top_sg12_r3 layout stages and their inputs
 # -----------------------------------------------------------------------------
 
-# The level builds the design sdm_top on the sg12 tile, so its files keep
-# that name.
+# The level builds the design sdm_top, so its files keep that name. The
+# layout stages read the sg12 tile's abstract and timing views, on which
+# the level's clock spans were named; release 1.5's tile (sdm_tile_sg12_r3)
+# has the same abstract byte for byte, and sign-off, flat timing and the
+# crosstalk analysis read its own views and layout.
 sdm_top_sg12_r3_DESIGN  := sdm_top
 sdm_top_sg12_r3_STAGES  := floorplan power pins place cts grt drt finish
 sdm_top_sg12_r3_INPUTS  := build/sdm_top_sg12_r3/synth/sdm_top.v constraints/sdm_top_sg12.sdc \
@@ -34,11 +37,11 @@ sdm_top_sg12_r3_drt_SOURCES   := flow/sdm_top_sg12_r3/clocks.tcl flow/sdm_top_sg
 sdm_top_sg12_r3_finish_SOURCES := flow/sdm_top_sg12_r3/clocks.tcl flow/common/scan.tcl \
                                flow/sdm_top_sg12_r3/scan.tcl flow/sdm_top_sg12_r3/spares.tcl
 
-# GDS merge: the sg12 tile's layout, and no layout for the SRAMs
+# GDS merge: release 1.5's tile layout, and no layout for the SRAMs
 # The kit's fakeregfile has a LEF and no GDS; the merge leaves it empty.
-sdm_top_sg12_r3_MACRO_LEFS := build/sdm_tile_sg12/views/sdm_tile.lef \
+sdm_top_sg12_r3_MACRO_LEFS := build/sdm_tile_sg12_r3/views/sdm_tile.lef \
                            $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
-sdm_top_sg12_r3_MACRO_GDS  := build/sdm_tile_sg12/final/sdm_tile.gds
+sdm_top_sg12_r3_MACRO_GDS  := build/sdm_tile_sg12_r3/final/sdm_tile.gds
 build/sdm_top_sg12_r3/final/sdm_top.gds: export GDS_ALLOW_EMPTY := fakeregfile_128x64
 
 # -----------------------------------------------------------------------------

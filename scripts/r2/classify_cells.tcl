@@ -214,7 +214,9 @@ proc area_um2 {master} {
 # -----------------------------------------------------------------------------
 # The flow names its own cells (spare groups, port buffers, clock delay
 # buffers of the boundary edits); the tree builder and the repairs name
-# theirs by purpose. Spare groups come first, since their ties are tie
+# theirs by purpose. The delay cells that release 1.5's top adds against
+# the crosstalk hold bound are named xtalk_delay (cause crosstalk). Spare
+# groups come first, since their ties are tie
 # masters too. Tie copies that the repair makes for crowded tie nets take
 # the name of a load with a count (load_slew22691_26380 is a tie), so any
 # other tie master decides before the name.
@@ -234,6 +236,7 @@ set cause_rules {
   clone[0-9]*      setup
   gate_clone*      setup
   remap[0-9]*      setup
+  xtalk_delay*     crosstalk
 }
 
 proc cell_cause {name master} {
@@ -867,7 +870,7 @@ write_rows $out_dir/cells_all.tsv {instance master area_um2 origin kind output_n
 # Tables
 # -----------------------------------------------------------------------------
 set stage_order {floorplan power pins place tree {global route} {detailed route} trim finish}
-set cause_order {slew capacitance fanout {wire length} setup hold {port buffer} tie spare clock}
+set cause_order {slew capacitance fanout {wire length} setup hold {port buffer} tie spare clock crosstalk}
 set class_order {{symbol feeders} {decision return} {LLR write} {LLR read and output} \
   pass-through {format path and broadcaster} scan clock reset ties}
 
@@ -1026,6 +1029,25 @@ foreach row $hold_rows {
 }
 lappend summary [format "Hold cells behind input ports: %d cells, %.2f um2 (base figure of the target 'at most half')" \
   $behind $behind_area] ""
+
+# Crosstalk delay cells are hold cells for the crosstalk bound: those
+# behind input ports are counted beside the flow's own, and the two added
+# together are the figure held against a target on hold cells behind ports.
+set xtalk_rows [lsearch -all -inline -index 6 $added_rows crosstalk]
+if {[llength $xtalk_rows] > 0} {
+  set xtalk_behind 0
+  set xtalk_area 0.0
+  foreach row $xtalk_rows {
+    if {[lindex $row 8] ni {- output}} {
+      incr xtalk_behind
+      set xtalk_area [expr {$xtalk_area + [lindex $row 2]}]
+    }
+  }
+  lappend summary [format "Crosstalk delay cells: %d, of which %d behind input ports (%.2f um2)" \
+    [llength $xtalk_rows] $xtalk_behind $xtalk_area]
+  lappend summary [format "Hold and crosstalk delay cells behind input ports: %d cells, %.2f um2" \
+    [expr {$behind + $xtalk_behind}] [expr {$behind_area + $xtalk_area}]] ""
+}
 
 lappend summary "Synthesised cells removed (name, master, stage whose checkpoint no longer holds it)"
 foreach row [lsort -index 0 $removed] {

@@ -36,6 +36,7 @@ CAUSE_GROUPS = {
     "port buffer": "port buffers",
     "tie": "ties and spare gates",
     "spare": "ties and spare gates",
+    "crosstalk": "crosstalk delay cells",
 }
 
 # Synthesised cells and macros by kind (classify_cells.tcl's kinds)
@@ -54,7 +55,7 @@ KIND_GROUPS = {
 GROUP_ORDER = [
     "tiles", "SRAMs",
     "clock tree buffers", "clock gates", "clock wires",
-    "registers", "hold cells",
+    "registers", "hold cells", "crosstalk delay cells",
     "repair buffers, slew", "repair buffers, capacitance", "repair buffers, fanout",
     "repair buffers, wire length", "repair cells, setup", "port buffers",
     "ties and spare gates", "spare flops", "other logic", "signal wires", "taps, fill and decaps",
