@@ -442,8 +442,10 @@ interface (interface). A state stays open until a named run shows the fix.
      - The new top's cell count, sign-off ``goals`` and the classification
        beside release 1.4's.
      - Open: no attempt of the new top uses the cures; attempt 6 has 12,433
-       cells and meets both sign-off goals (2,350.1 um², 200.41 mW, run
-       record 035), but the classification stops on its delay cells
+       cells and 2,350.1 um²; on ``sdm_tile_sg12``'s views it met the power
+       goal (200.41 mW, run record 035), on ``sdm_tile_sg12_r3``'s it draws
+       202.08 mW, the tile's edits adding 1.66 mW (run record 036); the
+       classification gives the 276 delay cells the cause crosstalk
    * - DR-21 The clock rule was booked as a power cut
      - Release 1.4 keeps 0.12 mW under the power goal, and a clock net
        charges its whole capacitance each cycle (about 0.059 mW per 100 fF
@@ -459,4 +461,6 @@ interface (interface). A state stays open until a named run shows the fix.
        of the new top beside release 1.4's.
      - Open: the clock nets of release 1.4 are priced and the power of
        attempts 1c and 6 was checked with sign-off's power check alone (run
-       record 035); no layout of the new top passes the analysis
+       record 035); the power-by-group table of release 1.5 gives the top's
+       clock tree buffers and clock gates 3.890 mW with their nets, against
+       release 1.4's 3.889 mW (run record 036); no layout of the new top passes the analysis

@@ -1548,7 +1548,7 @@ measured by the spare-pin clearance check on the new top.
 14.6 As built
 -------------
 
-Run records 033 to 035 give the figures; this list says where release 1.5
+Run records 033 to 036 give the figures; this list says where release 1.5
 stands.
 
 1. Built: the crosstalk analysis with its refusing cases in ``make ci``;
@@ -1556,15 +1556,25 @@ stands.
    record 033); the decision on the tile (``sdm_tile_sg12`` fails after
    refinement); the drop-in ``sdm_tile_sg12_r3``, which passes the delay
    bound in both modes at both corners and sign-off (run record 034).
-2. Not met: ``sdm_tile_sg12_r3`` fails the glitch check (96 held levels over
+2. Built: release 1.5's top on release 1.5's tile. Sign-off, flat timing,
+   the analysis, the GDS and the hand-off folder ``build/handoff_sg12_r3``
+   read ``sdm_tile_sg12_r3``'s views, layout and run; the top's layout
+   stages read ``sdm_tile_sg12``'s timing views, on whose clock tree the
+   span rule's nets are named (run record 036). ``make release-1.5`` is
+   the release's chain.
+3. Not met: ``sdm_tile_sg12_r3`` fails the glitch check (96 held levels over
    their margin at func SS) and draws 0.208 mW more than ``sdm_tile_sg12``,
-   1.66 mW over eight tiles against the top's 0.12 mW of room.
-3. Not met: no layout of ``sdm_top_sg12_r3`` passes the analysis. Four
+   1.66 mW over eight tiles against the top's 0.12 mW of room. The top's
+   sign-off is therefore open on its power goal: 202.08 mW against at most
+   200.5 mW.
+4. Not met: no layout of ``sdm_top_sg12_r3`` passes the analysis. Four
    means were tried (clock leaf spacing, a hold guard on clock pins, trunk
    and span spacing on M7 and named M6 spans, delay cells on failing data
-   pins); the best (attempt 6) leaves hold misses at ``tx_in`` (-8.78 ps at
-   func SS), two setup misses at the top and about 3,640 of the top's nets
-   over their glitch margin, and misses the target on hold cells behind
-   input ports (1,512 against 1,344).
-4. Not run: ``make release`` with release 1.5's chain, the hand-off folder
-   ``build/handoff_sg12_r3``, and the DRC draws of the new top.
+   pins); the best (attempt 6, with ``sdm_tile_sg12_r3``) leaves hold
+   misses at ``tx_in`` (-5.55 ps at func SS), two setup misses at the top
+   (-20.55 and -10.18 ps) and 4,149 held levels over their glitch margin,
+   and misses the targets on hold cells behind input ports (1,512 against
+   1,344) and on spare pins (438 of 558 clear of design nets, 5 without a
+   free access point).
+5. DRC: sign-off's draw and seeded draws of the new top, with the windows
+   of the span and trunk rules counted (run record 036).

@@ -48,6 +48,7 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 033 xtalk releases   both    bound      -28.4 (x)   453   -62.9 (x)   199       n/a  n/a      n/a
 034 tile r3          tile    signed     +30.5 (s)   0     +7.4 (s)    0         0    20,925   58.41%
 035 top r3           top     bound      -22.1 (x)   n/r   -8.8 (x)    n/r       0    12,433   n/a
+036 release 1.5      top     signed     +47.0 (s)   0     +5.7 (s)    0         0    12,433   n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -173,4 +174,11 @@ Run 034's figures are sign-off's (run 2, ``--record``); the new tile also
 passes the crosstalk bound. Run 035's are the crosstalk bound's after
 refinement on attempt 6, for the top's own paths at func SS; n/r: the
 count over all classes is in the run record's table.
+
+Run 036 (run record 036) is release 1.5: the new top on the new tile. Its
+figures are sign-off's (run 2, ``--record``, SIGNOFF OPEN on the power goal,
+202.08 mW against at most 200.5 mW); the crosstalk bound of the pair still
+fails (setup -20.55 ps, hold -5.55 ps at func SS after refinement). Release
+run R10, ``make release`` as its four chains at one commit, is in the same
+record.
 

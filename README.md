@@ -18,8 +18,13 @@ Sign-off judges no crosstalk, so the block now has its own crosstalk
 analysis (`scripts/xtalk`, make rules `flow/xtalk.mk`; method in
 Rigaudon-SDM timing across the levels, section 8; plan in the
 specification, section 14). It is the project's own check, not sign-off's.
-Release 1.5 is not released: no new top passes the analysis yet (open
-items 20 to 25).
+Release 1.5 pairs the new top `sdm_top_sg12_r3` with the new tile
+`sdm_tile_sg12_r3`. It is not released: the tile is signed off (SIGNOFF
+PASS), but the top's sign-off is OPEN on its power goal (202.08 mW against
+at most 200.5 mW, the new tile's crosstalk edits costing 1.66 mW over eight
+tiles), and neither new level passes the analysis (the top: delay bound
+and glitch; the tile: glitch). Open items 20 to 26 give each miss with its
+cause.
 
 1. The analysis (`make xtalk-released`, or `make xtalk-NAME` for one of
    `tile_eco1`, `tile_sg12`, `rel11`, `rel13`, `rel14`; `tile_r3` and
@@ -98,6 +103,35 @@ items 20 to 25).
    `doc/images/sdm_top_sg12_r3_final.png`, and the clock span
    `clknet_7_6_0_clk_core` with its rule in
    `doc/images/sdm_top_sg12_r3_clock_span.png`.
+5. Release 1.5 (run record 036): the top's sign-off, flat timing, analysis,
+   GDS and hand-off folder read `sdm_tile_sg12_r3`'s views, layout and run;
+   its layout stages keep `sdm_tile_sg12`'s timing views, on whose tree the
+   clock spans are named (same abstract byte for byte; sign-off's worst
+   slacks are equal on both tiles' views). Sign-off run 2 (working build of
+   commit `d8a96e0`'s flow, `--record`): SIGNOFF OPEN, 30 checks pass,
+   `goals` open on `power_mw` (listed in `signoff/pending`). `make
+   release-1.5` builds the tile and the top with their sign-off runs, the
+   analyses `tile_r3` and `rel15` (gates), the power and spare-pin tables,
+   flat timing, the clock report and `build/handoff_sg12_r3` (38 files,
+   the crosstalk reports among them; manifest line `# mask set
+   sdm_top_sg12_r3 with sdm_tile_sg12_r3 (release 1.5), all layers`); each
+   step after the tile runs even when one before it fails, and the chain
+   then fails, naming the steps that failed.
+
+| Figure | Target | Release 1.4 | Release 1.5 | Source |
+|---|---|---|---|---|
+| Crosstalk bound, flat, after refinement | slack at least 0 | setup -21.02 ps, hold -62.92 ps (func SS) | setup -20.55 ps, hold -5.55 ps (func SS); tiles' paths pass | analyses `rel14`, `rel15` |
+| Glitch, flat, func SS | no held level over its margin | 4,444 | 4,149 | analyses `rel14`, `rel15` |
+| Tile alone: bound / glitch | pass / pass | `sdm_tile_sg12`: setup -22.21 ps / 120 levels | `sdm_tile_sg12_r3`: pass / 96 levels | analyses `tile_sg12`, `tile_r3` |
+| `power_mw` (goal) | at most 200.5 mW | 200.38 mW | 202.08 mW (open) | sign-off run 2 of each |
+| `cell_area_um2` (goal) | at most 2,590 um² | 2,327.1 um² | 2,350.1 um² | sign-off run 2 of each |
+| Setup at SS, sign-off | at least +27.5 ps | +54.153 ps | +47.002 ps | sign-off run 2 of each |
+| Hold at FF, sign-off (flow margin 5 ps) | met | +5.065 ps | +5.735 ps | sign-off run 2 of each |
+| Flat hold at FF | at least +2.03 ps | +5.06 ps | +5.74 ps | `make r2-flat-timing`, `make r3-flat-timing` |
+| Top cells | at most 15,000 | 12,105 | 12,433 | `make check-cells-top-r2`, `-r3` |
+| Hold cells behind input ports | at most 1,344 | 1,344 | 1,512 (1,427 and 85 crosstalk delay cells; miss) | classification |
+| Spare pins clear of design nets, with a free access point | all 558 | 435, 554 | 438, 553 (miss) | `make r2-spare-clearance`, `make r3-spare-clearance` |
+| Tile power | none of its own; counted eight times in the top's goal | 16.05 mW | 16.25 mW | tile sign-off runs |
 
 CI (`.ci/run`, empty HOME, clean clone of commit `8dc332e`, whose later
 commits change documents only) passed in 2,166 s with the analysis's cases.
@@ -325,9 +359,10 @@ top `4808911c...`, run record 021).
 
 ## Status
 
-Release 1.5 is in progress (section above): `sdm_tile_sg12_r3` is signed
-off in the working build (SIGNOFF PASS, 29 checks, run record 034); no
-layout of `sdm_top_sg12_r3` passes the project's crosstalk analysis.
+Release 1.5 is not released (section above): `sdm_tile_sg12_r3` is signed
+off in the working build (SIGNOFF PASS, 29 checks, run record 034);
+`sdm_top_sg12_r3` on it is SIGNOFF OPEN on the power goal (run record
+036), and no layout of it passes the project's crosstalk analysis.
 
 Releases 1.0 to 1.3 (seven configurations) are signed off at the
 requirements' targets and under the release bars (release runs R6 and R7;
@@ -478,6 +513,15 @@ spare check with its cases, scan flush, abstract, cells, four-state reset
 check), `make eco2-flat-timing`, `make eco2-clock-report`, `make
 eco2-compare` (`build/eco2/compare.txt`), `make eco2-handoff`
 (`build/handoff_sg12_eco2/`) and `make sdm_top_sg12_eco2-picture`.
+
+Release 1.5 has its own targets: `make sdm_tile_sg12_r3-handoff`,
+`make r3-tile-checks`, `make synth-top-r3`, `make sdm_top_sg12_r3-handoff`,
+`make r3-checks`, `make r3-classify`, `make r3-power`,
+`make r3-spare-clearance`, `make r3-flat-timing`, `make r3-clock-report`,
+`make r3-drc-windows`, `make r3-handoff` (`build/handoff_sg12_r3/`), the
+analyses `make xtalk-tile_r3` and `make xtalk-rel15`, the pictures
+`make sdm_top_sg12_r3-picture`, and the chain `make release-1.5`.
+`make signoff` and `make release` run release 1.5's chain last.
 
 ECO 1 has its own targets: `make eco1-src` (the patched copy of the RTL,
 model and benches in `build/eco1/src`), `make eco1-layout` (both ECO stages,
@@ -662,12 +706,13 @@ its figure and the run that gave it.
     2.359). The released layouts do not change; the analysis reports them
     and passes as a report.
 21. Release 1.5's top `sdm_top_sg12_r3`: no layout passes the analysis
-    after four different means (run record 035). Best (attempt 6): hold
-    -8.78 ps at func SS on `tx_in` into stage A (the hold deficit of 0 to
-    9 ps is narrower than the late setup room of 28 to 38 ps less one
-    delay cell), setup -22.10 ps (`sym_vld`) and -11.98 ps (`broadcast` to
-    `cfg_wdata`) at func SS, about 3,640 top nets over their glitch margin,
-    and 1,512 hold cells behind input ports against 1,344. The cause of
+    after four different means (run record 035). Best (attempt 6, merged
+    with `sdm_tile_sg12_r3`, run record 036): hold -5.55 ps at func SS on
+    `tx_in` into stage A (the hold deficit of 0 to 9 ps is narrower than
+    the late setup room of 28 to 38 ps less one delay cell), setup
+    -20.55 ps (`sym_vld`) and -10.18 ps (`broadcast` to `cfg_wdata`) at
+    func SS, 4,149 held levels over their glitch margin at func SS, and
+    1,512 hold cells behind input ports against 1,344. The cause of
     the hold misses is the clock: about 120 ps separate the reference and
     capture registers' clock arrivals under the bound, a third of the
     clock nets' capacitance is coupling, and a four-times rule does not
@@ -675,10 +720,11 @@ its figure and the run that gave it.
 22. `sdm_tile_sg12_r3` fails the glitch check (func SS 96 held levels over
     the margin, worst ratio 1.253; func FF 117, 1.372) after three rounds of
     driver sizing; the third broke the 58% budget (run record 034).
-23. `sdm_tile_sg12_r3` draws 0.208 mW more than `sdm_tile_sg12` (807 SLVT
-    swaps +0.105 mW, 154 hold repeaters +0.048 mW): 1.66 mW for eight
-    tiles, against 0.12 mW of room under the new top's power goal of
-    200.5 mW (run record 034, section 3).
+23. `sdm_tile_sg12_r3` draws 0.208 mW more than `sdm_tile_sg12` (1,157
+    cells swapped from LVT to SLVT +0.105 mW, cells of the same master
+    +0.064 mW, resized cells +0.026 mW): 1.66 mW for eight tiles, against
+    0.12 mW of room under the new top's power goal of 200.5 mW (run
+    records 034 and 036).
 24. The analysis's limits (timing across the levels, section 8.1): at
     sign-off's 0.1 fF coupling threshold the couplings between the top's
     wires and the tiles' are written as ground capacitance, so the bound
@@ -687,8 +733,15 @@ its figure and the run that gave it.
     holding resistance of the layout and lumps each net's whole wire
     resistance at its driver; no transient check of a clock pin's margin
     was run.
-25. `make release` with the analysis in each chain (review row DR-19) has
-    not run; the analyses of run record 033 ran in the working build.
+25. `make release` with the analysis in each chain (review row DR-19):
+    see release run R10 (run record 036).
+26. Release 1.5's power goal: `sdm_top_sg12_r3` on `sdm_tile_sg12_r3`
+    draws 202.08 mW against the goal of at most 200.5 mW (sign-off run 2,
+    `goals` open, listed in `signoff/pending`). The cause is item 23.
+    Undoing every threshold swap of the tile would give back at most
+    0.84 mW, which leaves about 201.2 mW, so the goal asks for power
+    recovery beyond the tile's edits; none was tried. Release 1.5 cannot
+    pass under the release bars while this item is open.
 
 ## Checks not run
 
