@@ -427,9 +427,10 @@ interface (interface). A state stays open until a named run shows the fix.
      - The tile's analysis before the top's layout (run record 033); the
        new tile's attempts (run record 034); ``make release`` with the
        analysis of every current release.
-     - Open: the tile decision is made (run record 033) and the analysis
-       runs in each release chain's make target, but ``make release`` has
-       not run with it
+     - Closed for the released layouts: release run R10 ran each chain
+       with its analyses, each summary equal to the working build's, and
+       chains 1.1 to 1.4 passed (run record 036). Open for release 1.5: its
+       chain fails on the new top's analysis and power goal
    * - DR-20 laypnr's cures cannot be confined to failing nets
      - ``set_signoff_parts -noise_cures`` is one switch for the whole
        design. Without the aim it runs only the blanket cures (18,731

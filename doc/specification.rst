@@ -1576,5 +1576,9 @@ stands.
    and misses the targets on hold cells behind input ports (1,512 against
    1,344) and on spare pins (438 of 558 clear of design nets, 5 without a
    free access point).
-5. DRC: sign-off's draw and seeded draws of the new top, with the windows
-   of the span and trunk rules counted (run record 036).
+5. DRC: sign-off's draw and seeded draws 1 to 8 of the new top checked
+   500 of 800 windows, each passing; 62 of the 83 span-rule windows and
+   186 of the 246 trunk-rule windows are among them (run record 036).
+6. Release run R10: chains 1.1 to 1.4 pass under the release bars with the
+   analysis of each release in its chain; chain 1.5 builds every result
+   and fails on the misses above and on the spare pins (run record 036).

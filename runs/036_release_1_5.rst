@@ -116,7 +116,32 @@ layout has no shield wire; the windows that carry the new clock rules
 are those of the span rule's M6 and M7 wires (83 windows) and the trunk
 rule's M7 wires (246 windows).
 
-DRC_TABLE
+::
+
+   Draw                                    Windows   drc
+   sign-off run 2 (own draw)               160       pass
+   seed 1 (-j 4)                           160       pass, 2,050 s
+   seed 2 (-j 3)                           160       pass, 3,066 s
+   seed 3 (-j 3)                           160       pass, 2,864 s
+   seed 4 (-j 3)                           160       pass, 2,389 s
+   seed 5 (-j 3)                           160       pass, 2,025 s
+   seed 6 (-j 3)                           160       pass, 2,014 s
+   seed 7 (-j 4)                           160       pass, 1,452 s
+   seed 8 (-j 4)                           160       pass, 1,465 s
+   union                                   500 of 800 (target at least 336)
+
+   Target windows checked
+   north band                              40 of 40
+   west band                               42 of 60
+   spare groups                            39 of 41
+   span rule, M6 and M7 wires              62 of 83
+   trunk rule, M7 wires                    186 of 246
+
+The unchecked span and trunk windows, and every checked window, are listed
+in ``excerpts/sdm_top_sg12_r3_drc_windows.txt``. Not every window that
+holds a changed clock trunk is checked: 21 span windows and 60 trunk
+windows are in no draw (a listed miss). Draws are sign-off's own choice by
+seed; each further one takes about 25 to 50 minutes.
 
 6 What this run does not show
 =============================
@@ -127,8 +152,58 @@ DRC_TABLE
 2. No power recovery was tried against the power goal (section 2).
 3. No attempt beyond run record 035's was made on the crosstalk misses of
    the top or on the spare pins.
+4. ``make release`` as one serial command did not run; its four chains and
+   the compare step ran as in section 7.
 
 7 Release run R10
 =================
 
-R10_TEXT
+Release run R10 is ``make release`` split into its four chains, each in a
+clean clone of commit ``d8a96e0`` beside the locked limits, with
+``build/`` a link to an empty folder under ``/var/cache``, side by side on
+the 15 cores, sign-off pinned to four threads a chain
+(``SIGNOFF_JOBS="-j 4"``), the layout stages at their four, and the
+crosstalk analyses at two sessions of two threads. All four chains began
+at 04:32 UTC. CI and seeded DRC draws ran beside them.
+
+========  ======================  ==================================================  ===========  ====
+Chain     Target                  Configurations under ``--release``                  Wall time    Exit
+========  ======================  ==================================================  ===========  ====
+R10a      ``make release-1.1``    ``sdm_tile``, ``sdm_top``, ``sdm_tile_eco1``,        4 h 27 min   0
+                                  ``sdm_top_eco1``: SIGNOFF PASS
+R10b      ``make release-1.3``    ``sdm_tile_sg12``, ``sdm_top_sg12``,                 4 h 29 min   0
+                                  ``sdm_top_sg12_eco2``: SIGNOFF PASS
+R10c      ``make release-1.4``    ``sdm_tile_sg12``, ``sdm_top_sg12_r2``:              3 h 3 min    0
+                                  SIGNOFF PASS
+R10d      ``make release-1.5``    ``sdm_tile_sg12``, ``sdm_tile_sg12_r3``: SIGNOFF     3 h 44 min   2
+                                  PASS; ``sdm_top_sg12_r3``: SIGNOFF FAIL (31
+                                  passed, ``goals`` failed on ``power_mw``)
+========  ======================  ==================================================  ===========  ====
+
+1. Release 1.5's chain ran every step and failed, naming four steps: the
+   analysis ``tile_r3`` (glitch), the top's sign-off (``goals``: 202.08 mW
+   against at most 200.5 mW; under the release bars a pending item fails),
+   ``r3-spare-clearance``, and the analysis ``rel15``. Flat timing, the
+   clock report, the power table and the hand-off folder passed. Inside
+   ``signoff-top-r3`` the tile's sign-off runs of ``sdm_tile_sg12`` and
+   ``sdm_tile_sg12_r3`` ran a second time (the make target is named again
+   in a make of its own); both gave the same verdict and figures.
+2. Each chain's crosstalk analyses give summaries equal to the working
+   build's line for line (paths aside): ``tile_eco1`` and ``rel11`` in
+   R10a, ``tile_sg12`` and ``rel13`` in R10b, ``rel14`` in R10c,
+   ``tile_r3`` and ``rel15`` in R10d. The released analyses pass as
+   reports; the new ones fail as gates.
+3. GDS, SHA-256, first eight digits. Releases 1.0 to 1.4, each equal to
+   its release's: release 1.0 tile ``f05e82e7`` and top ``4808911c`` (R10a); release 1.1 tile ``1f394545`` and top ``28a5de8e`` (R10a, R10b; the tile also in R10c and R10d); release 1.2 tile ``ac2c9003`` (R10b, R10c, R10d) and top ``7960b764`` (R10b); release 1.3 top ``511d9cff`` (R10b, R10c, R10d); release 1.4 top ``1cad9c3d`` (R10c, R10d). Release 1.5: tile ``f7471632`` (the GDS that
+   ``sdm_tile_sg12_r3``'s recorded sign-off run read) and top
+   ``6efd6e43`` (equal to the working build's).
+4. Hand-off folders, each with its 12 written SDCs equal to the source
+   constraints' worst slacks and the wrong views refused: ``build/handoff`` (36 files) and ``build/handoff_eco1`` (36) in R10a, ``build/handoff_sg12`` (37) and ``build/handoff_sg12_eco2`` (38) in R10b,
+   ``build/handoff_sg12_r2`` (37 files, R10c) and ``build/handoff_sg12_r3``
+   (39 files with the manifest, R10d; manifest line ``# mask set
+   sdm_top_sg12_r3 with sdm_tile_sg12_r3 (release 1.5), all layers``).
+5. ``make sg12-compare`` (the step of ``make release`` that reads R10a's
+   and R10b's runs): run after both in R10b's clone, with R10a's sign-off folders of ``sdm_tile_eco1`` and ``sdm_top_eco1`` copied in, passed in 89 s (``excerpts/sg12_compare_release10.txt``).
+
+Sign-off excerpts: ``excerpts/*_signoff_release10_*.txt``, one for each
+sign-off run of each chain.

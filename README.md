@@ -117,6 +117,27 @@ cause.
    sdm_top_sg12_r3 with sdm_tile_sg12_r3 (release 1.5), all layers`); each
    step after the tile runs even when one before it fails, and the chain
    then fails, naming the steps that failed.
+6. Release run R10 (run record 036): `make release` as its four chains,
+   each in a clean clone of `d8a96e0` beside the locked limits with
+   `build/` empty, side by side from 04:32 UTC. Chains 1.1, 1.3 and 1.4
+   ended with exit 0 (4 h 27 min, 4 h 29 min, 3 h 3 min): their nine
+   configurations SIGNOFF PASS under `--release`, every rebuilt GDS equal
+   to its release's, five hand-off folders, and the analyses of releases
+   1.1, 1.3 and 1.4 in their chains as reports, equal to the working
+   build's; `make sg12-compare` passed after them. Chain 1.5 ran every step
+   and ended with exit 2 (3 h 44 min), naming four: the analysis `tile_r3`
+   (glitch), the top's sign-off (SIGNOFF FAIL, 31 passed, `goals` on
+   `power_mw`), `r3-spare-clearance` and the analysis `rel15`. Its tile
+   ended in SIGNOFF PASS under `--release`; the GDS of the tile
+   (`f7471632...`) and the top (`6efd6e43...`) equal the working build's,
+   and `build/handoff_sg12_r3` was built (12 SDCs equal, wrong views
+   refused).
+7. DRC of the new top: sign-off's own draw and seeded draws 1 to 8 checked
+   500 of the 800 windows (target at least 336), each passing; north band
+   40 of 40, west band 42 of 60, spare groups 39 of 41, span-rule windows
+   62 of 83, trunk-rule windows 186 of 246 (the layout has no shield
+   wire). The windows are listed in
+   `runs/excerpts/sdm_top_sg12_r3_drc_windows.txt`.
 
 | Figure | Target | Release 1.4 | Release 1.5 | Source |
 |---|---|---|---|---|
@@ -133,8 +154,10 @@ cause.
 | Spare pins clear of design nets, with a free access point | all 558 | 435, 554 | 438, 553 (miss) | `make r2-spare-clearance`, `make r3-spare-clearance` |
 | Tile power | none of its own; counted eight times in the top's goal | 16.05 mW | 16.25 mW | tile sign-off runs |
 
-CI (`.ci/run`, empty HOME, clean clone of commit `8dc332e`, whose later
-commits change documents only) passed in 2,166 s with the analysis's cases.
+CI (`.ci/run`, empty HOME, clean clone of commit `ef62032`, which adds
+documents only to the release 1.5 chain's commit `d8a96e0`) passed in
+4,691 s (1 h 18 min) at lower priority beside the four chains of release
+run R10; alone at `8dc332e` it took 2,166 s.
 
 ## Release 1.4: the speed grade's top implemented anew
 
@@ -366,7 +389,8 @@ off in the working build (SIGNOFF PASS, 29 checks, run record 034);
 
 Releases 1.0 to 1.3 (seven configurations) are signed off at the
 requirements' targets and under the release bars (release runs R6 and R7;
-run record 028). Release 1.4's top, the eighth, is signed off in the
+run record 028; again in release run R10 at `d8a96e0`, run record 036,
+with releases 1.4's and 1.5's chains beside them). Release 1.4's top, the eighth, is signed off in the
 working build (sign-off run 2, run record 030); its release run is given in
 the release 1.4 section above. Release 1.0's layouts are tile layout run 010 and
 top layout run 019; ECO 1's are the ECO stages of run 022 on them. RTL is
@@ -733,15 +757,21 @@ its figure and the run that gave it.
     holding resistance of the layout and lumps each net's whole wire
     resistance at its driver; no transient check of a clock pin's margin
     was run.
-25. `make release` with the analysis in each chain (review row DR-19):
-    see release run R10 (run record 036).
+25. Release 1.5 under the release bars: release run R10's chain 1.5
+    fails (exit 2) on items 21, 22, 26 and the spare pins (item 19 on the
+    new top: 438 of 558 pins clear of design nets, 5 without a free access
+    point); chains 1.1 to 1.4 pass with the analysis in each (run record
+    036). DRC windows of the new top that hold the clock rules' wires:
+    21 of 83 span windows and 60 of 246 trunk windows are in no draw.
 26. Release 1.5's power goal: `sdm_top_sg12_r3` on `sdm_tile_sg12_r3`
     draws 202.08 mW against the goal of at most 200.5 mW (sign-off run 2,
     `goals` open, listed in `signoff/pending`). The cause is item 23.
     Undoing every threshold swap of the tile would give back at most
     0.84 mW, which leaves about 201.2 mW, so the goal asks for power
-    recovery beyond the tile's edits; none was tried. Release 1.5 cannot
-    pass under the release bars while this item is open.
+    recovery beyond the tile's edits; none was tried (a move of slack-rich
+    cells to a slower threshold in the tile and the top would be the next
+    means). Release 1.5 cannot pass under the release bars while this item
+    is open.
 
 ## Checks not run
 
