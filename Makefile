@@ -233,11 +233,12 @@ signoff-top-r3: signoff-tile-r3 synth-top-r2 synth-top-r3 sdm_top_sg12_eco2-layo
 	$(MAKE) --no-print-directory $(XT_CHAIN_JOBS) xtalk-rel15 || { echo "release 1.5: crosstalk analysis rel15 failed"; status=1; }; \
 	exit $$status
 
-# The cell and SLVT check and the abstract check on small cases: the good
-# ones pass, the bad ones must fail
+# The cell and SLVT check, the abstract check and the four-state verdict on
+# small cases: the good ones pass, the bad ones must fail
 .PHONY: test-checks
 test-checks: test-abstract-check
 	PYTHON=$(PYTHON) tests/run_checks.sh
+	tests/run_xcheck_verdict_check.sh
 
 # Cells per level against the plan's estimates, and the SLVT share (28% at most)
 .PHONY: check-cells-tile check-cells-top

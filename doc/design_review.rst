@@ -100,11 +100,15 @@ interface (interface). A state stays open until a named run shows the fix.
      - Gate-level simulation in sign-off from random and all-ones start
        states. RTL runs of both benches from random start states (52 runs),
        every run from an all-ones start in sign-off's mutant check, and the
-       four-state reset run (``make xcheck``). Outputs after reset equal the
-       model's under the reset format.
-     - Closed. RTL runs shown 2026-12-23 (Rigaudon-SDM verification,
-       section 3). Sign-off gatesim, from three random starts and all ones
-       on the synthesized and final netlists, passes in run 3 of both levels.
+       four-state reset run (``make xcheck``, and its copies for ECO 1, the
+       speed grade and ECO 2), which passes only a run that ends in BENCH
+       PASS with no control output unknown after reset. Outputs after reset
+       equal the model's under the reset format.
+     - Closed. RTL runs from random starts shown 2026-12-23 (Rigaudon-SDM
+       verification, section 3.1); the four four-state runs end in BENCH
+       PASS with 0 unknown control cycles on 2026-12-25 (section 3.2).
+       Sign-off gatesim, from three random starts and all ones on the
+       synthesized and final netlists, passes in run 3 of both levels.
    * - DR-6 AHB-Lite ERROR decided from write data
      - An ERROR for APPLY while BUSY decided from ``hwdata`` must begin in
        the same data-phase cycle, which leaves 2,500 - 1,250 - 1,250 - 28 =

@@ -380,11 +380,31 @@ with no mutant on, and all passed.
 --------------------
 
 ``make xcheck`` runs the top's ``reset`` run in the four-state simulator
-(``tools/tools.mk``), where every register starts unknown. It passes when the
-run reaches its end and reports no cycle with ``dec_vld``, ``llr_vld``,
-``llr_sof``, ``scan_out``, ``hreadyout`` or ``hresp`` unknown once reset has
-acted. The run reached its end after 18,878 ``clk_core`` edges with 0 such
-cycles and BENCH PASS.
+(``tools/tools.mk``), where every register starts unknown. The verdict,
+``tb/xcheck_verdict.sh``, passes only a run that ends in BENCH PASS and
+reports 0 cycles with ``dec_vld``, ``llr_vld``, ``llr_sof``, ``scan_out``,
+``hreadyout`` or ``hresp`` unknown once reset has acted. A run that ends in
+BENCH FAIL, stops early or prints no count fails. The bench's compare of
+``dec_out`` and ``llr_out`` on valid cycles is therefore part of the
+verdict, so a format copy or pair table that reset leaves unknown fails it.
+The same target runs on ECO 1's copy (``make eco1-xcheck``), on the speed
+grade at 833.333 ps (``make sg12-xcheck``) and on ECO 2's copy (``make
+eco2-xcheck``). The four runs of 2026-12-25 gave the results below.
+
+===================  ==========  =================  ===========  ==========
+Target               Period      ``clk_core``       Unknown      End line
+                     (ns)        edges              control
+                                                    cycles
+===================  ==========  =================  ===========  ==========
+``xcheck``           0.925926    18,878             0            BENCH PASS
+``eco1-xcheck``      0.925926    18,878             0            BENCH PASS
+``sg12-xcheck``      0.833333    20,410             0            BENCH PASS
+``eco2-xcheck``      0.833333    20,410             0            BENCH PASS
+===================  ==========  =================  ===========  ==========
+
+Each caller keeps the simulator's exit code out of the verdict (``|| true``)
+and leaves the judgement to the log: a crash leaves no end line and fails.
+Section 5 gives the verdict's cases on bad logs.
 
 
 4 Scan flush
@@ -419,6 +439,14 @@ of 9 pass, 3 of 9 (33.33%) fail the 28% limit, and a DEF without a logic cell
 fails. The runner takes a failure as expected only with exit code 1 and the
 expected line, so a crash does not pass. With the check replaced by a command
 that always fails, the runner failed on the good case.
+
+The four-state verdict, ``tb/xcheck_verdict.sh``, runs in CI on five logs
+in ``tests/cases/xcheck/`` (``tests/run_xcheck_verdict_check.sh``, part of
+``make test-checks``). A log that ends in BENCH PASS with a count of 0
+passes. Four bad logs fail, each with its own line: a count of 0 with
+``BENCH FAIL: 40 errors``, a count of 3 with BENCH PASS, no count, and no end
+line. The runner takes a failure as expected only with exit code 1 and the
+expected line.
 
 The clock report's bound of 30 ps on boundary registers failed on the
 session reports of run 016, whose largest offset was 36.65 ps (run record
