@@ -268,10 +268,6 @@ with release 1.3's function, reads revision B as release 1.3 does. The mask
 set of a release is named in its hand-off manifest only (Rigaudon-SDM
 integration notes, section 1), and no register holds it.
 
-The documents of release 1.3 defined ID[7:0] as the mask revision. The
-definition changed with the documents of release 1.4. The values that
-releases 1.0 to 1.3 read are unchanged by it.
-
 4.2 Fields
 ----------
 
@@ -302,7 +298,8 @@ PAIR[c]         [4]     RW          valid
 
 The slave takes an address phase when ``hsel``, ``hready`` and ``htrans[1]``
 are high (NONSEQ or SEQ). IDLE and BUSY transfers get OKAY with no wait state
-and change nothing. Every response, the read data's selection and every wait
+and change nothing. With no data phase of its own in progress, the slave
+drives ``hreadyout`` 1, ``hresp`` 0 and ``hrdata`` 0. Every response, the read data's selection and every wait
 state are decided from the registered address phase (``haddr``, ``hsize``,
 ``hwrite``) and the slave's state, never from ``hwdata``.
 
@@ -334,8 +331,8 @@ Illegal transfer                                     ERROR, nothing changes
 The ERROR response takes two cycles. In the first ``hreadyout`` is 0 and
 ``hresp`` 1, in the second both are 1. As AHB-Lite allows, the master may
 change the next address phase to IDLE during the first cycle. A wait state
-has ``hreadyout`` 0 and ``hresp`` 0. ``hrdata`` is 0 outside the data phase of
-an accepted read.
+has ``hreadyout`` 0 and ``hresp`` 0. ``hrdata`` is 0 except in the data phase
+of a legal read.
 
 
 6 Format change
@@ -450,8 +447,10 @@ first read.
 -------------
 
 FRAME_ERR is set by each frame restart of rule 4 and stays set until cleared
-by writing 1 to STATUS bit 1. It is kept in ``clk_core`` and read through a
-synchroniser, so reads see it with a delay.
+by writing 1 to STATUS bit 1. A restart sets FRAME_ERR in ``clk_core`` on the
+12th ``clk_core`` edge after the edge that samples its ``sym_sof``. It is
+kept in ``clk_core`` and read through a synchroniser, so reads see it with a
+delay.
 
 * After the input cycle of the ``sym_sof`` that restarts a frame, STATUS reads
   FRAME_ERR = 1 within 8 ``clk_fab`` cycles (planned).
@@ -467,8 +466,9 @@ synchroniser, so reads see it with a delay.
 ------------------
 
 ``rst_n`` is the only reset pin. It is asynchronous and active low, and it
-must be held low for at least 40 ns (16 ``clk_fab`` cycles, 44 ``clk_core``
-cycles) with both clocks running. Within that time every clock gate, pipeline
+must be held low for at least 40 ns with both clocks running. At the
+clocks' periods that is 16 ``clk_fab`` cycles of 2.5 ns, and 43.2
+``clk_core`` cycles at 925.926 ps or 48 at 833.333 ps. Within that time every clock gate, pipeline
 and handshake is cleared. A shorter pulse has no defined effect.
 
 8.2 During reset
@@ -479,9 +479,9 @@ Both domains enter reset together. The outputs behave as listed below.
 ========================================  ===============================================================
 Output                                    In reset
 ========================================  ===============================================================
-``dec_vld``, ``llr_vld``, ``llr_sof``     0 from the fourth ``clk_core`` edge after ``rst_n`` falls
+``dec_vld``, ``llr_vld``, ``llr_sof``     driven to 0 by the fourth ``clk_core`` edge after ``rst_n`` falls
 ``dec_out``, ``llr_out``                  hold; undefined after reset until the first result
-``hreadyout``, ``hresp``, ``hrdata``      1, 0 and 0 from the first ``clk_fab`` edge after ``rst_n`` falls
+``hreadyout``, ``hresp``, ``hrdata``      driven to 1, 0 and 0 by the first ``clk_fab`` edge after ``rst_n`` falls
 ``tx_out``                                ``tx_in`` two cycles later, as always
 ``scan_out``                              chain data
 ========================================  ===============================================================
@@ -585,8 +585,10 @@ resource. Each has its outcome, or states that the order is free.
    * - W1C of FRAME_ERR while a frame error is on its way to ``clk_fab``
      - An error set in ``clk_core`` before the clear arrives there (2 to 4
        ``clk_core`` cycles after the write) is cleared with it, even if no read
-       had shown it; one set in the same cycle or later stays. The order is
-       free within that window.
+       had shown it; one set in the same cycle or later stays. The error is
+       set on the 12th ``clk_core`` edge after the edge that samples the
+       restarting ``sym_sof`` (section 7.4). The order is free within that
+       window.
    * - Read of STATUS right after a W1C of FRAME_ERR
      - May return 1 for up to 6 ``clk_fab`` cycles (planned), then 0.
    * - ``sym_sof`` on the last valid cycle (63) of a frame

@@ -1307,11 +1307,6 @@ mask set that changes nothing software sees keeps the revision, so release
 1.4 reads 32'h5344_4D02 as release 1.3 does. Every other register, field
 and response is unchanged.
 
-The documents of release 1.3 defined ID[7:0] as the mask revision. The
-definition changed with the documents of release 1.4 (review row DR-15).
-No RTL, bench or register value changes with it, and releases 1.0 to 1.3
-read what they read before.
-
 The mask set of a release is named in its hand-off manifest only, in a
 line of its own (Rigaudon-SDM integration notes, section 1). The manifest
 writer takes the name from ``MANIFEST_MASK_SET`` and refuses it empty. For

@@ -490,7 +490,7 @@ the unchanged generator through the patched model. They differ from release
    left one control mutant alive in logic that ECO 1 does not touch:
    ``stage_token`` and ``stage_valid`` of ``sdm_tile.sv`` not cleared in
    reset. Either shows only after a reset shorter than the specified minimum
-   of 44 cycles. No test was added; the weakness stays listed.
+   of 40 ns. No test was added; the weakness stays listed.
 6. The four-state reset check runs on the copy too (``make eco1-xcheck``),
    and the scan flush runs on the ECO 1 netlists of both levels (run record
    022).

@@ -246,7 +246,7 @@ figures. CI (`.ci/run`, empty HOME, clean clone) passed at `f09e0d0` in
 
 Release 1.3 is the speed grade with ECO 2, the block's first metal-only
 ECO. It makes revision B of the register interface on release 1.2's masks:
-ID reads 32'h5344_4D02 (ID[7:0], the mask revision, is 0x02), and a write
+ID reads 32'h5344_4D02 (ID[7:0], the register-interface revision, is 0x02), and a write
 to ID gets the two-cycle ERROR and changes nothing (Rigaudon-SDM
 interface, sections 4.1 and 5.2; specification, section 12). Everything
 else is release 1.2's. The level is `sdm_top_sg12_eco2` (stage scripts in
@@ -628,7 +628,7 @@ its figure and the run that gave it.
    2.4. No tool proved them equivalent. Two further draws of the ECO tile
    (seeds 1 and 2) each left one control mutant alive, `stage_token` or
    `stage_valid` not cleared in reset, which shows only after a reset
-   shorter than the specified 44 cycles; no test was added (verification,
+   shorter than the specified minimum of 40 ns; no test was added (verification,
    section 6).
 4. DRC: sign-off checks a drawn fifth of the top's 800 windows of 10 um and
    36 of the tile's 66. With five further seeded draws each, the checked
