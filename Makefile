@@ -128,6 +128,7 @@ signoff-1.3: signoff-tile-sg12 signoff-top-sg12 signoff-top-eco2
 
 signoff-1.4: signoff-top-r2
 	$(MAKE) r2-handoff
+	$(MAKE) ir-ss
 
 # Release 1.5: the tile laid out anew for crosstalk and signed off, then
 # its crosstalk analysis (a gate), the new top on it and the hand-off
@@ -207,6 +208,22 @@ signoff-top-r2: signoff-tile-sg12 synth-top-r2 sdm_top_sg12_eco2-layout sdm_top_
 	$(MAKE) r2-flat-timing r2-clock-report
 	$(MAKE) $(XT_CHAIN_JOBS) xtalk-rel14
 
+# Static IR drop of release 1.4's two levels at SS, 0.63 V, 100 C, where
+# requirement 4 states it. Sign-off's power corner is TT, where the power
+# goals are judged, so the drop at SS has configurations of their own, run
+# with --only power,ir into their own folders. The tile runs first: the top
+# adds each tile's SS power, which scripts/ir/tile_power.py takes from the
+# tile's run (sign-off adds a block's own run only from a whole passed
+# sign-off). A failed drop fails sign-off's verdict and the target.
+.PHONY: ir-ss
+ir-ss: check-signoff-home sdm_tile_sg12-layout $(SG12_TILE_VIEW_LIB) sdm_top_sg12_r2-layout
+	$(SIGNOFF) run signoff/sdm_tile_sg12_ir_ss.toml --only power,ir -v \
+	  --out build/signoff/sdm_tile_sg12_ir_ss $(SIGNOFF_JOBS)
+	$(PYTHON) scripts/ir/tile_power.py --report build/signoff/sdm_tile_sg12_ir_ss/report.json \
+	  --corner SS --macro sdm_tile --out build/ir_ss/sdm_tile_power_ss.toml
+	$(SIGNOFF) run signoff/sdm_top_sg12_r2_ir_ss.toml --only power,ir -v \
+	  --out build/signoff/sdm_top_sg12_r2_ir_ss $(SIGNOFF_JOBS)
+
 # Release 1.5's tile: the released tile's netlist, its layout with the
 # crosstalk edits, views and checks, then sign-off. The crosstalk analysis
 # of the tile alone, which gates it, runs in signoff-1.5.
@@ -233,12 +250,14 @@ signoff-top-r3: signoff-tile-r3 synth-top-r2 synth-top-r3 sdm_top_sg12_eco2-layo
 	$(MAKE) --no-print-directory $(XT_CHAIN_JOBS) xtalk-rel15 || { echo "release 1.5: crosstalk analysis rel15 failed"; status=1; }; \
 	exit $$status
 
-# The cell and SLVT check, the abstract check and the four-state verdict on
-# small cases: the good ones pass, the bad ones must fail
+# The cell and SLVT check, the abstract check, the four-state verdict and
+# the tile power reader on small cases: the good ones pass, the bad ones
+# must fail
 .PHONY: test-checks
 test-checks: test-abstract-check
 	PYTHON=$(PYTHON) tests/run_checks.sh
 	tests/run_xcheck_verdict_check.sh
+	PYTHON=$(PYTHON) tests/run_tile_power_check.sh
 
 # Cells per level against the plan's estimates, and the SLVT share (28% at most)
 .PHONY: check-cells-tile check-cells-top
