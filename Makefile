@@ -213,8 +213,8 @@ signoff-top-r2: signoff-tile-sg12 synth-top-r2 sdm_top_sg12_eco2-layout sdm_top_
 # goals are judged, so the drop at SS has configurations of their own, run
 # with --only power,ir into their own folders. The tile runs first: the top
 # adds each tile's SS power, which scripts/ir/tile_power.py takes from the
-# tile's run (sign-off adds a block's own run only from a whole passed
-# sign-off). A failed drop fails sign-off's verdict and the target.
+# tile's run (from a partial run, sign-off counts a block at its Liberty
+# view alone). A failed drop fails sign-off's verdict and the target.
 .PHONY: ir-ss
 ir-ss: check-signoff-home sdm_tile_sg12-layout $(SG12_TILE_VIEW_LIB) sdm_top_sg12_r2-layout
 	$(SIGNOFF) run signoff/sdm_tile_sg12_ir_ss.toml --only power,ir -v \

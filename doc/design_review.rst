@@ -140,7 +140,7 @@ interface (interface). A state stays open until a named run shows the fix.
      - The 3% per rail is shared, at most 2.4% in the top and 0.6% in a tile,
        in their limits (spec 6.4).
      - Sign-off static IR drop at both levels.
-     - Closed. Sign-off ir: tile 0.157% (run 2), top 1.07% (run 2), each fed at its own pins.
+     - Closed. Sign-off ir with power at TT: tile 0.157% (run 2), top 1.07% (run 2), each fed at its own pins. Release 1.4 at SS, 0.63 V: tile 0.171%, top 1.397% (``make ir-ss``, run record 037).
    * - R-1 Valid cycles outside a frame undefined
      - The first accepted symbol is valid cycle 20 of the equalizer's frame.
        Read as "a frame is 64 valid cycles", the buffer counts a frame from

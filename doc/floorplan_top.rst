@@ -300,8 +300,9 @@ was estimated with the router's static analysis on the final layout, at the
 typical corner, with the tiles at 14.43 mW each, the SRAMs at 3 mW each and
 the top's own cells at their default activity (37.8 mW), 148 mW in all,
 fed at the top's M7 straps as sign-off feeds a block at its pins. The
-estimate (run 013) is 0.71% on ``VDD`` and 0.52% on ``VSS``. It is no sign-off figure: sign-off's
-own drop check has not been run on the top.
+estimate (run 013) is 0.71% on ``VDD`` and 0.52% on ``VSS``. It is no sign-off figure;
+sign-off's ``ir`` check gives the top's drop at TT, and ``make ir-ss`` at SS
+(README, section Status; run record 037).
 
 8 Clocks
 ========

@@ -729,6 +729,13 @@ add. The limit is therefore shared. The top may drop at most 2.4% from its
 pins to the tiles' M6 pins and a tile at most 0.6% from its pins to its cells,
 15.1 mV and 3.8 mV at 0.63 V.
 
+Sign-off's ``ir`` check takes power at its power corner, TT (0.70 V), where
+the power goals are judged. The drop at SS, 0.63 V, 100 C is measured with
+the power corner at SS in configurations of its own (``make ir-ss``). For
+release 1.4 it is 0.171% (1.08 mV) in ``sdm_tile_sg12`` and 1.397%
+(8.80 mV) in ``sdm_top_sg12_r2``, against 0.6% and 2.4%; at TT the same
+layouts give 0.167% and 1.189% (run record 037).
+
 
 7 Clocking
 ==========
@@ -960,7 +967,8 @@ is one of the Rigaudon-SDM interface, and the others are of this document.
      - The 3% per rail is shared: 2.4% in the top, 0.6% in a tile.
      - 6.4
      - Sign-off static IR drop at both levels.
-     - Closed (tile 0.157%, top 1.07%, sign-off runs 2)
+     - Closed (tile 0.157%, top 1.07% at TT, sign-off runs 2; release 1.4
+       at SS: tile 0.171%, top 1.397%, run record 037)
    * - R-1 Valid cycles outside a frame undefined
      - Only a valid cycle with ``sym_sof`` starts a frame; other valid cycles
        outside a frame are not stored and set no error.

@@ -49,6 +49,7 @@ Run                  Level   Stage      WNS (ps)    TNS   Hold (ps)   Overflow  
 034 tile r3          tile    signed     +30.5 (s)   0     +7.4 (s)    0         0    20,925   58.41%
 035 top r3           top     bound      -22.1 (x)   n/r   -8.8 (x)    n/r       0    12,433   n/a
 036 release 1.5      top     signed     +47.0 (s)   0     +5.7 (s)    0         0    12,433   n/a
+037 IR at SS         both    measured   n/a         n/a   n/a         n/a       n/a  n/a      n/a
 ===================  ======  =========  ==========  ====  ==========  ========  ===  =======  ========
 
 Runs 001 to 002 and part of 004 had ``METRIC_W`` = 10; every later run has
@@ -181,4 +182,10 @@ figures are sign-off's (run 2, ``--record``, SIGNOFF OPEN on the power goal,
 fails (setup -20.55 ps, hold -5.55 ps at func SS after refinement). Release
 run R10, ``make release`` as its four chains at one commit, is in the same
 record.
+
+Run 037 (run record 037) measures the static IR drop of release 1.4's
+layouts with sign-off's power corner at SS, 0.63 V, 100 C (``make
+ir-ss``): tile 0.171%, top 1.397%, against 0.6% and 2.4%. It also holds the
+four-state reset check's runs under the verdict that needs BENCH PASS. The
+row has no timing figure.
 

@@ -9,9 +9,10 @@
 # it gives is the SS workload power, not the goal's. The fault and drop-in
 # entries of sdm_top_sg12_r2 belong to checks that this run leaves out.
 #
-# Sign-off adds a hardened block's power from the block's own run only
-# when that run is a whole sign-off that passed. The tile's SS power comes
-# from its --only power,ir run (sdm_tile_sg12_ir_ss), so
+# Sign-off adds a hardened block's power from the block's own whole
+# sign-off; from a partial run it counted the tile at its Liberty view
+# alone. The tile's SS power comes from its --only power,ir run
+# (sdm_tile_sg12_ir_ss), so
 # scripts/ir/tile_power.py writes it into build/ir_ss/sdm_tile_power_ss.toml
 # as [power] macro_mw.sdm_tile, which this file takes in. The script
 # refuses a run whose power check did not pass or was taken at another

@@ -5,9 +5,9 @@
 # Usage: tile_power.py --report REPORT --corner NAME --macro NAME --out FILE
 #
 # Sign-off adds each hardened block's power to the top from the block's own
-# run, and takes that run only when it is a whole sign-off that passed. The
-# static IR drop at SS is measured with --only power,ir, so the block's SS
-# power comes from a partial run. This script reads that run's report and
+# whole sign-off; from a partial run it counts the block at its Liberty
+# view alone. The static IR drop at SS is measured with --only power,ir, so
+# the block's SS power comes from a partial run. This script reads that run's report and
 # writes the power as a [power] macro_mw entry for the top's SS
 # configuration to include. It writes nothing and exits 1 when the report
 # is missing or unreadable, when its power check did not pass, when the

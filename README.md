@@ -199,6 +199,8 @@ configuration `signoff/sdm_top_sg12_r2.toml`, build folder
 | Spare flops | one a group, on its domain's chain | none | 18 | spare check, scan flush |
 | DRC windows checked | at least 329 of 800, no marker beyond stock rules | 329 (release 1.2) | 336 | sign-off run 2 and seeds 1 to 3 |
 | Port-register offset from the mean | at most 41.67 ps | 23.10 / 17.30 / 14.62 ps | 22.24 / 14.98 / 11.75 ps | sign-off `clocks` (SS/TT/FF) |
+| Static IR drop, power at TT (0.70 V) | 0.6% tile, 2.4% top | tile 0.167%, top 1.189% | tile 0.167%, top 1.189% | sign-off `ir`; release 1.4: run record 037 |
+| Static IR drop, power at SS (0.63 V, 100 C) | 0.6% tile, 2.4% top | not measured | tile 0.171% (1.08 mV), top 1.397% (8.80 mV) | `make ir-ss`, run record 037 |
 
 Sign-off run 1 of `sdm_top_sg12_r2` (working build at `90074ec`) passed 30
 checks and failed `levels` (it read a tile run of an earlier session whose
@@ -220,7 +222,8 @@ locked limits with `build/` empty:
 2. `make release-1.3`: releases 1.2 and 1.3 (`sdm_tile_sg12`,
    `sdm_top_sg12`, `sdm_top_sg12_eco2`), `build/handoff_sg12` and
    `build/handoff_sg12_eco2`.
-3. `make release-1.4`: `sdm_tile_sg12` and `sdm_top_sg12_r2`,
+3. `make release-1.4`: `sdm_tile_sg12` and `sdm_top_sg12_r2`, the IR drop
+   of both at SS (`make ir-ss`),
    `build/handoff_sg12_r2`.
 4. `make sg12-compare`, the last step of `make release`, reads sign-off
    runs of chains 1 and 2, so it runs after both, in chain 2's clone with
@@ -392,7 +395,9 @@ requirements' targets and under the release bars (release runs R6 and R7;
 run record 028; again in release run R10 at `d8a96e0`, run record 036,
 with releases 1.4's and 1.5's chains beside them). Release 1.4's top, the eighth, is signed off in the
 working build (sign-off run 2, run record 030); its release run is given in
-the release 1.4 section above. Release 1.0's layouts are tile layout run 010 and
+the release 1.4 section above. Sign-off judges the static IR drop with power
+at TT; release 1.4's two levels also pass at SS, 0.63 V, 100 C (tile
+0.171%, top 1.397%; `make ir-ss`, run record 037). Release 1.0's layouts are tile layout run 010 and
 top layout run 019; ECO 1's are the ECO stages of run 022 on them. RTL is
 frozen at commit `a09d30e`; ECO 1's RTL is that RTL with `eco/eco1.patch`.
 At RTL freeze the tile's cell area of 3,141.5 um² gives, at 58% utilization,
@@ -401,8 +406,9 @@ limits hold both outlines as goals for both revisions.
 
 The project's own checks pass on both pairs: cells and SLVT share,
 floorplan and scan targets, channels, pass-through, bit-slice placement,
-scan flush at both levels, four-state reset check, flat timing of the whole
-block, the clock report with its 30 ps bound on boundary registers, the
+scan flush at both levels, four-state reset check (all four copies rerun
+on 2026-12-25 under the verdict that passes only a run ending in BENCH
+PASS, run record 037), flat timing of the whole block, the clock report with its 30 ps bound on boundary registers, the
 hand-off SDC check, and for ECO 1 the comparison of the top's GDS with
 release 1.0's. Each was seen to fail once on a bad input (Rigaudon-SDM
 verification, section 5; run records 016, 018, 019 and 022).
@@ -426,7 +432,7 @@ row names the flat timing or another check.
 | Tile utilization, outline | 58%, 2:1, M1 to M6 | 58.08%, 106.92 x 53.46 um | 58.14%, same outline | | | tile layout run 010, run 022 |
 | Outline goals at RTL freeze | 5,716 um² tile, 78,124 um² top | 5,715.9 um² | 5,715.9 um² | 78,123 um² | 78,123 um² | sign-off `goals` |
 | Top outline | 2:1 wide N/S, M1 to M7, channels at most 12 um | | | 395.28 x 197.64 um, channels 10.26 and 10.58 um | unchanged | `make sdm_top-check-channels`, frozen `outline` |
-| Static IR drop | 3% per rail (0.6% tile, 2.4% top) | 0.157% | 0.157% | 1.073% | 1.074% | sign-off `ir` |
+| Static IR drop, power at TT (0.70 V) | 3% per rail (0.6% tile, 2.4% top) | 0.157% | 0.157% | 1.073% | 1.074% | sign-off `ir` |
 | Bit-slice registers within 2 um after routing | at least 95% | 1,728 of 1,728 | 1,728 of 1,728 | | | `make sdm_tile-check-bitslice`, `make sdm_tile_eco1-check-bitslice` |
 | ECO cells added, nets rerouted | at most 21 and 63 (tile), 0 and 0 (top) | | 21, 63 | | 0, 0 | sign-off `frozen`, `goals` |
 | Cells | estimates 27,000 and 14,000 | 20,641 placed | 20,662 placed | 17,285 placed | 17,285 placed | `scripts/check_cells.py` |
@@ -437,7 +443,7 @@ row names the flat timing or another check.
 The SRAM has a typical-only timing view, so every figure of a path through
 it is an estimate, derated 10%. The IR drop of each level is fed at its own
 supply pins (the tile's M6 pins, the top's M7 straps), as the chip's grid
-above feeds them; the two shares add to 1.23%. The top's clock spread over
+above feeds them; with power at TT the two shares add to 1.23%. The top's clock spread over
 its own registers is 52.49 ps at SS in sign-off (42.82 ps before run 019),
 since the delayed boundary registers now close the tree's late end; the
 port-register skew that sign-off limits is 23.6 ps against 46.3 ps.
@@ -466,7 +472,7 @@ writes the comparison (`scripts/sg12/compare.py`).
 | Spare cells in the top | about 1% of cells | | none (DR-9) | | 180 gates, 1.02% | `make sdm_top_sg12-check-spares` |
 | Bit-slice registers within 2 um | at least 95% | 1,728 of 1,728 | 1,728 of 1,728 | | | bit-slice check |
 | Latency, throughput | at most 14 cycles; 8 symbols, 56 LLRs | 1 and 7 | 1 and 7 | 12 cycles, 8 and 56 | 12 cycles, 8 and 56 | benches, sign-off `goals` |
-| Static IR drop | 0.6% tile, 2.4% top | 0.157% | 0.167% | 1.074% | 1.189% | sign-off `ir` |
+| Static IR drop, power at TT (0.70 V) | 0.6% tile, 2.4% top | 0.157% | 0.167% | 1.074% | 1.189% | sign-off `ir` |
 | Power, workload run | none | 14.50 mW | 16.05 mW | 183.52 mW | 201.51 mW | sign-off `power` |
 | Mutants | all caught or listed | 30 of 30 | 30 of 30 | 28 of 30 | 28 of 30 | sign-off `mutants` |
 
@@ -492,7 +498,7 @@ top from release run R5. The tiles are release 1.2's.
 | Spares used, free | | 0, 180 | 15 (`ahb_0` 6, `ahb_1` 8, `format_sync` 1), 165 | `make eco2-spare-list`, `make eco2-check-spares` |
 | Boundary registers within 30 ps of their tile's mean | 30 ps | 20.23 / 14.57 / 15.12 ps | 20.23 / 14.57 / 15.12 ps | clock report, flat, SS/TT/FF |
 | DRC windows with a changed wire or used spare | all checked | | 11 of 11, no marker beyond the stock rules | seeded draws, `scripts/eco2/eco_windows.py` |
-| Static IR drop | 2.4% top | 1.189% | 1.189% | sign-off `ir` |
+| Static IR drop, power at TT (0.70 V) | 2.4% top | 1.189% | 1.189% | sign-off `ir` |
 | Power, workload run | none | 201.51 mW | 201.52 mW | sign-off `power` |
 | Mutants | all caught or listed | 28 of 30 | 28 of 30, 20 of 20 | sign-off `mutants` |
 
@@ -547,6 +553,13 @@ analyses `make xtalk-tile_r3` and `make xtalk-rel15`, the pictures
 `make sdm_top_sg12_r3-picture`, and the chain `make release-1.5`.
 `make signoff` and `make release` run release 1.5's chain last.
 
+`make ir-ss` measures the static IR drop of release 1.4's tile and top
+with sign-off's power corner at SS, 0.63 V, 100 C
+(`signoff/sdm_tile_sg12_ir_ss.toml`, `signoff/sdm_top_sg12_r2_ir_ss.toml`,
+`--only power,ir`, folders `build/signoff/*_ir_ss`); the power goals stay
+judged at TT. It is the last step of `make signoff-1.4` and
+`make release-1.4`.
+
 ECO 1 has its own targets: `make eco1-src` (the patched copy of the RTL,
 model and benches in `build/eco1/src`), `make eco1-layout` (both ECO stages,
 GDS and views), `make eco1-checks`, `make eco1-flat-timing`,
@@ -565,8 +578,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests for release 1.0 and ECO 1, the
-four-state reset check of release 1.0, ECO 1 and ECO 2, the cell check and
-the abstract check on their cases, the function checks of all seven
+four-state reset check of release 1.0, ECO 1 and ECO 2 (a run passes only
+when it ends in BENCH PASS with no control output unknown after reset), the
+cell check, the abstract check, the four-state verdict and the tile power
+reader of `make ir-ss` on their cases, the function checks of all seven
 configurations (`signoff run ... --only lock,design,bench,coverage,mutants`,
 and `faults` for ECO 2's top), the tile's flow through global
 placement with the equivalence proof of that netlist and the floorplan and
