@@ -404,6 +404,9 @@ Target               Period      ``clk_core``       Unknown      End line
 
 Each caller keeps the simulator's exit code out of the verdict (``|| true``)
 and leaves the judgement to the log: a crash leaves no end line and fails.
+The top bench has no ``$error``, ``$fatal`` or assertion, so the exit code
+carries nothing that the log lacks; an assertion added to the bench would
+not reach the verdict.
 Section 5 gives the verdict's cases on bad logs.
 
 

@@ -115,3 +115,29 @@ ends in BENCH PASS with a count of 0.
    line. Run against the verdict of ``0b4b9ca`` in a scratch folder, the
    runner failed on the good case's line and on the BENCH FAIL case, which
    that verdict passed.
+
+5 Release run R11
+=================
+
+``make release-1.4 SIGNOFF_JOBS="-j 4"`` in a clean clone of ``a4ffc1d``
+beside the locked limits, ``build/`` empty, from 15:49 UTC: exit 0 after
+12,110 s (3 h 22 min), at lower priority beside CI for its first 44 min.
+
+1. ``sdm_tile_sg12``: SIGNOFF PASS under ``--release``, 30 checks,
+   ``record`` compared (16 figures); ``ir`` 0.16743% (1.17 mV) with power
+   at TT. Excerpt ``excerpts/sdm_tile_sg12_signoff_release11_14.txt``.
+2. ``sdm_top_sg12_r2``: SIGNOFF PASS under ``--release``, 32 checks,
+   ``record`` compared (18 figures); 200.38 mW, 2,327.1 um², setup
+   +54.153 ps, hold +5.065 ps; ``ir`` 1.1886% (8.32 mV at ``u_tile0``)
+   with power at TT, each tile counted with its own run's 16.05 mW.
+   Excerpt ``excerpts/sdm_top_sg12_r2_signoff_release11_14.txt``.
+3. GDS SHA-256 unchanged: tile ``ac2c9003...``, top ``1cad9c3d...``.
+4. Flat timing PASS (setup +27.16 ps at SS, hold +5.06 ps at FF), the
+   clock report, the crosstalk analysis ``rel14`` as a report (agreement
+   PASS on both levels; 4,444 held levels over their glitch margin at func
+   SS and 4,612 at func FF, as in run record 033), and ``build/handoff_sg12_r2`` (37 files,
+   manifest ``# mask set sdm_top_sg12_r2 (release 1.4), all layers``,
+   commit ``a4ffc1d``; the wrong views refused).
+5. ``make ir-ss``, the chain's last step: the same figures as section 3
+   line for line (tile 0.17127%, top 1.3971%). Excerpt
+   ``excerpts/ir_ss_release11_14.txt``.

@@ -186,6 +186,8 @@ record.
 Run 037 (run record 037) measures the static IR drop of release 1.4's
 layouts with sign-off's power corner at SS, 0.63 V, 100 C (``make
 ir-ss``): tile 0.171%, top 1.397%, against 0.6% and 2.4%. It also holds the
-four-state reset check's runs under the verdict that needs BENCH PASS. The
-row has no timing figure.
+four-state reset check's runs under the verdict that needs BENCH PASS, and
+release run R11 (``make release-1.4`` with ``make ir-ss`` as its last
+step; both levels SIGNOFF PASS under ``--release``). The row has no timing
+figure.
 

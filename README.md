@@ -199,8 +199,8 @@ configuration `signoff/sdm_top_sg12_r2.toml`, build folder
 | Spare flops | one a group, on its domain's chain | none | 18 | spare check, scan flush |
 | DRC windows checked | at least 329 of 800, no marker beyond stock rules | 329 (release 1.2) | 336 | sign-off run 2 and seeds 1 to 3 |
 | Port-register offset from the mean | at most 41.67 ps | 23.10 / 17.30 / 14.62 ps | 22.24 / 14.98 / 11.75 ps | sign-off `clocks` (SS/TT/FF) |
-| Static IR drop, power at TT (0.70 V) | 0.6% tile, 2.4% top | tile 0.167%, top 1.189% | tile 0.167%, top 1.189% | sign-off `ir`; release 1.4: run record 037 |
-| Static IR drop, power at SS (0.63 V, 100 C) | 0.6% tile, 2.4% top | not measured | tile 0.171% (1.08 mV), top 1.397% (8.80 mV) | `make ir-ss`, run record 037 |
+| Static IR drop, power at TT (0.70 V) | 0.6% tile, 2.4% top | tile 0.167%, top 1.189% | tile 0.167%, top 1.189% | sign-off `ir`; release 1.4: release run R11 |
+| Static IR drop, power at SS (0.63 V, 100 C) | 0.6% tile, 2.4% top | not measured | tile 0.171% (1.08 mV), top 1.397% (8.80 mV) | `make ir-ss`, working build and release run R11 (run record 037) |
 
 Sign-off run 1 of `sdm_top_sg12_r2` (working build at `90074ec`) passed 30
 checks and failed `levels` (it read a tile run of an earlier session whose
@@ -241,7 +241,17 @@ report and the five hand-off folders passed (12 SDCs equal in each, wrong
 views refused), and `make sg12-compare` passed after both chains. Release
 run R8 (`make release-1.4` at `194a89f`, run record 031) gave the same
 figures. CI (`.ci/run`, empty HOME, clean clone) passed at `f09e0d0` in
-26 min 52 s; later commits change documents only.
+26 min 52 s.
+
+Release run R11 (run record 037, section 5) ran `make release-1.4` with
+its new last step, `make ir-ss`, in a clean clone of `a4ffc1d` from 15:49
+UTC on 2026-12-25: exit 0 in 3 h 22 min. `sdm_tile_sg12` (30 checks) and
+`sdm_top_sg12_r2` (32 checks) ended in SIGNOFF PASS under `--release` with
+`record` compared and the figures above (200.38 mW, 2,327.1 um², setup
++54.153 ps, hold +5.065 ps); both GDS kept their SHA-256; flat timing, the
+clock report, the analysis `rel14` and `build/handoff_sg12_r2` passed; the
+IR drop at SS equalled the working build's. CI (`.ci/run`, empty HOME,
+clean clone of `d0caec1`) passed in 2,660 s beside it.
 
 <img src="doc/images/sdm_top_sg12_r2_final.png" width="720" alt="Routed sdm_top_sg12_r2 with its spare groups by name">
 
